@@ -1,0 +1,133 @@
+Ravine-OFI design review
+========================
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets. A second review of the plan added cases S1 to S3.
+Each finding below gives the failing case, its severity, the fix made and the
+test or run that covers it. Test names are runs of the top bench
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last tiles of a frame followed by idle input are never drained,
+       because a slice drained only during its next tile's first sweep.
+     - high
+     - The drain starts when the fit ends, and the next tile's first sweep
+       waits behind it.
+     - ``frame_idle``
+   * - R2
+     - 256 seeds on one node stall the sweep 254 cycles and 256 seeds in row
+       0 stall it 192, against 116 spare cycles with one fit lane.
+     - high
+     - The fit follows the last backward sweep two rows behind, which hides
+       that sweep and leaves room for the stall.
+     - ``workload`` (``FIGURE tile_cycles``)
+   * - R3
+     - A reset of one domain alone leaves the crossings inconsistent: stale
+       configuration, a lost or stalled APB write, a false event.
+     - high
+     - Each domain's reset state is synchronised into the other, crossings
+       are level handshakes that return to idle in either reset, the core
+       reloads configuration before raising ``tready``, core accesses during
+       a core reset end with ``apb_pslverr``, and each reset's minimum length
+       includes three cycles of the other clock.
+     - ``core_reset``, ``apb_reset``, ``both_resets``
+   * - R4
+     - With five register stages before the first write, words 1 to 3 of an
+       edge beat reach the 256x32 at cycles 6 to 8.
+     - high
+     - The ingress register drives the slices' SRAM write ports, the staging
+       register writes words 1 to 3 at edges 3 to 5, and edge beats are
+       accepted at one every four cycles while a slice loads.
+     - RTL assertions in the slice and the top, on every run; placed timing
+       of the far-slice path
+   * - R5
+     - After a core reset in mid-frame the seed stream runs two tiles ahead
+       of the edge stream for the rest of the frame, and a tile without seeds
+       cannot be sent as an empty packet.
+     - medium
+     - Start of frame on both streams, the tile index in seed bits 57:48, an
+       empty-tile marker, both streams dropped to the next start of frame
+       after a core reset, and a mismatch flagged.
+     - ``core_reset``, ``mismatch``
+   * - R6
+     - A seedless tile, or a node walled off by cost-255 edges, gives weight
+       0 to all entries and the weighted mean becomes 0/0.
+     - medium
+     - Cost 255 is an empty entry of weight 0, and such a node gets flow
+       (0, 0) and is counted in ZERO_NODES.
+     - model self-test; frame 01 in ``workload``; ``registers``
+   * - R7
+     - After idle the slices' drains queue on the collection and the fourth
+       slice's first sweep waits 2,304 cycles.
+     - medium
+     - The dispatch starts each tile at least 1,024 cycles after the
+       previous one.
+     - ``workload`` (starts from idle)
+   * - R8
+     - With symmetric blend weights, interpolating pixel row 55 needs node
+       row 27 of the tile above, which no memory keeps.
+     - medium
+     - The earlier tile has weight 1 on the first overlap row and column
+       (1, 3/4, 1/2, 1/4), so four stored rows suffice.
+     - every multi-tile frame compared beat by beat
+   * - R9
+     - Outlines sized on the synthesized netlist place at 56 to 61%, not 52%
+       and 54%.
+     - medium
+     - Utilization is measured on the final routed database and the outlines
+       are fixed at RTL freeze from the first full pass's routed area.
+     - first full pass (open)
+   * - R10
+     - The drop along a partition's M6 between the top's contacts is counted
+       at no level.
+     - medium
+     - The top drops to the partitions' M6 at every M8 crossing, and each
+       partition's IR run is fed only at those points.
+     - partition IR runs (open)
+   * - S1
+     - A core reset while a slice fits the last tile of frame k, with the
+       edges of frame k+1's first tile already accepted, makes the edge stream
+       drop to frame k+2 and the seed stream keep frame k+1, so every later
+       frame pairs edges with the previous frame's seeds. Both tile indices
+       are 0, so nothing is flagged.
+     - high
+     - Both streams carry the frame number (``s_edge_tuser[4:1]``, seed bits
+       61:58). After a core reset each stream drops to a start of frame, and
+       the one that is behind drops again until the numbers agree. Every seed
+       tile's number is compared.
+     - ``core_reset`` (reset one tile before a frame boundary)
+   * - S2
+     - The core's first configuration request after its reset is taken by the
+       APB side as the re-based toggle value and never answered, so
+       ``tready`` stays low.
+     - high
+     - The crossings carry levels, not toggles. A request stays high until it
+       is acknowledged and is answered after the other side's release, so
+       there is no toggle to re-base.
+     - ``both_resets`` (resets at minimum length in each cycle of a transfer)
+   * - S3
+     - After ``presetn`` alone the registers read their defaults while the
+       slices keep the old settings, and a later ``rst_n`` changes results
+       without a register write.
+     - medium
+     - The core takes its configuration after either reset and after each
+       write, and applies it from the next start of frame. Each slice takes it
+       with the first edge beat of a tile.
+     - ``apb_reset`` (frame 08 shows which threshold a frame used)
+
+Smaller points settled in the specification: ports keep accepting for the two
+cycles before the synchronised reset asserts and those beats are discarded,
+``m_flow_tvalid`` falls in mid-packet on a core reset, the round robin is not
+restarted by a start of frame, gated registers have their gate open during
+reset, the SRAM models return X after a cycle without chip enable, and the
+``irq`` events are named in the register map.

@@ -1,0 +1,370 @@
+Ravine-OFI implementation plan
+==============================
+
+Ravine-OFI is the dense optical-flow interpolator of the perception SoC. One
+block serves four 1080p60 cameras on a 960x540-node grid. It takes edge costs
+and seeds for 32x32-node tiles from the SoC's DMA, propagates geodesic cost
+from the seeds, fits a weighted affine model at every node and returns
+blended, 2x upsampled flow. It is built in ASAP7 at 891 MHz as three levels:
+four copies of one hardened slice, one hardened stitch partition and the top
+that holds them. The functional behaviour at the ports is given in the
+interface specification (doc/interface.rst). This document gives the
+partitioning, the schedule, the clocks, the budgets and the floorplan, and
+derives the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - SRAMs
+   * - top
+     - ``ofi_top``
+     - 1
+     - 9,000 of its own
+     - none
+   * - slice
+     - ``ofi_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 26,000
+     - 4x 256x128, 256x32, 256x34 for each fit lane
+   * - stitch
+     - ``ofi_stitch``
+     - 1 (``u_stitch``)
+     - 19,000
+     - 4x 256x128, 128x64
+
+The block holds about 132,000 cells and 29 SRAMs with one fit lane. The slice
+parameter ``FIT_LANES`` (1 or 2) is the sizing parameter. A second lane adds a
+fit datapath and a second 256x34 in every slice, 33 SRAMs in all. The counts
+measured at the first synthesis and the lane count chosen from them are
+recorded in `Cell counts`_.
+
+Tile rate and schedule
+----------------------
+
+A frame is cut into tiles of 32x32 nodes at a stride of 28, 35 columns by 20
+rows, 700 tiles a frame. Four cameras at 60 frames a second give 168,000
+tiles a second, 42,000 for each slice, so each slice has 21,214 cycles of
+891 MHz for a tile. A slice must finish a tile within 16,500 cycles, which is
+a load of 78% and leaves room for stalls on the output.
+
+.. list-table:: Slice schedule with one fit lane
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles
+   * - sweeps 1 to 3
+     - 1,024 nodes each at 2 cycles a node
+     - 6,144
+   * - sweep 4 and fit
+     - the fit follows the backward sweep two rows behind, 8 seed reads a
+       node, so the sweep waits for the fit
+     - 8,320
+   * - seed intake
+     - 256 seeds on one node are merged one a cycle
+     - at most 254
+   * - drain
+     - 1,024 results at one a cycle on ``cl_``, ahead of the next tile's
+       first sweep
+     - at most 1,024
+   * - fill, drain and reversals
+     - pipeline fill at each sweep reversal
+     - about 100
+   * - total
+     -
+     - at most 15,842
+
+The sweep loop sets the node rate. A node's new list passes a saturating
+cost add and a 16-into-8 merge with duplicate removal, and the next node's
+merge needs it two cycles later (2.244 ns), with one register inside the
+loop. The merge of the node's own list with its upper neighbour's (and the
+seeds in the first sweep) is done ahead in a second merge unit, outside the
+loop. Because the loop is a recursion over the raster, pipelining cannot
+shorten it beyond two cycles.
+
+Loading is hidden. A tile's edge costs are written into the 256x32 during the
+previous tile's fit, when the edge memory is idle, and a tile's seeds are
+written into the 256x34 once the previous fit has ended. Each edge beat
+carries 16 nodes, four words of the 256x32, so edge beats are accepted at
+one every four cycles while a slice loads: 256 cycles a tile, well inside the
+8,320 cycles of the fit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Level
+     - Macro
+     - Count
+     - Wrapper
+   * - seed lists
+     - slice
+     - ``fakeram_256x128``
+     - 4
+     - ``ofi_ram_256x128``
+   * - edge costs
+     - slice
+     - ``fakeram7_256x32``
+     - 1
+     - ``ofi_ram_256x32``
+   * - seeds
+     - slice
+     - ``fakeram7_256x34``
+     - 1 for each fit lane
+     - ``ofi_ram_256x34``
+   * - bottom overlap
+     - stitch
+     - ``fakeram_256x128``
+     - 4
+     - ``ofi_ram_256x128``
+   * - right overlap
+     - stitch
+     - ``fakeram7_128x64``
+     - 1
+     - ``ofi_ram_128x64``
+
+The list banks are indexed by row, bank ``y mod 4`` at address
+``32*(y div 4) + x``, so a node, its upper neighbour and the rows the fit
+writes two rows behind always fall in different banks. Each bank sees at most
+one read and one write for each node of a sweep.
+
+The macros have a single port, no write mask, a read 218 ps after the clock
+and typical timing views only. They carry a 10% derate in every corner, and
+every figure that rests on them is an estimate. The project's behavioural
+models (tb/macros) replace the kit's, which OR a write into the old word or
+are empty stubs. The models return X after a cycle without chip enable, and
+the RTL never uses read data from a cycle without a read.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Uncertainty
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 891 MHz (1.122 ns)
+     - 34 ps setup, 8 ps hold
+     - all logic but the APB registers
+   * - ``pclk``
+     - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - 34 ps setup, 8 ps hold
+     - APB registers
+
+``clk`` is six times the 148.5 MHz pixel clock. There are two modes. In
+``func`` the clocks run as above and ``scan_en`` is 0. In ``shift`` both clocks
+run at 100 MHz and ``scan_en`` is 1.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+passes a two-stage synchroniser in its own domain and acts synchronously.
+The reset synchronisers are the only registers without a reset of their own.
+Clock gates are held open during reset so that gated registers see it.
+
+The minimum reset lengths follow from what each reset must clear. The
+synchronised core reset asserts after at most two ``clk`` edges (2.2 ns) and
+clears every pipeline in one further cycle. The APB domain must see it through
+its own synchroniser, which takes up to three ``pclk`` edges (30 ns), to
+return the crossings to idle and to answer accesses with an error. The sum,
+33.4 ns, is rounded up to 40 ns for ``rst_n``. The APB reset needs two ``pclk``
+edges to assert, one ``pclk`` cycle of logic and three ``clk`` cycles for the
+core to see it (33.4 ns), and is held for 50 ns so that a pulse that starts
+just after a ``pclk`` edge still spans the synchroniser.
+
+The crossings are level four-phase handshakes. A request stays high with its
+data held until the acknowledge returns, and both return to 0 while either
+side is in reset. A request raised while the other side is in reset is
+answered after its release, so no request is lost and no toggle needs
+re-basing. Each handshake path is bounded by a maximum delay of one ``clk``
+period.
+
+Scan
+----
+
+Every register is scanned. Each partition has eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``). The top has nine: eight ``clk`` chains that pass through a
+top segment and the matching chain of each slice and the stitch, and one
+``pclk`` chain, so no chain mixes clocks. No chain ends on a synchroniser's
+first stage. Clock gates are ``ICGx2`` cells behind ``ofi_icg`` with their test
+enable on ``scan_en``. The scan ports stand in the RTL with their outputs tied
+low until the flow stitches the chains. The reset synchronisers are forced
+released while ``scan_en`` is high, so that shifting never clears a chain.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - sweep loop
+     - 2 cycles (2.244 ns) for cost add and merge, one register inside the
+       loop
+   * - dispatch
+     - every word of a beat written at most 5 edges after the pins accept
+       it: ingress register (edge 1), word 0 and the slice's staging register
+       (edge 2), words 1 to 3 (edges 3 to 5)
+   * - partition ports
+     - 60% outside (673 ps), 40% inside (449 ps)
+   * - SRAM read
+     - 218 ps after the clock plus 10% derate, registered before any
+       arithmetic
+   * - APB to core
+     - handshakes bounded by one ``clk`` period
+
+Top ports are registered in the top strip, so the stream budgets (450 ps for
+edge costs, 500 ps for seeds, 560 ps for flow, 4.5 ns for APB) close inside
+the top alone.
+
+Partition ports are registered on both sides, except ``dl_``, which the top's
+ingress register drives straight into the slices' SRAM write ports and
+staging registers. That path is the longest at the top. From the top strip to
+a lower slice it crosses an upper slice on M7 (about 170 um) and drops to M5
+in the channel. A single budget must fit both that route and the short route
+to an upper slice, since all four contexts share one slice abstract and one
+constraint set. The first budget therefore gives the outside 673 ps, enough for
+the ingress clock-to-output, about 170 um of buffered M7 and the drop, and the
+inside 449 ps for the pin-to-SRAM path and the SRAM's setup. The budgets are
+rebudgeted once from flat timing with extracted parasitics after the first
+assembly and then frozen.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.3:1 with the long side north. All three
+streams sit on the north edge in the DMA's order, ``s_edge_`` in the west part,
+``s_seed_`` in the middle and ``m_flow_`` in the east part above the stitch.
+APB, clocks, resets and scan enter on the west edge. A top strip under the
+north edge holds the ingress, dispatch, collection, egress and APB logic. The
+slices form a 2x2 group in the west part, the right pair mirrored about the
+vertical axis (``MY``), and the stitch takes the east column.
+
+.. code-block:: text
+
+    north: s_edge_ ............ s_seed_ ............ m_flow_
+    +-------------------------------------------------------+
+    | top strip: ingress, dispatch, collection, egress, APB |
+    +------------+--+------------+--+-----------------------+
+    |  u_slice0  |  |  u_slice1  |  |                       |
+    |    (R0)    |  |    (MY)    |  |       u_stitch        |
+    +------------+  +------------+  |                       |
+    |  12 um channel               |  |                       |
+    +------------+  +------------+  |                       |
+    |  u_slice2  |  |  u_slice3  |  |                       |
+    |    (R0)    |  |    (MY)    |  |                       |
+    +------------+--+------------+--+-----------------------+
+
+Outline estimates
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - slice
+     - 26,000 cells at about 0.13 um2 each (3,400 um2), plus scan (12%) and
+       growth in the flow (15%), plus 6,340 um2 of SRAM, at 52% is about
+       21,000 um2, about 155 x 136 um
+   * - stitch
+     - 2,500 um2 of cells with the same growth plus 5,980 um2 of SRAM at 54%
+       is about 17,400 um2, about 60 x 284 um
+   * - top
+     - about 400 x 312 um: two slices and a 12 um channel across
+       (322 um), a 12 um channel and the stitch column (about 72 um), and
+       two slices, a channel and a top strip of about 20 um down
+
+Utilization is the area of standard cells, taps and macros (no fill or decap)
+over the core area, measured by the project's script on the final routed
+database. Scan adds 11 to 13% of cell area and the flow 8 to 24% more, so
+outlines sized at 52% and 54% on the synthesized netlist would place at 56 to
+61%. The slice and stitch outlines are therefore fixed at RTL freeze from the
+first full pass's routed cell area.
+
+Pins and channels
+~~~~~~~~~~~~~~~~~
+
+Rent's rule, ``T = t * B^p`` (A Priori System-Level Interconnect Prediction,
+part 1, "Rent's rule"), with ``t`` about 3.5 terminals a cell and ``p`` about
+0.6 for random logic (Generalizations of the Rent Rule, section 2.1), would
+give a free partition of 26,000 cells about 1,560 terminals. The slice needs
+221 signal pins: 133 on ``dl_``, 35 on ``cl_``, 34 for configuration and
+status, and 19 for clock, reset and scan. It sits in Rent's region II, where
+the terminal count is fixed by the interface and the power law over-predicts
+(Generalizations of the Rent Rule, section 2.2), so the pin count is taken
+from the port list and not from the rule. At one pin every four M5 tracks
+(0.192 um) the 221 pins need 42 um of the slice's 155 um north edge, which
+leaves the pins room to spread over the middle of the edge, above the logic
+that reads them, with the clock pin at the centre.
+
+The lower slices' links cross the upper slices on M7. At one wire every
+second M7 track (0.128 um) the 221 wires of a lower slice need 28 um of the
+upper slice's width, below the M8 and M9 power straps. The 12 um channel
+between the pairs holds the drops from M7 to the lower slices' M5 pins and the
+repeaters, at most one for each of the 442 link signals of the two lower
+slices, about 60 um2 against 1,860 um2 of channel under each pair. Donath's
+estimate puts the average net of a Rent exponent of 0.6 at a few cell pitches
+even at 26,000 cells (A Priori System-Level Interconnect Prediction, part 1,
+"A priori wire length prediction"), so the slice's routing is set by the
+128-bit list paths between the banks and the merge units rather than by its
+random logic. The banks are placed around the sweep logic for that reason.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Inside a partition every SRAM is placed flush with the core edge, with its
+pins (all on one side, on M4) facing the logic that uses them and never
+another macro without a channel. Only ``R0`` and ``MY`` are used, which keep
+the pins on a horizontal layer. The slice's signal pins are all on its north
+edge on M5, with the clock pin at the centre so that the mirrored copies keep
+it in place.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and carry their grid up to M6, with power pins on
+M6. The top routes signals up to M7 and carries power on M8 and M9, joined to
+the partitions' M6 pins through M7. Static IR drop is shared 2.0% at the top
+and 1.0% in each partition, 3% in all, with SRAM estimates of 2.5 mW
+(256x128), 1.2 mW (256x32, 256x34) and 1.0 mW (128x64). The top's M8 straps
+drop to the partitions' M6 pins at every crossing, and each partition's own
+drop is computed with its supply fed only at those contact points, so that the
+drop along its M6 is counted at its level.
+
+The ``clk`` tree of the top runs from the west edge along the top strip to the
+five partition clock pins and the top's registers, and balances the
+partitions' insertion delay from their views. ``pclk`` has its own small tree
+near the west edge.
+
+Cell counts
+-----------
+
+The counts of the first synthesis, per level and per unit, are recorded in
+runs/ with the run that made them.
+
+Verification
+------------
+
+The reference model (model/) is bit-accurate to the interface specification
+and writes the expected data of the top bench (tests/cases/). The top bench
+(tb/ofi_tb.sv) is written from the specification, independently of the RTL,
+and runs under the sign-off command on RTL and netlists. Its sustained
+workload measures the tile interval (``FIGURE tile_cycles``) and gives the
+activity for power. The slices and the stitch are tested where they stand, by
+the top bench.
