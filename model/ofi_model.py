@@ -2,6 +2,7 @@
 """Bit-accurate reference model of Ravine-OFI (doc/interface.rst)."""
 
 import argparse
+import os
 import sys
 
 TILE = 32
@@ -60,6 +61,152 @@ def sweep_tile(edges, seeds, sweeps=SWEEPS):
                 cands += seed_entries[i]
             lists[i] = merge(cands)
     return lists
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def fit_node(x, y, lst, seeds, thresh):
+    W = X = Y = XX = XY = YY = 0
+    U = XU = YU = V = XV = YV = 0
+    for entry in lst:
+        cost = entry >> 8
+        if cost == 0xFF:
+            continue
+        w = 1 << (7 - (cost >> 5))
+        seed_x, seed_y, u, v = seeds[entry & 0xFF]
+        dx = seed_x - x
+        dy = seed_y - y
+        W += w
+        X += w * dx
+        Y += w * dy
+        XX += w * dx * dx
+        XY += w * dx * dy
+        YY += w * dy * dy
+        U += w * u
+        XU += w * dx * u
+        YU += w * dy * u
+        V += w * v
+        XV += w * dx * v
+        YV += w * dy * v
+
+    if W == 0:
+        return 0, 0, True, False
+
+    M1 = XX * YY - XY * XY
+    M2 = X * YY - XY * Y
+    M3 = X * XY - XX * Y
+    D = W * M1 - X * M2 + Y * M3
+    NU = U * M1 - XU * M2 + YU * M3
+    NV = V * M1 - XV * M2 + YV * M3
+    assert 0 <= D < 1 << 53 and abs(NU) < 1 << 64 and abs(NV) < 1 << 64
+
+    if D == 0 or D < thresh:
+        return (8 * U + W) // (2 * W), (8 * V + W) // (2 * W), False, True
+    return sat16((8 * NU + D) // (2 * D)), sat16((8 * NV + D) // (2 * D)), False, False
+
+
+def slice_tile(edges, seeds, thresh=4096):
+    lists = sweep_tile(edges, seeds)
+    results = []
+    n_zero = 0
+    n_fallback = 0
+    for i in range(NODES):
+        u, v, zero, fallback = fit_node(i % TILE, i // TILE, lists[i], seeds, thresh)
+        results.append((u, v))
+        n_zero += zero
+        n_fallback += fallback
+    return results, n_zero, n_fallback
+
+
+# stream encoding
+
+def edge_beat_data(edges, beat):
+    data = 0
+    for j in range(16):
+        data |= edges[16 * beat + j] << (8 * j)
+    return data
+
+
+def seed_word(x, y, u, v):
+    return x | (y << 5) | ((u & 0xFFF) << 10) | ((v & 0xFFF) << 22)
+
+
+def tile_streams(edges, seeds, tile_index, start_of_frame):
+    edge_beats = []
+    for beat in range(64):
+        tuser = 1 if start_of_frame and beat == 0 else 0
+        edge_beats.append((edge_beat_data(edges, beat), beat == 63, tuser))
+
+    seed_beats = []
+    if not seeds:
+        seed_beats.append(((1 << 63) | (tile_index << 48), True, int(start_of_frame)))
+    for index, (x, y, u, v) in enumerate(seeds):
+        tuser = 1 if start_of_frame and index == 0 else 0
+        data = seed_word(x, y, u, v) | (tile_index << 48)
+        seed_beats.append((data, index == len(seeds) - 1, tuser))
+    return edge_beats, seed_beats
+
+
+def list_word(lst):
+    word = 0
+    for k, entry in enumerate(lst):
+        word |= entry << (16 * k)
+    return word
+
+
+def result_word(u, v):
+    return ((v & 0xFFFF) << 16) | (u & 0xFFFF)
+
+
+def edge_line(beat):
+    data, last, user = beat
+    return f"{(int(last) << 133) | (user << 128) | data:034x}"
+
+
+def seed_line(beat):
+    data, last, user = beat
+    return f"{(int(last) << 65) | (user << 64) | data:017x}"
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_tile(folder, edges, seeds, thresh, tile_index=0):
+    os.makedirs(folder, exist_ok=True)
+    edge_beats, seed_beats = tile_streams(edges, seeds, tile_index, True)
+    write_lines(os.path.join(folder, "edge.hex"), [edge_line(beat) for beat in edge_beats])
+    write_lines(os.path.join(folder, "seed.hex"), [seed_line(beat) for beat in seed_beats])
+
+    words = [seed_word(*seed) for seed in seeds]
+    words += [0] * (256 - len(words))
+    write_lines(os.path.join(folder, "seedram.hex"), [f"{word:09x}" for word in words])
+
+    for sweep in range(1, SWEEPS + 1):
+        lists = sweep_tile(edges, seeds, sweeps=sweep)
+        write_lines(os.path.join(folder, f"sweep{sweep}.hex"),
+                    [f"{list_word(lst):032x}" for lst in lists])
+
+    results = []
+    flags = []
+    n_zero = 0
+    n_fallback = 0
+    for i in range(NODES):
+        u, v, zero, fallback = fit_node(i % TILE, i // TILE, lists[i], seeds, thresh)
+        results.append(f"{result_word(u, v):08x}")
+        flags.append(f"{int(fallback) << 1 | int(zero):x}")
+        n_zero += zero
+        n_fallback += fallback
+    write_lines(os.path.join(folder, "result.hex"), results)
+    write_lines(os.path.join(folder, "flags.hex"), flags)
+
+    info = [len(seeds), len(seed_beats), thresh, n_zero, n_fallback]
+    write_lines(os.path.join(folder, "info.hex"), [f"{value:08x}" for value in info])
+    return n_zero, n_fallback
 
 
 # self-test
@@ -124,11 +271,54 @@ def _selftest_sweep(failures):
     _check(failures, "sweep many seeds", lists[0], list(range(8)))
 
 
+def _selftest_fit(failures):
+    # u = -37 + 3*dx - 5*dy and v = 100 - 2*dx + 7*dy around node (10, 10)
+    seeds = [(10, 10, -37, 100), (12, 10, -31, 96), (10, 13, -52, 121),
+             (7, 8, -36, 92), (15, 2, 18, 34)]
+    plane = [0x0000, 0x2801, 0x4602, 0x6403, 0xE604] + [EMPTY] * 3
+    _check(failures, "fit plane", fit_node(10, 10, plane, seeds, 4096),
+           (-148, 400, False, False))
+
+    _check(failures, "fit zero weight", fit_node(3, 4, [EMPTY] * 8, [], 4096),
+           (0, 0, True, False))
+
+    # weights 128, 64 and 32 on a diagonal
+    seeds = [(5, 5, 10, -10), (7, 7, 20, -20), (9, 9, 40, -40)]
+    line = [0x0000, 0x2001, 0x4002] + [EMPTY] * 5
+    _check(failures, "fit collinear", fit_node(5, 5, line, seeds, 4096),
+           (69, -69, False, True))
+
+    # unit weights on a unit triangle give D = 1
+    seeds = [(0, 0, 4, 0), (1, 0, 8, -1), (0, 1, -4, -2)]
+    triangle = [0xE000, 0xE601, 0xFE02] + [EMPTY] * 5
+    _check(failures, "fit below threshold", fit_node(0, 0, triangle, seeds, 2),
+           (11, -4, False, True))
+    _check(failures, "fit at threshold", fit_node(0, 0, triangle, seeds, 1),
+           (16, 0, False, False))
+
+    # a steep plane seen from the far corner
+    seeds = [(0, 0, -2048, 2047), (1, 0, 2047, -2048), (0, 1, 2047, -2048)]
+    steep = [0x0000, 0x0001, 0x0002] + [EMPTY] * 5
+    _check(failures, "fit saturation", fit_node(31, 31, steep, seeds, 4096),
+           (32767, -32768, False, False))
+
+    # one seed on every node of a walled-off tile corner
+    edges = [0] * NODES
+    edges[TILE * 0 + 2] = 255
+    edges[TILE * 1 + 1] = 255
+    edges[TILE * 2 + 0] = 255
+    results, n_zero, n_fallback = slice_tile(edges, [(31, 31, 5, -5)])
+    _check(failures, "slice counts", (n_zero, n_fallback), (6, NODES - 6))
+    _check(failures, "slice corner", results[0], (0, 0))
+    _check(failures, "slice mean", results[TILE * 3 + 3], (20, -20))
+
+
 def selftest():
     failures = []
     _selftest_merge(failures)
     _selftest_add(failures)
     _selftest_sweep(failures)
+    _selftest_fit(failures)
     if failures:
         print(f"selftest: {len(failures)} failed")
         return 1
@@ -136,14 +326,65 @@ def selftest():
     return 0
 
 
+TILE_FILES = """
+files written to DIR, one value a line in hex:
+  edge.hex      64 edge beats, {2'b0, tlast, tuser[4:0], tdata[127:0]}
+  seed.hex      seed beats (or the empty-tile marker), {2'b0, tlast, tuser, tdata[63:0]}
+  seedram.hex   256 words of the seed SRAM, seed[33:0] at its seed index, 0 past the last
+  sweepN.hex    1024 lists after sweep N (1 to 4), raster order, entry k in bits 16k+15:16k
+  result.hex    1024 results in raster order, {v[15:0], u[15:0]} as cl_data
+  flags.hex     1024 digits, bit 0 weights summed to 0, bit 1 weighted mean used
+  info.hex      seeds, seed beats, FIT_THRESH, zero-weight nodes, fallback nodes
+The tile index in the seed beats is 0 with --seed and the tile's own with --frame.
+"""
+
+
+def tile_command(args):
+    import gen_cases
+
+    if args.frame is not None:
+        case = gen_cases.build_frame(args.frame)
+        edges, seeds = case["tiles"][args.tile]
+        thresh = case["thresh"] if args.thresh is None else args.thresh
+        tile_index = args.tile
+    else:
+        rng = gen_cases.random.Random(args.seed)
+        edges, seeds = gen_cases.random_tile(rng, costs=args.costs, counts=args.seeds,
+                                             kind=args.flow, walls=args.walls)
+        thresh = gen_cases.DEFAULT_THRESH if args.thresh is None else args.thresh
+        tile_index = 0
+    n_zero, n_fallback = write_tile(args.out, edges, seeds, thresh, tile_index)
+    print(f"tile: {len(seeds)} seeds, {n_zero} zero-weight, {n_fallback} fallback, "
+          f"written to {args.out}")
+    return 0
+
+
 def main(argv=None):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Ravine-OFI reference model")
     commands = parser.add_subparsers(dest="command", required=True)
     commands.add_parser("selftest", help="run the model's own checks")
-    args = parser.parse_args(argv)
 
+    tile = commands.add_parser(
+        "tile", help="write one tile's stimulus and expected slice results",
+        description="Writes one tile's stimulus and expected slice results.",
+        epilog=TILE_FILES, formatter_class=argparse.RawDescriptionHelpFormatter)
+    tile.add_argument("--out", required=True, metavar="DIR")
+    source = tile.add_mutually_exclusive_group(required=True)
+    source.add_argument("--seed", type=int, help="generator seed of a random tile")
+    source.add_argument("--frame", type=int, help="take the tile from this frame case")
+    tile.add_argument("--tile", type=int, default=0, help="tile of the frame case")
+    tile.add_argument("--costs", type=int, nargs=2, default=(0, 40), metavar=("LOW", "HIGH"))
+    tile.add_argument("--seeds", type=int, nargs=2, default=(20, 60), metavar=("LOW", "HIGH"))
+    tile.add_argument("--walls", type=float, default=0.0, help="share of nodes of cost 255")
+    tile.add_argument("--flow", choices=("smooth", "random"), default="smooth")
+    tile.add_argument("--thresh", type=lambda text: int(text, 0), help="FIT_THRESH")
+
+    args = parser.parse_args(argv)
     if args.command == "selftest":
         return selftest()
+    if args.command == "tile":
+        return tile_command(args)
     return 0
 
 
