@@ -120,6 +120,95 @@ def slice_tile(edges, seeds, thresh=4096):
     return results, n_zero, n_fallback
 
 
+def tile_bounds(width, height, cols, rows, n):
+    tr, tc = divmod(n, cols)
+    x0 = STRIDE * tc
+    y0 = STRIDE * tr
+    x1 = width - 1 if tc == cols - 1 else x0 + STRIDE - 1
+    y1 = height - 1 if tr == rows - 1 else y0 + STRIDE - 1
+    return x0, x1, y0, y1
+
+
+def tile_place(width, height, cols, rows, n):
+    tr, tc = divmod(n, cols)
+    x0, x1, y0, y1 = tile_bounds(width, height, cols, rows, n)
+    place = int(n == 0)
+    place |= int(tr == 0) << 1
+    place |= int(tc == 0) << 2
+    place |= int(tr == rows - 1) << 3
+    place |= int(tc == cols - 1) << 4
+    place |= tc << 5
+    place |= (x1 - x0 + 1) << 11
+    place |= (y1 - y0 + 1) << 17
+    return place
+
+
+def blend(earlier, later, k):
+    return tuple(((4 - k) * a + k * b + 2) >> 2 for a, b in zip(earlier, later))
+
+
+def stitch_frame(width, height, cols, rows, tile_results):
+    horizontal = []
+    beats = []
+    for n in range(cols * rows):
+        tr, tc = divmod(n, cols)
+        result = tile_results[n]
+
+        # left overlap with the raw result of the previous tile
+        g = list(result)
+        if tc > 0:
+            left = tile_results[n - 1]
+            for r in range(TILE):
+                for c in range(4):
+                    g[TILE * r + c] = blend(left[TILE * r + STRIDE + c], result[TILE * r + c], c)
+        horizontal.append(g)
+
+        # top overlap with the blended tile above
+        f = list(g)
+        if tr > 0:
+            above = horizontal[n - cols]
+            for r in range(4):
+                for c in range(TILE):
+                    f[TILE * r + c] = blend(above[TILE * (STRIDE + r) + c], g[TILE * r + c], r)
+
+        # 2x upsampling, clamped at the frame edge
+        x0, x1, y0, y1 = tile_bounds(width, height, cols, rows, n)
+
+        def node(x, y):
+            x = min(x, width - 1)
+            y = min(y, height - 1)
+            return f[TILE * (y - y0) + (x - x0)]
+
+        block = []
+        for pixel_y in range(2 * y0, 2 * y1 + 2):
+            y = pixel_y // 2
+            row = []
+            for x in range(x0, x1 + 1):
+                here = node(x, y)
+                right = node(x + 1, y)
+                if pixel_y % 2 == 0:
+                    row.append(here)
+                    row.append(tuple((a + b + 1) >> 1 for a, b in zip(here, right)))
+                else:
+                    below = node(x, y + 1)
+                    corner = node(x + 1, y + 1)
+                    row.append(tuple((a + b + 1) >> 1 for a, b in zip(here, below)))
+                    row.append(tuple((a + b + c + d + 2) >> 2
+                                     for a, b, c, d in zip(here, right, below, corner)))
+            for k in range(0, len(row), 4):
+                block.append(sum(result_word(u, v) << (32 * j)
+                                 for j, (u, v) in enumerate(row[k:k + 4])))
+
+        for k, data in enumerate(block):
+            beats.append((data, k == len(block) - 1, int(n == 0 and k == 0)))
+    return beats
+
+
+def flow_line(beat):
+    data, last, user = beat
+    return f"{(int(last) << 129) | (user << 128) | data:033x}"
+
+
 # stream encoding
 
 def edge_beat_data(edges, beat):
@@ -313,12 +402,54 @@ def _selftest_fit(failures):
     _check(failures, "slice mean", results[TILE * 3 + 3], (20, -20))
 
 
+def _pixels(beat):
+    data = beat[0]
+    words = [(data >> (32 * k)) & 0xFFFFFFFF for k in range(4)]
+    return ([((word & 0xFFFF) ^ 0x8000) - 0x8000 for word in words],
+            [((word >> 16) ^ 0x8000) - 0x8000 for word in words])
+
+
+def _selftest_stitch(failures):
+    # one 2x2-node frame, so every clamp is used
+    result = [(999, -999)] * NODES
+    for i, value in ((0, (0, -1)), (1, (4, -4)), (TILE, (8, -8)), (TILE + 1, (13, -13))):
+        result[i] = value
+    beats = stitch_frame(2, 2, 1, 1, [result])
+    _check(failures, "upsample beats", len(beats), 4)
+    _check(failures, "upsample flags", [beat[1:] for beat in beats],
+           [(False, 1), (False, 0), (False, 0), (True, 0)])
+    _check(failures, "upsample u", [_pixels(beat)[0] for beat in beats],
+           [[0, 2, 4, 4], [4, 6, 9, 9], [8, 11, 13, 13], [8, 11, 13, 13]])
+    _check(failures, "upsample v", [_pixels(beat)[1] for beat in beats],
+           [[-1, -2, -4, -4], [-4, -6, -8, -8], [-8, -10, -13, -13], [-8, -10, -13, -13]])
+
+    # blends of a constant tile into a zero tile
+    first = [(100, -100)] * NODES
+    second = [(0, 0)] * NODES
+    beats = stitch_frame(60, 4, 2, 1, [first, second])
+    _check(failures, "left blend beats", len(beats), 8 * 14 + 8 * 16)
+    _check(failures, "left blend", _pixels(beats[112]), ([100, 88, 75, 63], [-100, -87, -75, -62]))
+    _check(failures, "left blend last", beats[111][1] and beats[-1][1], True)
+
+    beats = stitch_frame(32, 60, 1, 2, [first, second])
+    _check(failures, "top blend beats", len(beats), 56 * 16 + 64 * 16)
+    _check(failures, "top blend row 28", _pixels(beats[56 * 16]), ([100] * 4, [-100] * 4))
+    _check(failures, "top blend row 28.5", _pixels(beats[57 * 16]), ([88] * 4, [-87] * 4))
+    _check(failures, "top blend row 29", _pixels(beats[58 * 16]), ([75] * 4, [-75] * 4))
+
+    _check(failures, "place", tile_place(960, 540, 35, 20, 699),
+           1 << 3 | 1 << 4 | 34 << 5 | 8 << 11 | 8 << 17)
+    _check(failures, "place first", tile_place(960, 540, 35, 20, 0),
+           0b00111 | 28 << 11 | 28 << 17)
+
+
 def selftest():
     failures = []
     _selftest_merge(failures)
     _selftest_add(failures)
     _selftest_sweep(failures)
     _selftest_fit(failures)
+    _selftest_stitch(failures)
     if failures:
         print(f"selftest: {len(failures)} failed")
         return 1
@@ -359,6 +490,71 @@ def tile_command(args):
     return 0
 
 
+STITCH_FILES = """
+files written to DIR, one value a line in hex:
+  result.hex    1024 results of every tile in tile order, {v[15:0], u[15:0]} as sx_data
+  place.hex     sx_tile[22:0] of every tile in tile order
+  flow.hex      expected beats at fo_, {2'b0, last, user, data[127:0]}
+  info.hex      tiles, flow beats, FRAME_SIZE, TILE_GRID
+With --seed the tile results are random: 'full' covers the whole 16-bit range,
+'smooth' is a slowly varying field.
+"""
+
+
+def random_results(rng, kind):
+    if kind == "full":
+        return [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(NODES)]
+    base_u = rng.randint(-20000, 20000)
+    base_v = rng.randint(-20000, 20000)
+    slopes = [rng.randint(-100, 100) for _ in range(4)]
+    results = []
+    for i in range(NODES):
+        x = i % TILE
+        y = i // TILE
+        u = base_u + slopes[0] * x + slopes[1] * y + rng.randint(-50, 50)
+        v = base_v + slopes[2] * x + slopes[3] * y + rng.randint(-50, 50)
+        results.append((u, v))
+    return results
+
+
+def write_stitch(folder, width, height, cols, rows, tile_results):
+    os.makedirs(folder, exist_ok=True)
+    lines = []
+    for results in tile_results:
+        lines += [f"{result_word(u, v):08x}" for u, v in results]
+    write_lines(os.path.join(folder, "result.hex"), lines)
+
+    tiles = cols * rows
+    write_lines(os.path.join(folder, "place.hex"),
+                [f"{tile_place(width, height, cols, rows, n):06x}" for n in range(tiles)])
+
+    beats = stitch_frame(width, height, cols, rows, tile_results)
+    write_lines(os.path.join(folder, "flow.hex"), [flow_line(beat) for beat in beats])
+
+    info = [tiles, len(beats), (height << 16) | width, (rows << 8) | cols]
+    write_lines(os.path.join(folder, "info.hex"), [f"{value:08x}" for value in info])
+    return len(beats)
+
+
+def stitch_command(args):
+    import gen_cases
+
+    if args.frame is not None:
+        case = gen_cases.build_frame(args.frame)
+        width, height = case["width"], case["height"]
+        cols, rows = case["cols"], case["rows"]
+        tile_results = [slice_tile(edges, seeds, case["thresh"])[0]
+                        for edges, seeds in case["tiles"]]
+    else:
+        width, height, cols, rows = args.width, args.height, args.cols, args.rows
+        rng = gen_cases.random.Random(args.seed)
+        tile_results = [random_results(rng, args.results) for _ in range(cols * rows)]
+    beats = write_stitch(args.out, width, height, cols, rows, tile_results)
+    print(f"stitch: {cols}x{rows} tiles, {width}x{height} nodes, {beats} flow beats, "
+          f"written to {args.out}")
+    return 0
+
+
 def main(argv=None):
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Ravine-OFI reference model")
@@ -380,11 +576,27 @@ def main(argv=None):
     tile.add_argument("--flow", choices=("smooth", "random"), default="smooth")
     tile.add_argument("--thresh", type=lambda text: int(text, 0), help="FIT_THRESH")
 
+    stitch = commands.add_parser(
+        "stitch", help="write a frame's tile results and the expected stitch output",
+        description="Writes a frame's tile results and the expected stitch output.",
+        epilog=STITCH_FILES, formatter_class=argparse.RawDescriptionHelpFormatter)
+    stitch.add_argument("--out", required=True, metavar="DIR")
+    source = stitch.add_mutually_exclusive_group(required=True)
+    source.add_argument("--seed", type=int, help="generator seed of random tile results")
+    source.add_argument("--frame", type=int, help="run the slice model on this frame case")
+    stitch.add_argument("--width", type=int, default=960, help="FRAME_WIDTH")
+    stitch.add_argument("--height", type=int, default=540, help="FRAME_HEIGHT")
+    stitch.add_argument("--cols", type=int, default=35, help="TILE_COLS")
+    stitch.add_argument("--rows", type=int, default=20, help="TILE_ROWS")
+    stitch.add_argument("--results", choices=("full", "smooth"), default="full")
+
     args = parser.parse_args(argv)
     if args.command == "selftest":
         return selftest()
     if args.command == "tile":
         return tile_command(args)
+    if args.command == "stitch":
+        return stitch_command(args)
     return 0
 
 
