@@ -60,6 +60,10 @@ def random_tile(rng, costs=(0, 40), counts=(20, 60), kind="smooth", walls=0.0, c
 
 
 def frame(width, height, cols, rows, tiles, thresh=DEFAULT_THRESH):
+    assert model.STRIDE * (cols - 1) < width <= model.STRIDE * cols + 4
+    assert model.STRIDE * (rows - 1) < height <= model.STRIDE * rows + 4
+    assert width % 2 == 0 and width <= 1020 and 1 <= cols <= 36 and 1 <= rows <= 20
+    assert len(tiles) == cols * rows
     return {"width": width, "height": height, "cols": cols, "rows": rows,
             "thresh": thresh, "tiles": tiles}
 
@@ -160,3 +164,53 @@ def build_frame(number):
 
 
 FRAME_NUMBERS = range(9)
+
+
+def check_special(number, case):
+    # the frame's purpose must show in the model's counts
+    if number != 1:
+        return
+    counts = [model.slice_tile(edges, seeds, case["thresh"]) for edges, seeds in case["tiles"]]
+    assert all(count[1] + count[2] == model.NODES for count in counts[0:2])
+    assert counts[2][1] == model.NODES
+    assert counts[3][1] > 0 and counts[3][2] == 0
+    assert counts[4][1] + counts[4][2] == model.NODES
+    saturated = sum(32767 in result or -32768 in result for result in counts[5][0])
+    assert saturated > 0 and counts[5][2] > 0
+
+
+def write_frame(number, case, folder):
+    edge_beats, seed_beats = model.frame_streams(case)
+    flow_beats, n_zero, n_fallback = model.run_frame(case)
+    stem = os.path.join(folder, f"frame_{number:02d}")
+    model.write_lines(stem + ".edge.hex", [model.edge_line(beat) for beat in edge_beats])
+    model.write_lines(stem + ".seed.hex", [model.seed_line(beat) for beat in seed_beats])
+    model.write_lines(stem + ".flow.hex", [model.flow_line(beat) for beat in flow_beats])
+
+    info = [len(edge_beats), len(seed_beats), len(flow_beats),
+            (case["height"] << 16) | case["width"], (case["rows"] << 8) | case["cols"],
+            case["thresh"], n_zero, n_fallback, len(case["tiles"])]
+    model.write_lines(stem + ".info.hex", [f"{value:08x}" for value in info])
+    return info
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    total = 0
+    for number in FRAME_NUMBERS:
+        case = build_frame(number)
+        check_special(number, case)
+        info = write_frame(number, case, CASES)
+        size = sum(os.path.getsize(os.path.join(CASES, f"frame_{number:02d}.{kind}.hex"))
+                   for kind in ("edge", "seed", "flow", "info"))
+        total += size
+        print(f"frame {number:02d}: {case['cols']}x{case['rows']} tiles, "
+              f"{case['width']}x{case['height']} nodes, {info[0]} edge, {info[1]} seed, "
+              f"{info[2]} flow beats, {info[6]} zero-weight, {info[7]} fallback, "
+              f"{size} bytes")
+    print(f"total {total} bytes in {CASES}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -238,6 +238,30 @@ def tile_streams(edges, seeds, tile_index, start_of_frame):
     return edge_beats, seed_beats
 
 
+def frame_streams(frame):
+    edge_beats = []
+    seed_beats = []
+    for n, (edges, seeds) in enumerate(frame["tiles"]):
+        tile_edges, tile_seeds = tile_streams(edges, seeds, n, n == 0)
+        edge_beats += tile_edges
+        seed_beats += tile_seeds
+    return edge_beats, seed_beats
+
+
+def run_frame(frame):
+    tile_results = []
+    n_zero = 0
+    n_fallback = 0
+    for edges, seeds in frame["tiles"]:
+        results, zero, fallback = slice_tile(edges, seeds, frame["thresh"])
+        tile_results.append(results)
+        n_zero += zero
+        n_fallback += fallback
+    beats = stitch_frame(frame["width"], frame["height"], frame["cols"], frame["rows"],
+                         tile_results)
+    return beats, n_zero, n_fallback
+
+
 def list_word(lst):
     word = 0
     for k, entry in enumerate(lst):
@@ -443,6 +467,24 @@ def _selftest_stitch(failures):
            0b00111 | 28 << 11 | 28 << 17)
 
 
+def _selftest_streams(failures):
+    seeds = [(3, 1, -1, 5), (4, 1, 2047, -2048)]
+    frame = {"width": 60, "height": 32, "cols": 2, "rows": 1, "thresh": 4096,
+             "tiles": [(list(range(256)) * 4, seeds), ([7] * NODES, [])]}
+    edge_beats, seed_beats = frame_streams(frame)
+    _check(failures, "edge beats", len(edge_beats), 128)
+    _check(failures, "edge beat 0", edge_beats[0],
+           (0x0F0E0D0C0B0A09080706050403020100, False, 1))
+    _check(failures, "edge flags", [beat[1:] for beat in edge_beats[62:66]],
+           [(False, 0), (True, 0), (False, 0), (False, 0)])
+    _check(failures, "seed beats", seed_beats,
+           [(3 | 1 << 5 | 0xFFF << 10 | 5 << 22, False, 1),
+            (4 | 1 << 5 | 0x7FF << 10 | 0x800 << 22, True, 0),
+            (1 << 63 | 1 << 48, True, 0)])
+    _check(failures, "seed line", seed_line(seed_beats[2]), "28001000000000000")
+    _check(failures, "edge line", edge_line(edge_beats[63])[:2], "20")
+
+
 def selftest():
     failures = []
     _selftest_merge(failures)
@@ -450,6 +492,7 @@ def selftest():
     _selftest_sweep(failures)
     _selftest_fit(failures)
     _selftest_stitch(failures)
+    _selftest_streams(failures)
     if failures:
         print(f"selftest: {len(failures)} failed")
         return 1
