@@ -200,13 +200,8 @@ def stitch_frame(width, height, cols, rows, tile_results):
                                  for j, (u, v) in enumerate(row[k:k + 4])))
 
         for k, data in enumerate(block):
-            beats.append((data, k == len(block) - 1, int(n == 0 and k == 0)))
+            beats.append((data, int(k == len(block) - 1), int(n == 0 and k == 0)))
     return beats
-
-
-def flow_line(beat):
-    data, last, user = beat
-    return f"{(int(last) << 129) | (user << 128) | data:033x}"
 
 
 # stream encoding
@@ -226,15 +221,15 @@ def tile_streams(edges, seeds, tile_index, start_of_frame):
     edge_beats = []
     for beat in range(64):
         tuser = 1 if start_of_frame and beat == 0 else 0
-        edge_beats.append((edge_beat_data(edges, beat), beat == 63, tuser))
+        edge_beats.append((edge_beat_data(edges, beat), int(beat == 63), tuser))
 
     seed_beats = []
     if not seeds:
-        seed_beats.append(((1 << 63) | (tile_index << 48), True, int(start_of_frame)))
+        seed_beats.append(((1 << 63) | (tile_index << 48), 1, int(start_of_frame)))
     for index, (x, y, u, v) in enumerate(seeds):
         tuser = 1 if start_of_frame and index == 0 else 0
         data = seed_word(x, y, u, v) | (tile_index << 48)
-        seed_beats.append((data, index == len(seeds) - 1, tuser))
+        seed_beats.append((data, int(index == len(seeds) - 1), tuser))
     return edge_beats, seed_beats
 
 
@@ -275,12 +270,17 @@ def result_word(u, v):
 
 def edge_line(beat):
     data, last, user = beat
-    return f"{(int(last) << 133) | (user << 128) | data:034x}"
+    return f"{(last << 133) | (user << 128) | data:034x}"
 
 
 def seed_line(beat):
     data, last, user = beat
-    return f"{(int(last) << 65) | (user << 64) | data:017x}"
+    return f"{(last << 65) | (user << 64) | data:017x}"
+
+
+def flow_line(beat):
+    data, last, user = beat
+    return f"{(last << 129) | (user << 128) | data:033x}"
 
 
 def write_lines(path, lines):
@@ -441,7 +441,7 @@ def _selftest_stitch(failures):
     beats = stitch_frame(2, 2, 1, 1, [result])
     _check(failures, "upsample beats", len(beats), 4)
     _check(failures, "upsample flags", [beat[1:] for beat in beats],
-           [(False, 1), (False, 0), (False, 0), (True, 0)])
+           [(0, 1), (0, 0), (0, 0), (1, 0)])
     _check(failures, "upsample u", [_pixels(beat)[0] for beat in beats],
            [[0, 2, 4, 4], [4, 6, 9, 9], [8, 11, 13, 13], [8, 11, 13, 13]])
     _check(failures, "upsample v", [_pixels(beat)[1] for beat in beats],
@@ -453,7 +453,7 @@ def _selftest_stitch(failures):
     beats = stitch_frame(60, 4, 2, 1, [first, second])
     _check(failures, "left blend beats", len(beats), 8 * 14 + 8 * 16)
     _check(failures, "left blend", _pixels(beats[112]), ([100, 88, 75, 63], [-100, -87, -75, -62]))
-    _check(failures, "left blend last", beats[111][1] and beats[-1][1], True)
+    _check(failures, "left blend last", beats[111][1] and beats[-1][1], 1)
 
     beats = stitch_frame(32, 60, 1, 2, [first, second])
     _check(failures, "top blend beats", len(beats), 56 * 16 + 64 * 16)
@@ -476,7 +476,7 @@ def _selftest_streams(failures):
     _check(failures, "edge beat 0", edge_beats[0],
            (0x0F0E0D0C0B0A09080706050403020100, False, 1))
     _check(failures, "edge flags", [beat[1:] for beat in edge_beats[62:66]],
-           [(False, 0), (True, 0), (False, 0), (False, 0)])
+           [(0, 0), (1, 0), (0, 0), (0, 0)])
     _check(failures, "seed beats", seed_beats,
            [(3 | 1 << 5 | 0xFFF << 10 | 5 << 22, False, 1),
             (4 | 1 << 5 | 0x7FF << 10 | 0x800 << 22, True, 0),
@@ -509,7 +509,8 @@ files written to DIR, one value a line in hex:
   result.hex    1024 results in raster order, {v[15:0], u[15:0]} as cl_data
   flags.hex     1024 digits, bit 0 weights summed to 0, bit 1 weighted mean used
   info.hex      seeds, seed beats, FIT_THRESH, zero-weight nodes, fallback nodes
-The tile index in the seed beats is 0 with --seed and the tile's own with --frame.
+Start of frame is set on the first beat of both streams. The tile index in the
+seed beats is 0 with --seed and the tile's own with --frame.
 """
 
 
