@@ -1,0 +1,123 @@
+module ofi_stitch_upsample (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // node rows
+  input  logic          copy_pair,
+  output logic          pair_done,
+  input  logic [1023:0] prev_row,
+  input  logic [1023:0] cur_row,
+  input  logic [5:0]    cur_count,
+  input  logic [4:0]    prev_y,
+  input  logic [16:0]   prev_place,
+
+  // column sums of one beat, 17 bits each: {v, u} of nodes 2k, 2k+1, 2k+2
+  input  logic          beat_ready,
+  output logic          beat_valid,
+  output logic [101:0]  beat_sums,
+  output logic          beat_last,
+  output logic          beat_user,
+  output logic          beat_final
+);
+
+  logic       active;
+  logic       odd;
+  logic [3:0] beat;
+  logic [3:0] next_beat;
+  logic [3:0] last_beat;
+  logic [5:0] width;
+  logic [5:0] height;
+  logic       last_pair;
+  logic       clamp_x;
+  logic       clamp_y;
+  logic       use_cur;
+  logic       data_ready;
+  logic       issue;
+
+  assign width = prev_place[10:5];
+  assign height = prev_place[16:11];
+  assign last_beat = width[4:1] - 4'd1;
+  assign last_pair = ({1'b0, prev_y} == height - 6'd1);
+
+  // frame edges repeat the last node
+  assign clamp_x = prev_place[4] & (beat == last_beat);
+  assign clamp_y = prev_place[3] & last_pair;
+
+  // odd pixel rows follow the current row as it fills
+  assign use_cur = odd & ~clamp_y;
+  assign data_ready = ~use_cur | cur_count[5] | (cur_count > {1'b0, beat, 1'b0} + 6'd2);
+  assign issue = active & beat_ready & data_ready;
+  assign pair_done = ~active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      odd <= 1'b0;
+      beat <= 4'd0;
+    end else if (copy_pair) begin
+      active <= 1'b1;
+      odd <= 1'b0;
+      beat <= 4'd0;
+    end else if (issue) begin
+      if (beat == last_beat) begin
+        beat <= 4'd0;
+        odd <= 1'b1;
+        if (odd) begin
+          active <= 1'b0;
+        end
+      end else begin
+        beat <= beat + 4'd1;
+      end
+    end
+  end
+
+  // three nodes of the upper row and of the lower row
+  logic [31:0] upper [3];
+  logic [31:0] lower [3];
+  logic [31:0] cur_next;
+  logic [16:0] sum_u [3];
+  logic [16:0] sum_v [3];
+
+  assign next_beat = beat + 4'd1;
+
+  always_comb begin
+    upper[0] = prev_row[64 * beat +: 32];
+    upper[1] = prev_row[64 * beat + 32 +: 32];
+    upper[2] = prev_row[64 * next_beat +: 32];
+    cur_next = cur_row[64 * next_beat +: 32];
+    if (clamp_x) begin
+      upper[2] = upper[1];
+    end
+    lower = upper;
+    if (use_cur) begin
+      lower[0] = cur_row[64 * beat +: 32];
+      lower[1] = cur_row[64 * beat + 32 +: 32];
+      lower[2] = clamp_x ? lower[1] : cur_next;
+    end
+    for (int node = 0; node < 3; node++) begin
+      sum_u[node] = {upper[node][15], upper[node][15:0]} + {lower[node][15], lower[node][15:0]};
+      sum_v[node] = {upper[node][31], upper[node][31:16]} + {lower[node][31], lower[node][31:16]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (beat_ready) begin
+      beat_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_ready) begin
+      for (int node = 0; node < 3; node++) begin
+        beat_sums[34 * node +: 17] <= sum_u[node];
+        beat_sums[34 * node + 17 +: 17] <= sum_v[node];
+      end
+      beat_last <= odd & (beat == last_beat) & last_pair;
+      beat_user <= prev_place[0] & (prev_y == 5'd0) & ~odd & (beat == 4'd0);
+      beat_final <= odd & (beat == last_beat) & last_pair & prev_place[3] & prev_place[4];
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+# stitch unit testbench in Verilator; run from this folder with 'make'
+
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/stitch
+VECTORS := $(BUILD)/vectors
+BENCH := $(BUILD)/verilator/tb_stitch
+FRAMES := 3x2 2x2 1x1 row 3x2s
+SEEDS := 1 2 3
+LOADS := "+gap=0 +stall=0" "+gap=30 +stall=30" "+gap=0 +stall=60" "+gap=70 +stall=10" "+gap=5 +stall=90"
+
+.PHONY: all vectors bench run clean
+
+all: run
+
+vectors: $(VECTORS)/info.hex
+
+$(VECTORS)/info.hex: gen_vectors.py $(ROOT)/model/ofi_model.py
+	python3 gen_vectors.py --out $(VECTORS) $(FRAMES)
+
+bench: $(BENCH)
+
+$(BENCH): stitch.f tb_stitch.sv $(wildcard $(ROOT)/rtl/stitch/*.sv)
+	cd $(ROOT) && verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD \
+	  --top-module tb_stitch -f tb/unit/stitch/stitch.f --Mdir $(BUILD)/verilator -o tb_stitch
+
+run: vectors bench
+	@set -e; for seed in $(SEEDS); do for load in $(LOADS); do \
+	  echo "seed $$seed $$load"; \
+	  $(BENCH) +vectors=$(VECTORS) $$load +verilator+seed+$$seed | tee $(BUILD)/last.log | grep -E 'checked|PASS'; \
+	  grep -q '^PASS' $(BUILD)/last.log; \
+	done; done
+
+clean:
+	rm -rf $(BUILD)/verilator $(VECTORS)
