@@ -1,0 +1,8 @@
+tb/macros/fakeram7_256x34.v
+rtl/common/ofi_ram_256x34.sv
+rtl/slice/ofi_fit_sums.sv
+rtl/slice/ofi_fit_solve.sv
+rtl/slice/ofi_div_flow.sv
+rtl/slice/ofi_fit_queue.sv
+rtl/slice/ofi_fit.sv
+tb/unit/fit/tb_fit.sv
