@@ -65,13 +65,18 @@ module ofi_stitch_blend (
     .mixed   (horizontal)
   );
 
-  // vertical blend in stage 4
+  // vertical blend in stage 4, with the node of the row above picked in stage 3
   logic [2:0]  top_weight;
   logic [31:0] top_node;
   logic [31:0] vertical;
 
   assign top_weight = (stage_place[4][1] || stage_y[4][4:2] != 3'd0) ? 3'd4 : {1'b0, stage_y[4][1:0]};
-  assign top_node = top_side[32 * stage_x[4][2:0] +: 32];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      top_node <= top_side[32 * stage_x[3][2:0] +: 32];
+    end
+  end
 
   ofi_stitch_mix u_vertical (
     .earlier (top_node),
