@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.ONESHELL:
+
+LEVELS := ofi_slice ofi_stitch ofi_top
+PARTITIONS := ofi_slice ofi_stitch
+
+# at most 6 threads in all: one run at 6, or two at 3 (make -j2)
+THREADS ?= 3
+
+include tools/tools.mk
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# sources
+ofi_slice_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
+ofi_stitch_RTL := $(sort $(wildcard rtl/common/*.sv rtl/stitch/*.sv))
+ofi_top_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/stitch/*.sv rtl/top/*.sv))
+ofi_slice_PARAMETERS := FIT_LANES=1
+ofi_top_BLACKBOXES := ofi_slice ofi_stitch
+
+# constraints, or a scratch file until they exist
+level_sdc = $(firstword $(wildcard constraints/$(1).func.sdc) build/$(1)/scratch.sdc)
+
+# slow corner in three flavours, memories last
+SS_LIBS := $(foreach vt,LVT RVT SLVT, \
+  $(wildcard $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz) \
+  $(wildcard $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+  $(wildcard $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(wildcard $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MEMORIES := fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64
+MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(KIT_LIB)/$(memory).lib)
+LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MEMORIES),$(KIT)/lef/$(memory).lef)
+
+# flops only with a scan twin (DFFHQN to SDFH), no latches; the platform's own bars stay
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# a stage is redone when the content of its inputs changes: each stamp's name
+# carries a hash of the files and words that the stage reads, and of the
+# stamp of the stage before
+content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum))
+
+FLOW_COMMON := $(wildcard flow/common/*)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+results = build/$(1)/pnr/results/asap7/$(1)/base
+logs = build/$(1)/pnr/logs/asap7/$(1)/base
+reports = build/$(1)/pnr/reports/asap7/$(1)/base
+record = printf '%s %-10s %-9s %s\n' "$$(date -u +%FT%TZ)" $(1) $(2) "$(3)" >> build/flow_runs.txt
+
+.PHONY: all model sim ci signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+all: $(foreach level,$(LEVELS),place-$(level))
+
+define level_rules
+$(1)_SDC := $$(call level_sdc,$(1))
+$(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk,$$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
+$(1)_SYNTH := build/$(1)/stamps/synth-$$($(1)_SYNTH_HASH)
+$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOW_COMMON) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $$($(1)_FLOORPLAN_INPUTS))
+$(1)_FLOORPLAN := build/$(1)/stamps/floorplan-$$($(1)_FLOORPLAN_HASH)
+$(1)_PLACE_HASH := $$(call content_hash,flow/$(1)/place.mk,$$($(1)_FLOORPLAN_HASH))
+$(1)_PLACE := build/$(1)/stamps/place-$$($(1)_PLACE_HASH)
+
+synth-$(1): $$($(1)_SYNTH)
+floorplan-$(1): $$($(1)_FLOORPLAN)
+place-$(1): $$($(1)_PLACE)
+
+# synthesis at full size, flat for layout and with units kept for the counts
+$$($(1)_SYNTH): $$($(1)_RTL) $$($(1)_SDC)
+	@echo "== synthesis of $(1)"
+	start=$$$$(date +%s)
+	export SYNTH_TOP=$(1) SYNTH_FILES="$$($(1)_RTL)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_LIBS="$(SS_LIBS) $(MEMORY_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_EFFORT=high SYNTH_RESETS=rst_n
+	SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" SYNTH_UNITS=0 \
+	  $$(call synth_run,build/$(1)/synth,build/$(1)/synth.log)
+	SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" SYNTH_UNITS=1 \
+	  $$(call synth_run,build/$(1)/synth_units,build/$(1)/synth_units.log)
+	cp build/$(1)/synth/netlist.v build/$(1)/synth.v
+	$$(call synth_unit_counts,build/$(1)/synth_units/cells_by_module.txt,$$(or $$($(1)_PARAMETERS),$(1))) > build/$(1)/cells.txt
+	$$(if $$(filter FIT_LANES=1,$$($(1)_PARAMETERS)), \
+	  SYNTH_PARAMETERS="FIT_LANES=2" SYNTH_UNITS=1 \
+	  $$(call synth_run,build/$(1)/synth_lanes2,build/$(1)/synth_lanes2.log) ; \
+	  $$(call synth_unit_counts,build/$(1)/synth_lanes2/cells_by_module.txt,FIT_LANES=2) >> build/$(1)/cells.txt)
+	$$(call record,$(1),synth,$$$$(head -1 build/$(1)/cells.txt) $$$$(grep -h '^worst slack' build/$(1)/synth/results.txt) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/synth-* && mkdir -p build/$(1)/stamps && touch $$@
+
+# floorplan: outline, pins, scan flops, memories, taps and grid
+$$($(1)_FLOORPLAN): $$($(1)_SYNTH) $$($(1)_FLOORPLAN_DEPENDS)
+	@echo "== floorplan of $(1)"
+	start=$$$$(date +%s)
+	rm -rf build/$(1)/pnr
+	mkdir -p $$(call results,$(1))
+	cp build/$(1)/synth.v $$(call results,$(1))/1_2_yosys.v
+	cp $$($(1)_SDC) $$(call results,$(1))/1_2_yosys.sdc
+	$$(call ORFS,$(1)) do-1_synth > build/$(1)/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan.log; exit 1; }
+	$$(call layout_log_check,$$(call logs,$(1))/1_synth.log)
+	$$(call ORFS,$(1)) do-floorplan >> build/$(1)/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan.log; exit 1; }
+	$$(call record,$(1),floorplan,$$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/floorplan-* build/$(1)/stamps/place-* && touch $$@
+
+# global and detailed placement at the real clock
+$$($(1)_PLACE): $$($(1)_FLOORPLAN)
+	@echo "== placement of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) do-place > build/$(1)/place.log 2>&1 || { tail -30 build/$(1)/place.log; exit 1; }
+	cp $$(call results,$(1))/3_place.def build/$(1)/placed.def
+	cp $$(call reports,$(1))/place_timing.rpt build/$(1)/place_timing.rpt
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/placed.def IMAGE_LEFS="$(LEFS) $$($(1)_IMAGE_LEFS)" \
+	  IMAGE_FILE=build/$(1)/placed.png openroad -no_init -exit flow/common/image.tcl > build/$(1)/image.log 2>&1
+	$$(call record,$(1),place,$$$$(grep -h '^summary' build/$(1)/place_timing.rpt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/place-* && touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
