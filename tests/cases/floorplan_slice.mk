@@ -1,0 +1,4 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
