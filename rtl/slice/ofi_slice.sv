@@ -1,0 +1,313 @@
+module ofi_slice #(
+  parameter int FIT_LANES = 1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] dl_data,
+  input  logic         dl_valid,
+  input  logic [1:0]   dl_kind,
+  input  logic         dl_last,
+  output logic         dl_credit,
+  output logic [31:0]  cl_data,
+  output logic         cl_valid,
+  output logic         cl_last,
+  input  logic         cl_ready,
+  input  logic [31:0]  cfg_fit_thresh,
+  output logic         st_zero_node,
+  output logic         st_fallback_node,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WORK,
+    DRAIN
+  } state_t;
+
+  state_t state;
+  logic   tile_start;
+  logic   fit_done;
+  logic   drain_start;
+  logic   drain_done;
+  logic   edges_released;
+  logic   sweep_done;
+
+  logic         edges_loaded;
+  logic [31:0]  tile_thresh;
+  logic [31:0]  fit_thresh;
+  logic         edge_load_we;
+  logic [7:0]   edge_load_addr;
+  logic [31:0]  edge_load_wdata;
+  logic         seed_load_we;
+  logic [7:0]   seed_load_addr;
+  logic [33:0]  seed_load_wdata;
+  logic [8:0]   seed_count;
+  logic         seeds_closed;
+
+  logic         intake_rd;
+  logic [7:0]   intake_addr;
+  logic         seeds_valid;
+  logic [127:0] seeds_list;
+  logic         seeds_take;
+
+  logic         edge_rd;
+  logic [7:0]   edge_rd_addr;
+  logic [31:0]  edge_rdata;
+  logic         edge_ce;
+  logic [7:0]   edge_addr;
+
+  logic [3:0]   sweep_ce;
+  logic [3:0]   sweep_we;
+  logic [31:0]  sweep_addr;
+  logic [127:0] sweep_wdata;
+  logic         banks_free;
+  logic [10:0]  last_passed;
+  logic         last_written;
+
+  logic [3:0]   fit_ce;
+  logic [3:0]   fit_we;
+  logic [7:0]   fit_addr;
+  logic [127:0] fit_wdata;
+
+  logic [3:0]   drain_ce;
+  logic [7:0]   drain_addr;
+
+  logic [3:0]   bank_ce;
+  logic [3:0]   bank_we;
+  logic [7:0]   bank_addr [4];
+  logic [127:0] bank_wdata [4];
+  logic [511:0] bank_rdata;
+
+  logic [FIT_LANES-1:0]    lane_seed_rd;
+  logic [8*FIT_LANES-1:0]  lane_seed_addr;
+  logic [34*FIT_LANES-1:0] lane_seed_rdata;
+
+  assign scan_out = '0;
+
+  // tile schedule: sweeps and fit, then the drain; the next tile starts once
+  // the drain is over and its edge costs are in
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:    state <= edges_loaded ? WORK : IDLE;
+        WORK:    state <= fit_done ? DRAIN : WORK;
+        DRAIN:   state <= drain_done ? IDLE : DRAIN;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign tile_start = state == IDLE && edges_loaded;
+  assign drain_start = state == WORK && fit_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_thresh <= '0;
+    end else if (tile_start) begin
+      fit_thresh <= tile_thresh;
+    end
+  end
+
+  // loading
+  ofi_load u_load (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .dl_data             (dl_data),
+    .dl_valid            (dl_valid),
+    .dl_kind             (dl_kind),
+    .dl_last             (dl_last),
+    .dl_credit           (dl_credit),
+    .cfg_fit_thresh      (cfg_fit_thresh),
+    .edge_credit_request (edges_released),
+    .seed_credit_request (fit_done),
+    .edge_we             (edge_load_we),
+    .edge_addr           (edge_load_addr),
+    .edge_wdata          (edge_load_wdata),
+    .seed_we             (seed_load_we),
+    .seed_addr           (seed_load_addr),
+    .seed_wdata          (seed_load_wdata),
+    .seed_count          (seed_count),
+    .seeds_closed        (seeds_closed),
+    .edges_loaded        (edges_loaded),
+    .edges_taken         (tile_start),
+    .tile_thresh         (tile_thresh)
+  );
+
+  // seeds into the first sweep
+  ofi_seed_intake u_seed_intake (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (tile_start),
+    .seed_count      (seed_count),
+    .seeds_closed    (seeds_closed),
+    .seed_write      (seed_load_we),
+    .seed_write_node (seed_load_wdata[9:0]),
+    .seed_rd         (intake_rd),
+    .seed_addr       (intake_addr),
+    .seed_rdata      (lane_seed_rdata[33:0]),
+    .list_valid      (seeds_valid),
+    .list_seeds      (seeds_list),
+    .list_take       (seeds_take)
+  );
+
+  // sweeps
+  ofi_sweep u_sweep (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (tile_start),
+    .seeds_valid    (seeds_valid),
+    .seeds_list     (seeds_list),
+    .seeds_take     (seeds_take),
+    .edge_rd        (edge_rd),
+    .edge_addr      (edge_rd_addr),
+    .edge_rdata     (edge_rdata),
+    .bank_ce        (sweep_ce),
+    .bank_we        (sweep_we),
+    .bank_addr      (sweep_addr),
+    .bank_wdata     (sweep_wdata),
+    .bank_rdata     (bank_rdata),
+    .banks_free     (banks_free),
+    .last_passed    (last_passed),
+    .last_written   (last_written),
+    .edges_released (edges_released),
+    .done           (sweep_done)
+  );
+
+  // fit lanes and result write-back
+  ofi_lanes #(
+    .FIT_LANES (FIT_LANES)
+  ) u_lanes (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .start            (tile_start),
+    .tile_thresh      (fit_thresh),
+    .banks_free       (banks_free),
+    .last_passed      (last_passed),
+    .last_written     (last_written),
+    .bank_ce          (fit_ce),
+    .bank_we          (fit_we),
+    .bank_addr        (fit_addr),
+    .bank_wdata       (fit_wdata),
+    .bank_rdata       (bank_rdata),
+    .seed_rd          (lane_seed_rd),
+    .seed_addr        (lane_seed_addr),
+    .seed_rdata       (lane_seed_rdata),
+    .st_zero_node     (st_zero_node),
+    .st_fallback_node (st_fallback_node),
+    .done             (fit_done)
+  );
+
+  // drain over cl_
+  ofi_drain u_drain (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (drain_start),
+    .bank_ce    (drain_ce),
+    .bank_addr  (drain_addr),
+    .bank_rdata (bank_rdata),
+    .cl_data    (cl_data),
+    .cl_valid   (cl_valid),
+    .cl_last    (cl_last),
+    .cl_ready   (cl_ready),
+    .done       (drain_done)
+  );
+
+  // list banks; the schedule keeps the three users apart
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    always_comb begin
+      bank_ce[bank] = sweep_ce[bank] | fit_ce[bank] | drain_ce[bank];
+      bank_we[bank] = sweep_we[bank] | fit_we[bank];
+      if (sweep_ce[bank]) begin
+        bank_addr[bank] = sweep_addr[8*bank +: 8];
+      end else if (fit_ce[bank]) begin
+        bank_addr[bank] = fit_addr;
+      end else begin
+        bank_addr[bank] = drain_addr;
+      end
+      bank_wdata[bank] = sweep_we[bank] ? sweep_wdata : fit_wdata;
+    end
+
+    ofi_ram_256x128 u_list_ram (
+      .clk   (clk),
+      .ce    (bank_ce[bank]),
+      .we    (bank_we[bank]),
+      .addr  (bank_addr[bank]),
+      .wdata (bank_wdata[bank]),
+      .rdata (bank_rdata[128*bank +: 128])
+    );
+
+    property bank_single_user;
+      @(posedge clk) disable iff (!rst_n)
+        $onehot0({sweep_ce[bank], fit_ce[bank], drain_ce[bank]});
+    endproperty
+    assert property (bank_single_user);
+  end
+
+  // edge costs: the load owns the port while a tile comes in
+  assign edge_ce = edge_load_we || edge_rd;
+  assign edge_addr = edge_load_we ? edge_load_addr : edge_rd_addr;
+
+  ofi_ram_256x32 u_edge_ram (
+    .clk   (clk),
+    .ce    (edge_ce),
+    .we    (edge_load_we),
+    .addr  (edge_addr),
+    .wdata (edge_load_wdata),
+    .rdata (edge_rdata)
+  );
+
+  property edge_port_free;
+    @(posedge clk) disable iff (!rst_n)
+      !(edge_load_we && edge_rd);
+  endproperty
+  assert property (edge_port_free);
+
+  // seeds, one copy a lane; lane 0 also feeds the first sweep
+  for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_seed
+    logic       seed_ce;
+    logic [7:0] seed_addr;
+
+    if (lane == 0) begin : g_first
+      assign seed_ce = seed_load_we || intake_rd || lane_seed_rd[lane];
+      assign seed_addr = seed_load_we ? seed_load_addr
+                       : intake_rd ? intake_addr
+                       : lane_seed_addr[8*lane +: 8];
+    end else begin : g_other
+      assign seed_ce = seed_load_we || lane_seed_rd[lane];
+      assign seed_addr = seed_load_we ? seed_load_addr : lane_seed_addr[8*lane +: 8];
+    end
+
+    ofi_ram_256x34 u_seed_ram (
+      .clk   (clk),
+      .ce    (seed_ce),
+      .we    (seed_load_we),
+      .addr  (seed_addr),
+      .wdata (seed_load_wdata),
+      .rdata (lane_seed_rdata[34*lane +: 34])
+    );
+
+    property seed_port_free;
+      @(posedge clk) disable iff (!rst_n)
+        !(seed_load_we && lane_seed_rd[lane]);
+    endproperty
+    assert property (seed_port_free);
+  end
+
+  property sweep_done_before_fit;
+    @(posedge clk) disable iff (!rst_n)
+      fit_done |-> last_written;
+  endproperty
+  assert property (sweep_done_before_fit);
+
+  property sweep_inside_tile;
+    @(posedge clk) disable iff (!rst_n)
+      sweep_done |-> state == WORK;
+  endproperty
+  assert property (sweep_inside_tile);
+
+endmodule
