@@ -47,7 +47,9 @@ module ofi_stitch_upsample (
   assign use_cur = odd & ~clamp_y;
   assign data_ready = ~use_cur | cur_count[5] | (cur_count > {1'b0, beat, 1'b0} + 6'd2);
   assign issue = active & beat_ready & data_ready;
-  assign pair_done = ~active;
+
+  // the rows may move on at the edge that takes the pair's last beat, whose reads see the old rows
+  assign pair_done = ~active | (issue & odd & (beat == last_beat));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

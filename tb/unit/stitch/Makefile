@@ -4,9 +4,9 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/stitch
 VECTORS := $(BUILD)/vectors
 BENCH := $(BUILD)/verilator/tb_stitch
-FRAMES := 3x2 2x2 1x1 row 3x2s
+FRAMES := 3x2 2x2 1x1 row rows 4x3 3x2s 2x3 wide 1x4
 SEEDS := 1 2 3
-LOADS := "+gap=0 +stall=0" "+gap=30 +stall=30" "+gap=0 +stall=60" "+gap=70 +stall=10" "+gap=5 +stall=90"
+LOADS := "+gap=0 +stall=0 +rate" "+gap=30 +stall=30" "+gap=0 +stall=60" "+gap=70 +stall=10" "+gap=5 +stall=90"
 
 .PHONY: all vectors bench run clean
 

@@ -2,8 +2,8 @@
 
 module tb_stitch;
 
-  localparam int MAX_NODES = 1 << 17;
-  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_NODES = 1 << 18;
+  localparam int MAX_BEATS = 1 << 18;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -50,6 +50,7 @@ module tb_stitch;
   int           frame_count;
   int           input_gap;
   int           output_stall;
+  logic         full_rate;
   int           sent;
   int           received;
   int           frames_done;
@@ -77,6 +78,7 @@ module tb_stitch;
     if (!$value$plusargs("stall=%d", output_stall)) begin
       output_stall = 0;
     end
+    full_rate = $test$plusargs("rate");
     $readmemh({folder, "/info.hex"}, info);
     node_count = info[0];
     beat_count = info[1];
@@ -166,7 +168,7 @@ module tb_stitch;
     final_taken = 1'b0;
     wait (rst_n);
     fork
-      wait (received == beat_count);
+      wait (received == beat_count && sent == node_count);
       begin
         repeat (200 * MAX_BEATS) @(posedge clk);
         $error("time-out: %0d of %0d nodes sent, %0d of %0d beats received", sent, node_count,
@@ -175,6 +177,10 @@ module tb_stitch;
       end
     join_any
     repeat (50) @(posedge clk);
+    if (sent != node_count) begin
+      $error("%0d nodes taken, %0d sent", sent, node_count);
+      errors = errors + 1;
+    end
     if (received != beat_count) begin
       $error("%0d beats received, %0d expected", received, beat_count);
       errors = errors + 1;
@@ -185,6 +191,11 @@ module tb_stitch;
     end
     $display("stitch bench: %0d beats checked, %0d frames, input cycles %0d for %0d nodes",
              received, frames_done, last_take - first_take + 1, sent);
+    // without gaps or back-pressure every node must be taken in its own cycle
+    if (full_rate && last_take - first_take + 1 != sent) begin
+      $error("%0d nodes took %0d cycles", sent, last_take - first_take + 1);
+      errors = errors + 1;
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
