@@ -1,13 +1,15 @@
 module ofi_div_flow (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  phase,
   input  logic [31:0] thresh,
   input  logic [49:0] det,
-  input  logic [63:0] num_u,
-  input  logic [63:0] num_v,
+  input  logic [66:0] num_u,
+  input  logic [66:0] num_v,
   input  logic [10:0] sum_w,
-  input  logic [21:0] sum_u,
-  input  logic [21:0] sum_v,
+  input  logic [24:0] sum_u,
+  input  logic [24:0] sum_v,
   output logic [15:0] flow_u,
   output logic [15:0] flow_v,
   output logic        flow_zero,
@@ -27,6 +29,8 @@ module ofi_div_flow (
   logic [66:0]        next_v;
   logic               neg_u;
   logic               neg_v;
+  logic               load;
+  logic               case_clk;
 
   // restoring step on {remainder[50:0], numerator bits and quotient[15:0]}
   function automatic logic [66:0] div_step(input logic [66:0] state, input logic [50:0] den);
@@ -48,19 +52,12 @@ module ofi_div_flow (
     flow_value = neg ? ~limited : limited;
   endfunction
 
-  // case of the node, numerators and divisor at phase 4
+  // case of the node, numerators and divisor at phase 3
   assign zero = (sum_w == '0);
   assign fallback = (det == '0) || (det < 50'(thresh));
 
-  always_comb begin
-    if (fallback) begin
-      numer_u = (67'($signed(sum_u)) <<< 3) + 67'(sum_w);
-      numer_v = (67'($signed(sum_v)) <<< 3) + 67'(sum_w);
-    end else begin
-      numer_u = (67'($signed(num_u)) <<< 3) + 67'(det);
-      numer_v = (67'($signed(num_v)) <<< 3) + 67'(det);
-    end
-  end
+  assign numer_u = fallback ? 67'($signed(sum_u)) : num_u;
+  assign numer_v = fallback ? 67'($signed(sum_v)) : num_v;
 
   assign mag_u = numer_u ^ {67{numer_u[66]}};
   assign mag_v = numer_v ^ {67{numer_v[66]}};
@@ -69,13 +66,26 @@ module ofi_div_flow (
   assign next_u = div_step(div_step(state_u, divisor), divisor);
   assign next_v = div_step(div_step(state_v, divisor), divisor);
 
+  assign load = (phase == 3'd3);
+
+  ofi_icg u_gate_case (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (case_clk)
+  );
+
+  always_ff @(posedge case_clk) begin
+    flow_zero <= zero;
+    flow_fallback <= fallback && !zero;
+    neg_u <= numer_u[66];
+    neg_v <= numer_v[66];
+    divisor <= fallback ? {39'd0, sum_w, 1'b0} : {det, 1'b0};
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == 3'd4) begin
-      flow_zero <= zero;
-      flow_fallback <= fallback && !zero;
-      neg_u <= numer_u[66];
-      neg_v <= numer_v[66];
-      divisor <= fallback ? {39'd0, sum_w, 1'b0} : {det, 1'b0};
+    if (load) begin
       state_u <= {1'b0, mag_u[65:0]};
       state_v <= {1'b0, mag_v[65:0]};
     end else begin

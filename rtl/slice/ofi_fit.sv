@@ -25,7 +25,7 @@ module ofi_fit (
   logic        deliver;
   logic [2:0]  in_flight;
   logic [4:0]  slot_valid;
-  logic [9:0]  slot_index [5];
+  logic [9:0]  node_taken;
 
   logic [111:0] list_rest;
   logic [15:0]  entry_next;
@@ -41,19 +41,19 @@ module ofi_fit (
   logic [19:0] sum_xx;
   logic [20:0] sum_xy;
   logic [19:0] sum_yy;
-  logic [21:0] sum_u;
-  logic [26:0] sum_xu;
-  logic [26:0] sum_yu;
-  logic [21:0] sum_v;
-  logic [26:0] sum_xv;
-  logic [26:0] sum_yv;
+  logic [24:0] sum_u;
+  logic [29:0] sum_xu;
+  logic [29:0] sum_yu;
+  logic [24:0] sum_v;
+  logic [29:0] sum_xv;
+  logic [29:0] sum_yv;
 
   logic [49:0] det;
-  logic [63:0] num_u;
-  logic [63:0] num_v;
+  logic [66:0] num_u;
+  logic [66:0] num_v;
   logic [10:0] late_w;
-  logic [21:0] late_u;
-  logic [21:0] late_v;
+  logic [24:0] late_u;
+  logic [24:0] late_v;
 
   logic [15:0] flow_u;
   logic [15:0] flow_v;
@@ -70,7 +70,7 @@ module ofi_fit (
   end
 
   // a node is taken only when its result has a queue place
-  assign node_ready = (phase == 3'd7) && (in_flight < DEPTH[2:0]);
+  assign node_ready = (phase == 3'd6) && (in_flight < DEPTH[2:0]);
   assign accept = node_valid & node_ready;
   assign deliver = res_valid & res_ready;
 
@@ -88,26 +88,17 @@ module ofi_fit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-    end else if (phase == 3'd7) begin
+    end else if (phase == 3'd6) begin
       slot_valid <= {slot_valid[3:0], accept};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd7) begin
-      slot_index[0] <= node_index;
-      for (int i = 1; i < 5; i++) begin
-        slot_index[i] <= slot_index[i-1];
-      end
-    end
-  end
-
   // seed reads, entry k in cycle k of the slot
-  assign entry_next = (phase == 3'd7) ? node_list[15:0] : list_rest[15:0];
-  assign live_next = (phase == 3'd7) ? accept : slot_valid[0];
+  assign entry_next = (phase == 3'd6) ? node_list[15:0] : list_rest[15:0];
+  assign live_next = (phase == 3'd6) ? accept : slot_valid[0];
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd7) begin
+    if (phase == 3'd6) begin
       list_rest <= node_list[127:16];
     end else begin
       list_rest <= {16'hFFFF, list_rest[111:16]};
@@ -115,8 +106,11 @@ module ofi_fit (
     seed_addr <= entry_next[7:0];
     read_exp <= ~entry_next[15:13];
     data_exp <= read_exp;
-    if (phase == 3'd1) begin
-      node_pos <= slot_index[0];
+    if (phase == 3'd6) begin
+      node_taken <= node_index;
+    end
+    if (phase == 3'd0) begin
+      node_pos <= node_taken;
     end
   end
 
@@ -134,6 +128,7 @@ module ofi_fit (
   ofi_fit_sums u_sums (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .phase      (phase),
     .node_pos   (node_pos),
     .data_valid (data_valid),
@@ -155,6 +150,8 @@ module ofi_fit (
 
   ofi_fit_solve u_solve (
     .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
     .phase  (phase),
     .sum_w  (sum_w),
     .sum_x  (sum_x),
@@ -178,6 +175,8 @@ module ofi_fit (
 
   ofi_div_flow u_divide (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .phase         (phase),
     .thresh        (cfg_fit_thresh),
     .det           (det),
@@ -193,19 +192,21 @@ module ofi_fit (
   );
 
   ofi_fit_queue u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push         (slot_valid[4] && (phase == 3'd4)),
-    .push_index   (slot_index[4]),
-    .push_data    ({flow_v, flow_u}),
-    .push_zero    (flow_zero),
-    .push_fallback(flow_fallback),
-    .pop          (deliver),
-    .head_valid   (res_valid),
-    .head_index   (res_index),
-    .head_data    (res_data),
-    .head_zero    (res_zero),
-    .head_fallback(res_fallback)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .take          (accept),
+    .take_index    (node_index),
+    .push          (slot_valid[4] && (phase == 3'd3)),
+    .push_data     ({flow_v, flow_u}),
+    .push_zero     (flow_zero),
+    .push_fallback (flow_fallback),
+    .pop           (deliver),
+    .head_valid    (res_valid),
+    .head_index    (res_index),
+    .head_data     (res_data),
+    .head_zero     (res_zero),
+    .head_fallback (res_fallback)
   );
 
 endmodule

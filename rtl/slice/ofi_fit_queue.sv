@@ -1,8 +1,10 @@
 module ofi_fit_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        take,
+  input  logic [9:0]  take_index,
   input  logic        push,
-  input  logic [9:0]  push_index,
   input  logic [31:0] push_data,
   input  logic        push_zero,
   input  logic        push_fallback,
@@ -16,22 +18,31 @@ module ofi_fit_queue (
 
   localparam int unsigned DEPTH = 5;
 
-  logic [43:0] entry [DEPTH];
-  logic [2:0]  write_ptr;
-  logic [2:0]  read_ptr;
+  logic [9:0]  index [DEPTH];
+  logic [33:0] result [DEPTH];
+  logic [2:0]  take_ptr;
+  logic [2:0]  push_ptr;
+  logic [2:0]  pop_ptr;
   logic [2:0]  count;
+  logic [DEPTH-1:0] index_clk;
+  logic [DEPTH-1:0] result_clk;
 
+  // a node has its place from acceptance, its result comes in order later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
+      take_ptr <= '0;
+      push_ptr <= '0;
+      pop_ptr <= '0;
       count <= '0;
     end else begin
+      if (take) begin
+        take_ptr <= (take_ptr == 3'(DEPTH - 1)) ? '0 : take_ptr + 3'd1;
+      end
       if (push) begin
-        write_ptr <= (write_ptr == 3'(DEPTH - 1)) ? '0 : write_ptr + 3'd1;
+        push_ptr <= (push_ptr == 3'(DEPTH - 1)) ? '0 : push_ptr + 3'd1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == 3'(DEPTH - 1)) ? '0 : read_ptr + 3'd1;
+        pop_ptr <= (pop_ptr == 3'(DEPTH - 1)) ? '0 : pop_ptr + 3'd1;
       end
       if (push && !pop) begin
         count <= count + 3'd1;
@@ -41,13 +52,40 @@ module ofi_fit_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= {push_fallback, push_zero, push_index, push_data};
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    ofi_icg u_gate_index (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (take && (take_ptr == 3'(i))),
+      .test_en (scan_en),
+      .gclk    (index_clk[i])
+    );
+
+    ofi_icg u_gate_result (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (push && (push_ptr == 3'(i))),
+      .test_en (scan_en),
+      .gclk    (result_clk[i])
+    );
+
+    logic [9:0]  index_q;
+    logic [33:0] result_q;
+
+    always_ff @(posedge index_clk[i]) begin
+      index_q <= take_index;
     end
+
+    always_ff @(posedge result_clk[i]) begin
+      result_q <= {push_fallback, push_zero, push_data};
+    end
+
+    assign index[i] = index_q;
+    assign result[i] = result_q;
   end
 
   assign head_valid = (count != '0);
-  assign {head_fallback, head_zero, head_index, head_data} = entry[read_ptr];
+  assign head_index = index[pop_ptr];
+  assign {head_fallback, head_zero, head_data} = result[pop_ptr];
 
 endmodule

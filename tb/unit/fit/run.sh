@@ -9,7 +9,7 @@ SEED=${SEED:-1}
 
 python3 tb/unit/fit/gen_vectors.py --model "$MODEL" --out "$OUT/vectors" --seed "$SEED"
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-UNUSEDSIGNAL --top-module tb_fit \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-LATCH --top-module tb_fit \
   -f tb/unit/fit/files.f --Mdir "$OUT/verilator" -o tb_fit > "$OUT/verilator.log" 2>&1
 "$OUT/verilator/tb_fit" +verilator+seed+"$SEED" +vectors="$OUT/vectors" | tee "$OUT/verilator_run.log"
 
