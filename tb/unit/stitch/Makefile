@@ -4,7 +4,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/stitch
 VECTORS := $(BUILD)/vectors
 BENCH := $(BUILD)/verilator/tb_stitch
-FRAMES := 3x2 2x2 1x1 row rows 4x3 3x2s 2x3 wide 1x4
+FRAMES := 3x2 2x2 1x1 row rows 4x3 case00 case01 case03 case05 3x2s 2x3 wide 1x4
 SEEDS := 1 2 3
 LOADS := "+gap=0 +stall=0 +rate" "+gap=30 +stall=30" "+gap=0 +stall=60" "+gap=70 +stall=10" "+gap=5 +stall=90"
 
@@ -14,7 +14,7 @@ all: run
 
 vectors: $(VECTORS)/info.hex
 
-$(VECTORS)/info.hex: gen_vectors.py $(ROOT)/model/ofi_model.py
+$(VECTORS)/info.hex: gen_vectors.py $(ROOT)/model/ofi_model.py $(ROOT)/model/gen_cases.py Makefile
 	python3 gen_vectors.py --out $(VECTORS) $(FRAMES)
 
 bench: $(BENCH)

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Write stitch testbench vectors for a run of frames back to back.
 
-Files in --out:
+Frames are random tile results of the geometries below, or the frame cases of
+the reference model (case00 to case08) run through its slice model. Files in
+--out:
   nodes.hex  one line per node, {last, sx_tile[22:0], data[31:0]}
   flow.hex   one line per expected beat, {final, last, user, data[127:0]}
   info.hex   nodes, beats, frames
@@ -14,6 +16,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
+import gen_cases  # noqa: E402
 import ofi_model  # noqa: E402
 
 # width, height, cols, rows, kind of results
@@ -31,19 +34,29 @@ FRAMES = {
 }
 
 
+def frame_results(name, rng):
+    """Geometry and tile results of a named frame: a random one, or a frame case through the slice model."""
+    if name.startswith("case"):
+        case = gen_cases.build_frame(int(name[4:]))
+        tiles = [ofi_model.slice_tile(edges, seeds, case["thresh"])[0] for edges, seeds in case["tiles"]]
+        return case["width"], case["height"], case["cols"], case["rows"], tiles
+    width, height, cols, rows, kind = FRAMES[name]
+    tiles = [ofi_model.random_results(rng, kind) for _ in range(cols * rows)]
+    return width, height, cols, rows, tiles
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("frames", nargs="+", choices=sorted(FRAMES))
+    parser.add_argument("frames", nargs="+", help=f"any of {' '.join(FRAMES)} or caseNN")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
     node_lines = []
     flow_lines = []
     for name in args.frames:
-        width, height, cols, rows, kind = FRAMES[name]
-        tiles = [ofi_model.random_results(rng, kind) for _ in range(cols * rows)]
+        width, height, cols, rows, tiles = frame_results(name, rng)
         places = [ofi_model.tile_place(width, height, cols, rows, n) for n in range(cols * rows)]
         for place, results in zip(places, tiles):
             for i, (u, v) in enumerate(results):
