@@ -118,11 +118,11 @@ module ofi_stitch (
   // node rows
   logic          pair_done;
   logic          copy_pair;
-  logic [1023:0] prev_row;
-  logic [1023:0] cur_row;
-  logic [5:0]    cur_count;
-  logic [4:0]    prev_y;
-  logic [16:0]   prev_place;
+  logic [1023:0] previous_row;
+  logic [1023:0] current_row;
+  logic [5:0]    current_count;
+  logic [4:0]    previous_y;
+  logic [16:0]   previous_place;
 
   ofi_stitch_rows u_rows (
     .clk         (clk),
@@ -135,11 +135,11 @@ module ofi_stitch (
     .final_place (final_place),
     .pair_done   (pair_done),
     .copy_pair   (copy_pair),
-    .prev_row    (prev_row),
-    .cur_row     (cur_row),
-    .cur_count   (cur_count),
-    .prev_y      (prev_y),
-    .prev_place  (prev_place)
+    .previous_row    (previous_row),
+    .current_row     (current_row),
+    .current_count   (current_count),
+    .previous_y      (previous_y),
+    .previous_place  (previous_place)
   );
 
   // 2x upsampling
@@ -155,11 +155,11 @@ module ofi_stitch (
     .rst_n      (rst_n),
     .copy_pair  (copy_pair),
     .pair_done  (pair_done),
-    .prev_row   (prev_row),
-    .cur_row    (cur_row),
-    .cur_count  (cur_count),
-    .prev_y     (prev_y),
-    .prev_place (prev_place),
+    .previous_row   (previous_row),
+    .current_row    (current_row),
+    .current_count  (current_count),
+    .previous_y     (previous_y),
+    .previous_place (previous_place),
     .beat_ready (beat_ready),
     .beat_valid (beat_valid),
     .beat_sums  (beat_sums),

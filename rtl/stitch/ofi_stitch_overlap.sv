@@ -120,6 +120,7 @@ module ofi_stitch_overlap (
   logic         top_capture_slot;
 
   assign top_read = node_take & ~first_row & (node_y[4:2] == 3'd0) & (node_x[1:0] == 2'd0);
+  // word 7 still holds the row above for the next tile of this row, which has yet to read it
   assign top_write = blend_take & ~blend_last_row & (blend_y[4:2] == 3'd7) & (blend_x[1:0] == 2'd3)
                    & (blend_x[4:2] != 3'd7 | blend_last_col);
 

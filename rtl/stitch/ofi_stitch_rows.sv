@@ -13,46 +13,46 @@ module ofi_stitch_rows (
   // node rows for the upsampling
   input  logic          pair_done,
   output logic          copy_pair,
-  output logic [1023:0] prev_row,
-  output logic [1023:0] cur_row,
-  output logic [5:0]    cur_count,
-  output logic [4:0]    prev_y,
-  output logic [16:0]   prev_place
+  output logic [1023:0] previous_row,
+  output logic [1023:0] current_row,
+  output logic [5:0]    current_count,
+  output logic [4:0]    previous_y,
+  output logic [16:0]   previous_place
 );
 
-  logic        cur_full;
+  logic        current_full;
   logic        copy;
-  logic [4:0]  cur_y;
-  logic [16:0] cur_place;
+  logic [4:0]  current_y;
+  logic [16:0] current_place;
 
   // the previous row is replaced once the upsampling is done with it
-  assign cur_full = cur_count[5];
-  assign copy = cur_full & pair_done;
-  assign copy_pair = copy & ({1'b0, cur_y} < cur_place[16:11]);
-  assign final_take = final_valid & ((final_x != 5'd0) | (cur_count == 6'd0) | copy);
+  assign current_full = current_count[5];
+  assign copy = current_full & pair_done;
+  assign copy_pair = copy & ({1'b0, current_y} < current_place[16:11]);
+  assign final_take = final_valid & ((final_x != 5'd0) | (current_count == 6'd0) | copy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_count <= 6'd0;
+      current_count <= 6'd0;
     end else if (copy) begin
-      cur_count <= {5'd0, final_take};
+      current_count <= {5'd0, final_take};
     end else if (final_take) begin
-      cur_count <= cur_count + 6'd1;
+      current_count <= current_count + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (final_take) begin
-      cur_row[32 * final_x +: 32] <= final_data;
+      current_row[32 * final_x +: 32] <= final_data;
     end
     if (final_take && final_x == 5'd0) begin
-      cur_y <= final_y;
-      cur_place <= final_place;
+      current_y <= final_y;
+      current_place <= final_place;
     end
     if (copy) begin
-      prev_row <= cur_row;
-      prev_y <= cur_y;
-      prev_place <= cur_place;
+      previous_row <= current_row;
+      previous_y <= current_y;
+      previous_place <= current_place;
     end
   end
 

@@ -5,11 +5,11 @@ module ofi_stitch_upsample (
   // node rows
   input  logic          copy_pair,
   output logic          pair_done,
-  input  logic [1023:0] prev_row,
-  input  logic [1023:0] cur_row,
-  input  logic [5:0]    cur_count,
-  input  logic [4:0]    prev_y,
-  input  logic [16:0]   prev_place,
+  input  logic [1023:0] previous_row,
+  input  logic [1023:0] current_row,
+  input  logic [5:0]    current_count,
+  input  logic [4:0]    previous_y,
+  input  logic [16:0]   previous_place,
 
   // column sums of one beat, 17 bits each: {v, u} of nodes 2k, 2k+1, 2k+2
   input  logic          beat_ready,
@@ -34,18 +34,18 @@ module ofi_stitch_upsample (
   logic       data_ready;
   logic       issue;
 
-  assign width = prev_place[10:5];
-  assign height = prev_place[16:11];
+  assign width = previous_place[10:5];
+  assign height = previous_place[16:11];
   assign last_beat = width[4:1] - 4'd1;
-  assign last_pair = ({1'b0, prev_y} == height - 6'd1);
+  assign last_pair = ({1'b0, previous_y} == height - 6'd1);
 
   // frame edges repeat the last node
-  assign clamp_x = prev_place[4] & (beat == last_beat);
-  assign clamp_y = prev_place[3] & last_pair;
+  assign clamp_x = previous_place[4] & (beat == last_beat);
+  assign clamp_y = previous_place[3] & last_pair;
 
   // odd pixel rows follow the current row as it fills
   assign use_cur = odd & ~clamp_y;
-  assign data_ready = ~use_cur | cur_count[5] | (cur_count > {1'b0, beat, 1'b0} + 6'd2);
+  assign data_ready = ~use_cur | current_count[5] | (current_count > {1'b0, beat, 1'b0} + 6'd2);
   assign issue = active & beat_ready & data_ready;
 
   // the rows may move on at the edge that takes the pair's last beat, whose reads see the old rows
@@ -76,25 +76,25 @@ module ofi_stitch_upsample (
   // three nodes of the upper row and of the lower row
   logic [31:0] upper [3];
   logic [31:0] lower [3];
-  logic [31:0] cur_next;
+  logic [31:0] current_next;
   logic [16:0] sum_u [3];
   logic [16:0] sum_v [3];
 
   assign next_beat = beat + 4'd1;
 
   always_comb begin
-    upper[0] = prev_row[64 * beat +: 32];
-    upper[1] = prev_row[64 * beat + 32 +: 32];
-    upper[2] = prev_row[64 * next_beat +: 32];
-    cur_next = cur_row[64 * next_beat +: 32];
+    upper[0] = previous_row[64 * beat +: 32];
+    upper[1] = previous_row[64 * beat + 32 +: 32];
+    upper[2] = previous_row[64 * next_beat +: 32];
+    current_next = current_row[64 * next_beat +: 32];
     if (clamp_x) begin
       upper[2] = upper[1];
     end
     lower = upper;
     if (use_cur) begin
-      lower[0] = cur_row[64 * beat +: 32];
-      lower[1] = cur_row[64 * beat + 32 +: 32];
-      lower[2] = clamp_x ? lower[1] : cur_next;
+      lower[0] = current_row[64 * beat +: 32];
+      lower[1] = current_row[64 * beat + 32 +: 32];
+      lower[2] = clamp_x ? lower[1] : current_next;
     end
     for (int node = 0; node < 3; node++) begin
       sum_u[node] = {upper[node][15], upper[node][15:0]} + {lower[node][15], lower[node][15:0]};
@@ -117,8 +117,8 @@ module ofi_stitch_upsample (
         beat_sums[34 * node + 17 +: 17] <= sum_v[node];
       end
       beat_last <= odd & (beat == last_beat) & last_pair;
-      beat_user <= prev_place[0] & (prev_y == 5'd0) & ~odd & (beat == 4'd0);
-      beat_final <= odd & (beat == last_beat) & last_pair & prev_place[3] & prev_place[4];
+      beat_user <= previous_place[0] & (previous_y == 5'd0) & ~odd & (beat == 4'd0);
+      beat_final <= odd & (beat == last_beat) & last_pair & previous_place[3] & previous_place[4];
     end
   end
 
