@@ -44,6 +44,8 @@ module tb_fit;
   int latency_max;
   int idle_cycles;
   int offered;
+  int stall;
+  int full_queue;
   bit full_rate;
   string folder;
 
@@ -95,6 +97,9 @@ module tb_fit;
         $error("unknown handshake at cycle %0d", cycle);
         failed = failed + 1;
       end
+      if (node_valid && !node_ready && u_fit.in_flight == 3'd5) begin
+        full_queue = full_queue + 1;
+      end
       if (node_valid && node_ready) begin
         if (full_rate && last_accept >= 0 && cycle - last_accept != 8) begin
           $error("node %0d taken %0d cycles after the previous one at full rate", sent, cycle - last_accept);
@@ -140,10 +145,17 @@ module tb_fit;
       offered <= sent;
       node_index <= nodes[sent][137:128];
       node_list <= nodes[sent][127:0];
+      // short and long stalls of the result side fill the queue
       if (full_rate) begin
         res_ready <= 1'b1;
+      end else if (stall != 0) begin
+        stall <= stall - 1;
+        res_ready <= 1'b0;
       end else if (res_ready) begin
         res_ready <= ($urandom_range(15) != 0);
+        if ($urandom_range(63) == 0) begin
+          stall <= $urandom_range(120, 40);
+        end
       end else begin
         res_ready <= ($urandom_range(3) == 0);
       end
@@ -180,6 +192,8 @@ module tb_fit;
     latency_min = -1;
     latency_max = 0;
     full_rate = 1'b0;
+    stall = 0;
+    full_queue = 0;
     repeat (4) @(posedge clk);
     #1 rst_n = 1'b1;
 
@@ -205,7 +219,8 @@ module tb_fit;
       $error("result left over");
       failed = failed + 1;
     end
-    $display("fit: %0d groups, full-rate latency %0d to %0d cycles", group_count, latency_min, latency_max);
+    $display("fit: %0d groups, full-rate latency %0d to %0d cycles, %0d cycles held by a full queue",
+             group_count, latency_min, latency_max, full_queue);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed != node_count) begin
       $fatal(1, "fit bench failed");
