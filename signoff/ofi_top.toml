@@ -1,0 +1,91 @@
+include = "signoff/ofi_top.limits.toml"
+design = "designs/ofi_top.json"
+
+[files]
+synth = "build/ofi_top/synth.v"
+def = "build/ofi_top/final.def"
+gds = "build/ofi_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+# hardened partitions, simulated as their RTL
+[[macro]]
+name = "ofi_slice"
+lef = "build/ofi_slice/ofi_slice.lef"
+gds = "build/ofi_slice/final.gds"
+lib = { SS = "build/ofi_slice/ofi_slice_SS.lib", TT = "build/ofi_slice/ofi_slice_TT.lib", FF = "build/ofi_slice/ofi_slice_FF.lib" }
+
+[[macro]]
+name = "ofi_stitch"
+lef = "build/ofi_stitch/ofi_stitch.lef"
+gds = "build/ofi_stitch/final.gds"
+lib = { SS = "build/ofi_stitch/ofi_stitch_SS.lib", TT = "build/ofi_stitch/ofi_stitch_TT.lib", FF = "build/ofi_stitch/ofi_stitch_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofi_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofi_top.shift.sdc"]
+
+# scan ports: half the period of the chain's clock outside
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# shift mode keeps the functional budgets of the streams and the bus
+[[timing.port]]
+name = "s_edge_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "s_seed_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "m_flow_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["apb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches nine chains after global placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
