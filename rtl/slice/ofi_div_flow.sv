@@ -18,6 +18,8 @@ module ofi_div_flow (
 
   logic               zero;
   logic               fallback;
+  logic               zero_next;
+  logic               fallback_next;
   logic signed [66:0] numer_u;
   logic signed [66:0] numer_v;
   logic [66:0]        mag_u;
@@ -52,9 +54,16 @@ module ofi_div_flow (
     flow_value = neg ? ~limited : limited;
   endfunction
 
-  // case of the node, numerators and divisor at phase 3
-  assign zero = (sum_w == '0);
-  assign fallback = (det == '0) || (det < 50'(thresh));
+  // case of the node at phase 2, numerators and divisor at phase 3
+  assign zero_next = (sum_w == '0);
+  assign fallback_next = (det == '0) || (det < 50'(thresh));
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd2) begin
+      zero <= zero_next;
+      fallback <= fallback_next;
+    end
+  end
 
   assign numer_u = fallback ? 67'($signed(sum_u)) : num_u;
   assign numer_v = fallback ? 67'($signed(sum_v)) : num_v;
