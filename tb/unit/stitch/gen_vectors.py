@@ -7,6 +7,7 @@ the reference model (case00 to case08) run through its slice model. Files in
   nodes.hex  one line per node, {last, sx_tile[22:0], data[31:0]}
   flow.hex   one line per expected beat, {final, last, user, data[127:0]}
   info.hex   nodes, beats, frames
+  frames.hex first node and first beat of each frame, {node[31:0], beat[31:0]}
 """
 
 import argparse
@@ -55,7 +56,9 @@ def main():
     rng = random.Random(args.seed)
     node_lines = []
     flow_lines = []
+    frame_lines = []
     for name in args.frames:
+        frame_lines.append(f"{len(node_lines):08x}{len(flow_lines):08x}")
         width, height, cols, rows, tiles = frame_results(name, rng)
         places = [ofi_model.tile_place(width, height, cols, rows, n) for n in range(cols * rows)]
         for place, results in zip(places, tiles):
@@ -72,7 +75,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for file_name, lines in (("nodes.hex", node_lines), ("flow.hex", flow_lines),
                              ("info.hex", [f"{len(node_lines):08x}", f"{len(flow_lines):08x}",
-                                           f"{len(args.frames):08x}"])):
+                                           f"{len(args.frames):08x}"]),
+                             ("frames.hex", frame_lines)):
         with open(os.path.join(args.out, file_name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     return 0

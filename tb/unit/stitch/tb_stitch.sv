@@ -44,6 +44,10 @@ module tb_stitch;
   logic [55:0]  nodes [MAX_NODES];
   logic [131:0] flow [MAX_BEATS];
   logic [31:0]  info [3];
+  logic [63:0]  frame_starts [64];
+  int           reset_beat;
+  int           resets;
+  int           frames_expected;
   string        folder;
   int           node_count;
   int           beat_count;
@@ -53,6 +57,7 @@ module tb_stitch;
   logic         full_rate;
   int           sent;
   int           received;
+  int           compared;
   int           frames_done;
   int           finals_taken;
   int           errors;
@@ -62,6 +67,7 @@ module tb_stitch;
   logic         held_valid;
   logic [129:0] held_word;
   logic         final_taken;
+  logic         was_running = 1'b0;
 
   // random share in percent
   function automatic logic chance(int percent);
@@ -86,6 +92,10 @@ module tb_stitch;
     if (node_count == 0 || node_count > MAX_NODES || beat_count == 0 || beat_count > MAX_BEATS) begin
       $fatal(1, "bad vector counts %0d %0d", node_count, beat_count);
     end
+    if (!$value$plusargs("reset=%d", reset_beat)) begin
+      reset_beat = -1;
+    end
+    $readmemh({folder, "/frames.hex"}, frame_starts, 0, frame_count - 1);
     $readmemh({folder, "/nodes.hex"}, nodes, 0, node_count - 1);
     $readmemh({folder, "/flow.hex"}, flow, 0, beat_count - 1);
     $display("stitch bench: %0d nodes, %0d beats, %0d frames, gap %0d%%, stall %0d%%",
@@ -96,7 +106,9 @@ module tb_stitch;
 
   // results in, with random gaps
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      sx_valid <= 1'b0;
+    end else begin
       if (sx_valid && sx_ready) begin
         sent = sent + 1;
         if (first_take < 0) begin
@@ -118,6 +130,12 @@ module tb_stitch;
   // beats out, with random back-pressure
   always @(posedge clk) begin
     cycle = cycle + 1;
+    // fo_valid falls at the first edge that sees the reset
+    if (!rst_n && !was_running && fo_valid !== 1'b0) begin
+      $error("fo_valid %b in reset", fo_valid);
+      errors = errors + 1;
+    end
+    was_running = rst_n;
     if (rst_n) begin
       if (held_valid && {fo_valid, fo_last, fo_user, fo_data} != {1'b1, held_word}) begin
         $error("beat %0d changed while held: %b %h -> %b %h", received, held_word[129], held_word[127:0], fo_valid, fo_data);
@@ -135,7 +153,9 @@ module tb_stitch;
         if (received >= beat_count) begin
           $error("beat %0d beyond the %0d expected", received, beat_count);
           errors = errors + 1;
-        end else if ({fo_last, fo_user, fo_data} !== flow[received][129:0]) begin
+        end else if ({fo_last, fo_user, fo_data} === flow[received][129:0]) begin
+          compared = compared + 1;
+        end else begin
           if (errors < 10) begin
             $error("beat %0d: got last %b user %b data %h, expected last %b user %b data %h",
                    received, fo_last, fo_user, fo_data,
@@ -155,9 +175,35 @@ module tb_stitch;
     end
   end
 
+  // a core reset in mid-frame: the frame is dropped and the next one starts afresh
+  initial begin
+    int frame;
+    resets = 0;
+    wait (reset_beat >= 0 && frame_count > 1);
+    wait (received >= reset_beat);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (8) @(posedge clk);
+    frame = 0;
+    while (frame < frame_count - 1 && frame_starts[frame + 1][31:0] <= received) begin
+      frame = frame + 1;
+    end
+    if (frame == frame_count - 1) begin
+      $fatal(1, "no frame follows beat %0d", received);
+    end
+    sent = frame_starts[frame + 1][63:32];
+    received = frame_starts[frame + 1][31:0];
+    held_valid = 1'b0;
+    final_taken = 1'b0;
+    resets = 1;
+    $display("reset after beat %0d, resuming at frame %0d", reset_beat, frame + 1);
+    rst_n <= 1'b1;
+  end
+
   initial begin
     sent = 0;
     received = 0;
+    compared = 0;
     frames_done = 0;
     finals_taken = 0;
     errors = 0;
@@ -185,12 +231,13 @@ module tb_stitch;
       $error("%0d beats received, %0d expected", received, beat_count);
       errors = errors + 1;
     end
-    if (frames_done != frame_count || finals_taken != frame_count) begin
-      $error("%0d frame-done pulses, %0d frames", frames_done, frame_count);
+    frames_expected = frame_count - resets;
+    if (frames_done != frames_expected || finals_taken != frames_expected) begin
+      $error("%0d frame-done pulses, %0d frames", frames_done, frames_expected);
       errors = errors + 1;
     end
-    $display("stitch bench: %0d beats checked, %0d frames, input cycles %0d for %0d nodes",
-             received, frames_done, last_take - first_take + 1, sent);
+    $display("stitch bench: %0d beats matched, %0d frames, input cycles %0d for %0d nodes",
+             compared, frames_done, last_take - first_take + 1, sent);
     // without gaps or back-pressure every node must be taken in its own cycle
     if (full_rate && last_take - first_take + 1 != sent) begin
       $error("%0d nodes took %0d cycles", sent, last_take - first_take + 1);
