@@ -81,6 +81,25 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# crossings between clk and pclk
+# Shift mode gets no reset entry of its own: with every scan enable held at 1 the crossing search skips that
+# mode, so such an entry would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous at the pins; each passes a two-stage synchroniser of its own domain and acts synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.req*", "u_cfg_cross.ack*", "u_read_cross.req*", "u_read_cross.ack*", "u_event_cross.req*", "u_event_cross.ack*", "u_core_rst_sync.stage2*", "u_apb_rst_sync.stage2*"]
+reason = "the requests and acknowledges of the level handshakes, and each domain's synchronised reset as the other domain's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.hold*", "u_apb_regs.read_select*", "u_read_cross.value*", "u_event_cross.carried*"]
+reason = "configuration words, counter select, counter value and events, held from the request until the acknowledge and taken once the request or acknowledge has passed its synchroniser"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
