@@ -223,8 +223,10 @@ module tb_fit;
              group_count, latency_min, latency_max, full_queue);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed != node_count) begin
+      $display("BENCH FAIL");
       $fatal(1, "fit bench failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
