@@ -67,7 +67,7 @@ module tb_stitch;
   logic         held_valid;
   logic [129:0] held_word;
   logic         final_taken;
-  logic         was_running = 1'b0;
+  logic         was_running = 1'b1;
 
   // random share in percent
   function automatic logic chance(int percent);
