@@ -8,9 +8,9 @@ FRAMES := 3x2 2x2 1x1 row rows 4x3 case00 case01 case03 case05 3x2s 2x3 wide 1x4
 SEEDS := 1 2 3
 LOADS := "+gap=0 +stall=0 +rate" "+gap=30 +stall=30" "+gap=0 +stall=60" "+gap=70 +stall=10" "+gap=5 +stall=90" "+gap=20 +stall=30 +reset=20000" "+gap=0 +stall=50 +reset=120000"
 
-.PHONY: all vectors bench run clean
+.PHONY: all vectors bench run full clean
 
-all: run
+all: run full
 
 vectors: $(VECTORS)/info.hex
 
@@ -30,5 +30,11 @@ run: vectors bench
 	  grep -q '^PASS' $(BUILD)/last.log; \
 	done; done
 
+# one default frame of 35x20 tiles, then a frame of one tile
+full: bench gen_vectors.py
+	python3 gen_vectors.py --out $(BUILD)/full 1080p 1x1
+	$(BENCH) +vectors=$(BUILD)/full +gap=10 +stall=20 +verilator+seed+4 | tee $(BUILD)/full.log | grep -E 'matched|PASS'
+	grep -q '^PASS' $(BUILD)/full.log
+
 clean:
-	rm -rf $(BUILD)/verilator $(VECTORS)
+	rm -rf $(BUILD)/verilator $(VECTORS) $(BUILD)/full

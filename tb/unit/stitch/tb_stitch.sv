@@ -2,8 +2,8 @@
 
 module tb_stitch;
 
-  localparam int MAX_NODES = 1 << 18;
-  localparam int MAX_BEATS = 1 << 18;
+  localparam int MAX_NODES = 1 << 20;
+  localparam int MAX_BEATS = 1 << 20;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
