@@ -1,13 +1,14 @@
 module ofi_merge (
   input  logic [127:0] list_a,
   input  logic [7:0]   edge_cost,
+  input  logic [8:0]   limit_a,
   input  logic [127:0] list_b,
+  input  logic [79:0]  bound_b,
   output logic [127:0] list_out
 );
 
   logic [15:0] entry_a [8];
   logic [15:0] entry_b [8];
-  logic [8:0]  sum_a [8];
   logic [7:0]  valid_a;
   logic [7:0]  valid_b;
   logic [7:0]  less [8];
@@ -21,23 +22,23 @@ module ofi_merge (
   logic [15:0] slot [8];
   logic [7:0]  filled;
 
-  // saturating add on the a side
+  // saturating add on the a side, its sum needed only as output data
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      sum_a[i] = {1'b0, list_a[16*i+8 +: 8]} + {1'b0, edge_cost};
-      valid_a[i] = sum_a[i] < 9'd255;
-      entry_a[i] = valid_a[i] ? {sum_a[i][7:0], list_a[16*i +: 8]} : 16'hffff;
+      valid_a[i] = {1'b0, list_a[16*i+8 +: 8]} < limit_a;
+      entry_a[i] = {list_a[16*i+8 +: 8] + edge_cost, list_a[16*i +: 8]};
       entry_b[i] = list_b[16*i +: 16];
       valid_b[i] = entry_b[i][15:8] != 8'hff;
     end
   end
 
-  // order and seed index matches
+  // order against the bounds of the b side, and seed index matches
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 8; j++) begin
-        less[i][j] = entry_a[i] < entry_b[j];
-        same[i][j] = valid_a[i] & valid_b[j] & (entry_a[i][7:0] == entry_b[j][7:0]);
+        less[i][j] = !bound_b[10*j+9]
+                   && {1'b0, list_a[16*i +: 16]} < {bound_b[10*j +: 9], list_b[16*j +: 8]};
+        same[i][j] = valid_a[i] && valid_b[j] && list_a[16*i +: 8] == list_b[16*j +: 8];
       end
     end
   end

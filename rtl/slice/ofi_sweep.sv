@@ -35,6 +35,7 @@ module ofi_sweep (
   logic        forward;
   logic [9:0]  next_raster;
   logic        issue;
+  logic        busy;
 
   // read stage
   logic         read_valid;
@@ -48,6 +49,16 @@ module ofi_sweep (
   logic [127:0] read_seeds;
   logic [9:0]   up_raster;
 
+  // fetch stage
+  logic         fetch_valid;
+  logic [9:0]   fetch_raster;
+  logic         fetch_row_start;
+  logic [7:0]   fetch_edge;
+  logic [127:0] fetch_up;
+  logic [127:0] fetch_own;
+  logic [79:0]  fetch_bound;
+  logic [8:0]   fetch_limit;
+
   // pre-merge stage
   logic         pre_valid;
   logic [9:0]   pre_raster;
@@ -55,15 +66,26 @@ module ofi_sweep (
   logic [7:0]   pre_edge;
   logic [127:0] pre_up;
   logic [127:0] pre_own;
+  logic [79:0]  pre_bound;
+  logic [8:0]   pre_limit;
   logic [127:0] pre_merged;
+
+  // candidate stage
+  logic         cand_valid;
+  logic [9:0]   cand_raster;
+  logic         cand_row_start;
+  logic [7:0]   cand_edge;
+  logic [127:0] cand_list;
+  logic [79:0]  cand_bound;
+  logic [8:0]   cand_limit;
 
   // loop stage
   logic         loop_valid;
   logic [9:0]   loop_raster;
-  logic         loop_row_start;
   logic [7:0]   loop_edge;
   logic [127:0] loop_candidates;
-  logic [127:0] loop_previous;
+  logic [79:0]  loop_bound;
+  logic [8:0]   loop_limit;
   logic [127:0] loop_merged;
   logic [127:0] loop_list;
 
@@ -71,12 +93,12 @@ module ofi_sweep (
   logic         write_valid;
   logic [9:0]   write_raster;
 
-  // slot timing: reads in the last but one cycle, writes in the last, and a
-  // third cycle (phase 0) left to the fit in the fourth sweep
-  assign slot_end = long_slot ? phase == 2'd2 : phase == 2'd1;
-  assign read_phase = long_slot ? phase == 2'd1 : phase == 2'd0;
+  // slot timing: reads in the last but one cycle, writes in the last; the
+  // fourth sweep has slots of four cycles and leaves the first two to the fit
+  assign slot_end = long_slot ? phase == 2'd3 : phase == 2'd1;
+  assign read_phase = long_slot ? phase == 2'd2 : phase == 2'd0;
   assign write_phase = slot_end;
-  assign banks_free = !active || (long_slot && phase == 2'd0);
+  assign banks_free = !active || (long_slot && !phase[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +115,7 @@ module ofi_sweep (
   assign next_raster = forward ? next_node[9:0] : ~next_node[9:0];
   assign issue = active && slot_end && !next_node[10]
               && (sweep != 2'd0 || seeds_valid)
-              && (next_node != 11'd0 || (!read_valid && !pre_valid && !loop_valid));
+              && (next_node != 11'd0 || !busy);
   assign seeds_take = issue && sweep == 2'd0;
 
   always_ff @(posedge clk) begin
@@ -121,8 +143,9 @@ module ofi_sweep (
     end
   end
 
-  assign done = active && sweep == 2'd3 && next_node[10] && slot_end
-             && !read_valid && !pre_valid && !loop_valid && !write_valid;
+  // a new sweep reads its first node's own list after the last write
+  assign busy = read_valid || fetch_valid || pre_valid || cand_valid || loop_valid;
+  assign done = active && sweep == 2'd3 && next_node[10] && slot_end && !busy && !write_valid;
 
   // read stage
   always_ff @(posedge clk) begin
@@ -175,61 +198,103 @@ module ofi_sweep (
   assign edge_rd = read_valid && read_phase;
   assign edge_addr = read_raster[9:2];
 
-  // memory data registered, then the pre-merge over the whole next slot
+  // memory data registered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fetch_valid <= 1'b0;
       pre_valid <= 1'b0;
+      cand_valid <= 1'b0;
+      loop_valid <= 1'b0;
     end else if (start) begin
+      fetch_valid <= 1'b0;
       pre_valid <= 1'b0;
+      cand_valid <= 1'b0;
+      loop_valid <= 1'b0;
     end else if (slot_end) begin
-      pre_valid <= read_valid;
+      fetch_valid <= read_valid;
+      pre_valid <= fetch_valid;
+      cand_valid <= pre_valid;
+      loop_valid <= cand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_end && read_valid) begin
-      pre_raster <= read_raster;
-      pre_row_start <= read_row_start;
-      pre_edge <= edge_rdata[8*read_raster[1:0] +: 8];
-      pre_up <= read_up ? bank_rdata[128*up_raster[6:5] +: 128] : {128{1'b1}};
-      pre_own <= read_own ? bank_rdata[128*read_raster[6:5] +: 128] : read_seeds;
+      fetch_raster <= read_raster;
+      fetch_row_start <= read_row_start;
+      fetch_edge <= edge_rdata[8*read_raster[1:0] +: 8];
+      fetch_up <= read_up ? bank_rdata[128*up_raster[6:5] +: 128] : {128{1'b1}};
+      fetch_own <= read_own ? bank_rdata[128*read_raster[6:5] +: 128] : read_seeds;
+    end
+  end
+
+  // bounds of the own list, then the pre-merge over the whole next slot
+  ofi_merge_bound u_pre_bound (
+    .list_b    (fetch_own),
+    .edge_cost (fetch_edge),
+    .block_a   (1'b0),
+    .bound_b   (fetch_bound),
+    .limit_a   (fetch_limit)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot_end && fetch_valid) begin
+      pre_raster <= fetch_raster;
+      pre_row_start <= fetch_row_start;
+      pre_edge <= fetch_edge;
+      pre_up <= fetch_up;
+      pre_own <= fetch_own;
+      pre_bound <= fetch_bound;
+      pre_limit <= fetch_limit;
     end
   end
 
   ofi_merge u_pre_merge (
     .list_a    (pre_up),
     .edge_cost (pre_edge),
+    .limit_a   (pre_limit),
     .list_b    (pre_own),
+    .bound_b   (pre_bound),
     .list_out  (pre_merged)
   );
 
-  // loop: the list of the previous node, cost added, merged with this node's
-  // candidates; loop_list is the only register inside the recursion
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      loop_valid <= 1'b0;
-    end else if (start) begin
-      loop_valid <= 1'b0;
-    end else if (slot_end) begin
-      loop_valid <= pre_valid;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (slot_end && pre_valid) begin
-      loop_raster <= pre_raster;
-      loop_row_start <= pre_row_start;
-      loop_edge <= pre_edge;
-      loop_candidates <= pre_merged;
+      cand_raster <= pre_raster;
+      cand_row_start <= pre_row_start;
+      cand_edge <= pre_edge;
+      cand_list <= pre_merged;
     end
   end
 
-  assign loop_previous = loop_row_start ? {128{1'b1}} : loop_list;
+  // bounds of the candidates, so that the loop starts with its compares; at
+  // the start of a row the previous list is left out
+  ofi_merge_bound u_loop_bound (
+    .list_b    (cand_list),
+    .edge_cost (cand_edge),
+    .block_a   (cand_row_start),
+    .bound_b   (cand_bound),
+    .limit_a   (cand_limit)
+  );
 
+  always_ff @(posedge clk) begin
+    if (slot_end && cand_valid) begin
+      loop_raster <= cand_raster;
+      loop_edge <= cand_edge;
+      loop_candidates <= cand_list;
+      loop_bound <= cand_bound;
+      loop_limit <= cand_limit;
+    end
+  end
+
+  // loop: the list of the previous node, cost added, merged with this node's
+  // candidates; loop_list is the only register inside the recursion
   ofi_merge u_loop_merge (
-    .list_a    (loop_previous),
+    .list_a    (loop_list),
     .edge_cost (loop_edge),
+    .limit_a   (loop_limit),
     .list_b    (loop_candidates),
+    .bound_b   (loop_bound),
     .list_out  (loop_merged)
   );
 
@@ -281,12 +346,12 @@ module ofi_sweep (
   // node i's inputs are taken at one slot end, its list leaves loop_list at
   // the next, and when node i+1 is taken there (two cycles later in sweeps 1
   // to 3) that list is its merge input
-  logic take;
-  assign take = slot_end && pre_valid;
+  logic        take;
+  assign take = slot_end && cand_valid;
 
   property loop_next_input;
     @(posedge clk) disable iff (!rst_n)
-      take && $past(take, 2) |=> (loop_row_start || loop_previous == $past(loop_merged));
+      take && $past(take, 2) |=> loop_list == $past(loop_merged);
   endproperty
   assert property (loop_next_input);
 
