@@ -27,6 +27,8 @@ module ofi_drain (
   logic [2:0]  queue_count;
   logic        push;
   logic        pop;
+  logic [1:0]  write_slot;
+  logic [1:0]  read_slot;
 
   // reads run ahead of the link by the queue depth
   assign fetch = active && !node[10] && ({1'b0, queue_count} + {3'b0, fetch_wait}) < 4'(DEPTH);
@@ -63,7 +65,7 @@ module ofi_drain (
     end
   end
 
-  // queue, then the link register
+  // ring of four, then the link register
   assign push = fetch_wait;
   assign pop = queue_count != 3'd0 && (!cl_valid || cl_ready);
 
@@ -76,20 +78,23 @@ module ofi_drain (
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (pop) begin
-        if (k < DEPTH - 1) begin
-          queue_data[k] <= queue_data[k+1];
-          queue_last[k] <= queue_last[k+1];
-        end
-        if (push && 3'(k) == queue_count - 3'd1) begin
-          queue_data[k] <= bank_rdata[128*wait_bank +: 32];
-          queue_last[k] <= wait_last;
-        end
-      end else if (push && 3'(k) == queue_count) begin
-        queue_data[k] <= bank_rdata[128*wait_bank +: 32];
-        queue_last[k] <= wait_last;
+    if (!rst_n) begin
+      write_slot <= '0;
+      read_slot <= '0;
+    end else begin
+      if (push) begin
+        write_slot <= write_slot + 2'd1;
       end
+      if (pop) begin
+        read_slot <= read_slot + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_data[write_slot] <= bank_rdata[128*wait_bank +: 32];
+      queue_last[write_slot] <= wait_last;
     end
   end
 
@@ -99,7 +104,7 @@ module ofi_drain (
       cl_last <= 1'b0;
     end else if (pop) begin
       cl_valid <= 1'b1;
-      cl_last <= queue_last[0];
+      cl_last <= queue_last[read_slot];
     end else if (cl_ready) begin
       cl_valid <= 1'b0;
       cl_last <= 1'b0;
@@ -108,7 +113,7 @@ module ofi_drain (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      cl_data <= queue_data[0];
+      cl_data <= queue_data[read_slot];
     end
   end
 

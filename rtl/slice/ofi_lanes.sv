@@ -121,12 +121,19 @@ module ofi_lanes #(
     end
   end
 
-  assign held_taken = held_valid && node_ready[held_lane];
+  always_comb begin
+    held_taken = 1'b0;
+    for (int lane = 0; lane < FIT_LANES; lane++) begin
+      if (held_lane == 1'(lane)) begin
+        held_taken = held_valid && node_ready[lane];
+      end
+    end
+  end
 
   // fit lanes, nodes alternating between them
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_lane
-    assign node_valid[lane] = held_valid && held_lane == lane;
-    assign res_ready[lane] = !store_valid && result_lane == lane;
+    assign node_valid[lane] = held_valid && held_lane == 1'(lane);
+    assign res_ready[lane] = !store_valid && result_lane == 1'(lane);
 
     ofi_fit u_fit (
       .clk            (clk),
@@ -150,11 +157,22 @@ module ofi_lanes #(
   end
 
   // results in the order the nodes were given out
-  assign result_take = res_valid[result_lane] && res_ready[result_lane];
-  assign result_index = res_index[10*result_lane +: 10];
-  assign result_data = res_data[32*result_lane +: 32];
-  assign result_zero = res_zero[result_lane];
-  assign result_fallback = res_fallback[result_lane];
+  always_comb begin
+    result_take = 1'b0;
+    result_index = '0;
+    result_data = '0;
+    result_zero = 1'b0;
+    result_fallback = 1'b0;
+    for (int lane = 0; lane < FIT_LANES; lane++) begin
+      if (result_lane == 1'(lane)) begin
+        result_take = res_valid[lane] && res_ready[lane];
+        result_index = res_index[10*lane +: 10];
+        result_data = res_data[32*lane +: 32];
+        result_zero = res_zero[lane];
+        result_fallback = res_fallback[lane];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

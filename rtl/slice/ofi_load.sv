@@ -39,27 +39,19 @@ module ofi_load (
   logic        edge_open;
   logic        seed_open;
   logic        after_reset;
+  logic [31:0] thresh_sample;
+  logic        first_beat;
 
   assign edge_beat = dl_valid && dl_kind == 2'd0;
   assign seed_beat = dl_valid && dl_kind == 2'd1;
   assign marker_beat = dl_valid && dl_kind == 2'd2;
 
   // word 0 goes straight from dl_ to the memory, words 1 to 3 from the
-  // staging register on the three following edges
-  always_comb begin
-    edge_we = 1'b0;
-    edge_addr = '0;
-    edge_wdata = '0;
-    if (edge_beat) begin
-      edge_we = 1'b1;
-      edge_addr = {beat, 2'd0};
-      edge_wdata = dl_data[31:0];
-    end else if (staged_valid[0]) begin
-      edge_we = 1'b1;
-      edge_addr = {staged_beat, staged_word};
-      edge_wdata = staged[31:0];
-    end
-  end
+  // staging register on the three following edges; beats are four cycles
+  // apart, so the registered word count alone picks address and data
+  assign edge_we = edge_beat || staged_valid[0];
+  assign edge_addr = staged_valid[0] ? {staged_beat, staged_word} : {beat, 2'd0};
+  assign edge_wdata = staged_valid[0] ? staged[31:0] : dl_data[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,14 +65,16 @@ module ofi_load (
     end
   end
 
+  // the staging register loads dl_ in every cycle between beats, which keeps
+  // dl_valid off its enables
   always_ff @(posedge clk) begin
-    if (edge_beat) begin
+    if (staged_valid[0]) begin
+      staged <= staged >> 32;
+      staged_word <= staged_word + 2'd1;
+    end else begin
       staged <= dl_data[127:32];
       staged_beat <= beat;
       staged_word <= 2'd1;
-    end else if (staged_valid[0]) begin
-      staged <= staged >> 32;
-      staged_word <= staged_word + 2'd1;
     end
   end
 
@@ -95,11 +89,18 @@ module ofi_load (
     end
   end
 
+  // threshold of the first beat, taken a cycle later from a copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      thresh_sample <= '0;
+      first_beat <= 1'b0;
       tile_thresh <= '0;
-    end else if (edge_beat && beat == 6'd0) begin
-      tile_thresh <= cfg_fit_thresh;
+    end else begin
+      thresh_sample <= cfg_fit_thresh;
+      first_beat <= edge_beat && beat == 6'd0;
+      if (first_beat) begin
+        tile_thresh <= thresh_sample;
+      end
     end
   end
 

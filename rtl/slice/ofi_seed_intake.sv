@@ -81,9 +81,7 @@ module ofi_seed_intake (
 
   always_ff @(posedge clk) begin
     inflight_index <= read_pointer[7:0];
-    if (fetch_bypass) begin
-      bypass_node <= seed_write_node;
-    end
+    bypass_node <= seed_write_node;
   end
 
   // queue of fetched seeds

@@ -250,7 +250,7 @@ module ofi_slice #(
 
   // edge costs: the load owns the port while a tile comes in
   assign edge_ce = edge_load_we || edge_rd;
-  assign edge_addr = edge_load_we ? edge_load_addr : edge_rd_addr;
+  assign edge_addr = edge_rd ? edge_rd_addr : edge_load_addr;
 
   ofi_ram_256x32 u_edge_ram (
     .clk   (clk),
@@ -275,8 +275,8 @@ module ofi_slice #(
     if (lane == 0) begin : g_first
       assign seed_ce = seed_load_we || intake_rd || lane_seed_rd[lane];
       assign seed_addr = seed_load_we ? seed_load_addr
-                       : intake_rd ? intake_addr
-                       : lane_seed_addr[8*lane +: 8];
+                       : lane_seed_rd[lane] ? lane_seed_addr[8*lane +: 8]
+                       : intake_addr;
     end else begin : g_other
       assign seed_ce = seed_load_we || lane_seed_rd[lane];
       assign seed_addr = seed_load_we ? seed_load_addr : lane_seed_addr[8*lane +: 8];
