@@ -18,31 +18,31 @@ module ofi_fit_queue (
 
   localparam int unsigned DEPTH = 5;
 
-  logic [9:0]  index [DEPTH];
-  logic [33:0] result [DEPTH];
-  logic [2:0]  take_ptr;
-  logic [2:0]  push_ptr;
-  logic [2:0]  pop_ptr;
-  logic [2:0]  count;
+  logic [DEPTH-1:0] take_at;
+  logic [DEPTH-1:0] push_at;
+  logic [DEPTH-1:0] pop_at;
+  logic [2:0]       count;
   logic [DEPTH-1:0] index_clk;
   logic [DEPTH-1:0] result_clk;
+  logic [9:0]       index [DEPTH];
+  logic [33:0]      result [DEPTH];
 
   // a node has its place from acceptance, its result comes in order later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_ptr <= '0;
-      push_ptr <= '0;
-      pop_ptr <= '0;
+      take_at <= DEPTH'(1);
+      push_at <= DEPTH'(1);
+      pop_at <= DEPTH'(1);
       count <= '0;
     end else begin
       if (take) begin
-        take_ptr <= (take_ptr == 3'(DEPTH - 1)) ? '0 : take_ptr + 3'd1;
+        take_at <= {take_at[DEPTH-2:0], take_at[DEPTH-1]};
       end
       if (push) begin
-        push_ptr <= (push_ptr == 3'(DEPTH - 1)) ? '0 : push_ptr + 3'd1;
+        push_at <= {push_at[DEPTH-2:0], push_at[DEPTH-1]};
       end
       if (pop) begin
-        pop_ptr <= (pop_ptr == 3'(DEPTH - 1)) ? '0 : pop_ptr + 3'd1;
+        pop_at <= {pop_at[DEPTH-2:0], pop_at[DEPTH-1]};
       end
       if (push && !pop) begin
         count <= count + 3'd1;
@@ -53,10 +53,13 @@ module ofi_fit_queue (
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [9:0]  index_q;
+    logic [33:0] result_q;
+
     ofi_icg u_gate_index (
       .clk     (clk),
       .rst_n   (rst_n),
-      .en      (take && (take_ptr == 3'(i))),
+      .en      (take && take_at[i]),
       .test_en (scan_en),
       .gclk    (index_clk[i])
     );
@@ -64,13 +67,10 @@ module ofi_fit_queue (
     ofi_icg u_gate_result (
       .clk     (clk),
       .rst_n   (rst_n),
-      .en      (push && (push_ptr == 3'(i))),
+      .en      (push && push_at[i]),
       .test_en (scan_en),
       .gclk    (result_clk[i])
     );
-
-    logic [9:0]  index_q;
-    logic [33:0] result_q;
 
     always_ff @(posedge index_clk[i]) begin
       index_q <= take_index;
@@ -84,8 +84,16 @@ module ofi_fit_queue (
     assign result[i] = result_q;
   end
 
+  // head of the queue by its one-hot place
+  always_comb begin
+    head_index = '0;
+    {head_fallback, head_zero, head_data} = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_index = head_index | (index[i] & {10{pop_at[i]}});
+      {head_fallback, head_zero, head_data} = {head_fallback, head_zero, head_data} | (result[i] & {34{pop_at[i]}});
+    end
+  end
+
   assign head_valid = (count != '0);
-  assign head_index = index[pop_ptr];
-  assign {head_fallback, head_zero, head_data} = result[pop_ptr];
 
 endmodule
