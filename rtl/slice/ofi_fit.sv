@@ -27,8 +27,9 @@ module ofi_fit (
   logic [4:0]  slot_valid;
   logic [9:0]  node_taken;
 
-  logic [111:0] list_rest;
-  logic [15:0]  entry_next;
+  logic [83:0]  list_rest;
+  logic [95:0]  list_entries;
+  logic [11:0]  entry_next;
   logic         live_next;
   logic [2:0]   read_exp;
   logic         data_valid;
@@ -93,18 +94,24 @@ module ofi_fit (
     end
   end
 
-  // seed reads, entry k in cycle k of the slot
-  assign entry_next = (phase == 3'd6) ? node_list[15:0] : list_rest[15:0];
+  // seed reads, entry k in cycle k of the slot, kept as {valid, weight exponent, seed index}
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic [7:0] cost;
+    assign cost = node_list[16*k+15 -: 8];
+    assign list_entries[12*k+11 -: 12] = {cost != 8'hFF, ~cost[7:5], node_list[16*k+7 -: 8]};
+  end
+
+  assign entry_next = (phase == 3'd6) ? list_entries[11:0] : list_rest[11:0];
   assign live_next = (phase == 3'd6) ? accept : slot_valid[0];
 
   always_ff @(posedge clk) begin
     if (phase == 3'd6) begin
-      list_rest <= node_list[127:16];
+      list_rest <= list_entries[95:12];
     end else begin
-      list_rest <= {16'hFFFF, list_rest[111:16]};
+      list_rest <= {12'd0, list_rest[83:12]};
     end
     seed_addr <= entry_next[7:0];
-    read_exp <= ~entry_next[15:13];
+    read_exp <= entry_next[10:8];
     data_exp <= read_exp;
     if (phase == 3'd6) begin
       node_taken <= node_index;
@@ -120,7 +127,7 @@ module ofi_fit (
       seed_rd <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      seed_rd <= live_next && (entry_next[15:8] != 8'hFF);
+      seed_rd <= live_next && entry_next[11];
       data_valid <= seed_rd;
     end
   end
