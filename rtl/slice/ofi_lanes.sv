@@ -31,11 +31,12 @@ module ofi_lanes #(
   logic         fetch;
   logic         fetch_wait;
   logic [1:0]   fetch_bank;
-  logic         held_valid;
-  logic [127:0] held_list;
-  logic [9:0]   held_index;
-  logic         held_lane;
-  logic         held_taken;
+  logic         fetch_lane;
+  logic         wait_lane;
+  logic [FIT_LANES-1:0]   held_valid;
+  logic [128*FIT_LANES-1:0] held_list;
+  logic [10*FIT_LANES-1:0]  held_index;
+  logic         lane_free;
 
   logic [10:0]  result_count;
   logic         result_lane;
@@ -63,7 +64,7 @@ module ofi_lanes #(
   assign fetch_raster = ~fetch_node[9:0];
   assign fetch_bank = fetch_raster[6:5];
   assign store = store_valid && banks_free;
-  assign fetch = banks_free && !store && !fetch_node[10] && !held_valid && !fetch_wait
+  assign fetch = banks_free && !store && !fetch_node[10] && lane_free && !fetch_wait
               && (fetch_node + 11'd32 < last_passed || last_written);
 
   always_comb begin
@@ -82,27 +83,31 @@ module ofi_lanes #(
 
   assign bank_wdata = {96'b0, store_data};
 
+  // each lane has its own holding register, because the lanes may take
+  // nodes in the same cycle
+  always_comb begin
+    lane_free = 1'b0;
+    for (int lane = 0; lane < FIT_LANES; lane++) begin
+      if (fetch_lane == 1'(lane)) begin
+        lane_free = !held_valid[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_node <= '0;
       fetch_wait <= 1'b0;
-      held_valid <= 1'b0;
-      held_lane <= 1'b0;
+      fetch_lane <= 1'b0;
     end else if (start) begin
       fetch_node <= '0;
       fetch_wait <= 1'b0;
-      held_valid <= 1'b0;
-      held_lane <= 1'b0;
+      fetch_lane <= 1'b0;
     end else begin
       fetch_wait <= fetch;
       if (fetch) begin
         fetch_node <= fetch_node + 11'd1;
-      end
-      if (fetch_wait) begin
-        held_valid <= 1'b1;
-      end else if (held_taken) begin
-        held_valid <= 1'b0;
-        held_lane <= FIT_LANES == 2 ? !held_lane : 1'b0;
+        fetch_lane <= FIT_LANES == 2 ? !fetch_lane : 1'b0;
       end
     end
   end
@@ -114,25 +119,36 @@ module ofi_lanes #(
     if (fetch) begin
       wait_bank <= fetch_bank;
       wait_raster <= fetch_raster;
-    end
-    if (fetch_wait) begin
-      held_list <= bank_rdata[128*wait_bank +: 128];
-      held_index <= wait_raster;
-    end
-  end
-
-  always_comb begin
-    held_taken = 1'b0;
-    for (int lane = 0; lane < FIT_LANES; lane++) begin
-      if (held_lane == 1'(lane)) begin
-        held_taken = held_valid && node_ready[lane];
-      end
+      wait_lane <= fetch_lane;
     end
   end
 
   // fit lanes, nodes alternating between them
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_lane
-    assign node_valid[lane] = held_valid && held_lane == 1'(lane);
+    logic fill;
+
+    assign fill = fetch_wait && wait_lane == 1'(lane);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[lane] <= 1'b0;
+      end else if (start) begin
+        held_valid[lane] <= 1'b0;
+      end else if (fill) begin
+        held_valid[lane] <= 1'b1;
+      end else if (node_ready[lane]) begin
+        held_valid[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill) begin
+        held_list[128*lane +: 128] <= bank_rdata[128*wait_bank +: 128];
+        held_index[10*lane +: 10] <= wait_raster;
+      end
+    end
+
+    assign node_valid[lane] = held_valid[lane];
     assign res_ready[lane] = !store_valid && result_lane == 1'(lane);
 
     ofi_fit u_fit (
@@ -142,8 +158,8 @@ module ofi_lanes #(
       .cfg_fit_thresh (tile_thresh),
       .node_valid     (node_valid[lane]),
       .node_ready     (node_ready[lane]),
-      .node_index     (held_index),
-      .node_list      (held_list),
+      .node_index     (held_index[10*lane +: 10]),
+      .node_list      (held_list[128*lane +: 128]),
       .seed_rd        (seed_rd[lane]),
       .seed_addr      (seed_addr[8*lane +: 8]),
       .seed_rdata     (seed_rdata[34*lane +: 34]),
