@@ -21,6 +21,13 @@ ofi_top_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/stitch/*.sv 
 ofi_slice_PARAMETERS := FIT_LANES=1
 ofi_top_BLACKBOXES := ofi_slice ofi_stitch
 
+# the top is laid out with the placed partitions' views
+ofi_top_FLOORPLAN_DEPENDS = $(ofi_slice_VIEWS) $(ofi_stitch_VIEWS)
+ofi_top_FLOORPLAN_INPUTS = $(ofi_slice_VIEWS_HASH) $(ofi_stitch_VIEWS_HASH)
+ofi_top_IMAGE_LEFS = build/ofi_slice/views/ofi_slice.lef build/ofi_stitch/views/ofi_stitch.lef
+ofi_top_IMAGE_RESOLUTION = 0.25
+ofi_top_ORFS_SETTINGS = SET_RC_TCL=$(CURDIR)/flow/ofi_top/set_rc.tcl
+
 # constraints, or a scratch file until they exist
 level_sdc = $(firstword $(wildcard constraints/$(1).func.sdc) build/$(1)/scratch.sdc)
 
@@ -49,13 +56,14 @@ content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '
 FLOW_COMMON := $(wildcard flow/common/*)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $($(1)_ORFS_SETTINGS)
 results = build/$(1)/pnr/results/asap7/$(1)/base
 logs = build/$(1)/pnr/logs/asap7/$(1)/base
 reports = build/$(1)/pnr/reports/asap7/$(1)/base
 record = printf '%s %-10s %-9s %s\n' "$$(date -u +%FT%TZ)" $(1) $(2) "$(3)" >> build/flow_runs.txt
 
-.PHONY: all model sim ci signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+.PHONY: all model sim ci signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) \
+  $(foreach level,$(PARTITIONS),views-$(level))
 all: $(foreach level,$(LEVELS),place-$(level))
 
 define level_rules
@@ -72,7 +80,7 @@ floorplan-$(1): $$($(1)_FLOORPLAN)
 place-$(1): $$($(1)_PLACE)
 
 # synthesis at full size, flat for layout and with units kept for the counts
-$$($(1)_SYNTH): $$($(1)_RTL) $$($(1)_SDC)
+$$($(1)_SYNTH):
 	@echo "== synthesis of $(1)"
 	start=$$$$(date +%s)
 	export SYNTH_TOP=$(1) SYNTH_FILES="$$($(1)_RTL)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
@@ -114,9 +122,31 @@ $$($(1)_PLACE): $$($(1)_FLOORPLAN)
 	cp $$(call results,$(1))/3_place.def build/$(1)/placed.def
 	cp $$(call reports,$(1))/place_timing.rpt build/$(1)/place_timing.rpt
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/placed.def IMAGE_LEFS="$(LEFS) $$($(1)_IMAGE_LEFS)" \
-	  IMAGE_FILE=build/$(1)/placed.png openroad -no_init -exit flow/common/image.tcl > build/$(1)/image.log 2>&1
+	  IMAGE_FILE=build/$(1)/placed.png IMAGE_RESOLUTION=$$(or $$($(1)_IMAGE_RESOLUTION),0.1) openroad -no_init -exit flow/common/image.tcl > build/$(1)/image.log 2>&1
 	$$(call record,$(1),place,$$$$(grep -h '^summary' build/$(1)/place_timing.rpt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/place-* && touch $$@
 endef
 
+# views of a placed partition: LEF, and a timing model for each corner in a
+# session of its own
+define view_rules
+$(1)_VIEWS_HASH := $$(call content_hash,flow/common/abstract.tcl,$$($(1)_PLACE_HASH))
+$(1)_VIEWS := build/$(1)/stamps/views-$$($(1)_VIEWS_HASH)
+
+views-$(1): $$($(1)_VIEWS)
+
+$$($(1)_VIEWS): $$($(1)_PLACE)
+	@echo "== views of $(1)"
+	mkdir -p build/$(1)/views
+	cp $$($(1)_SDC) $$(call results,$(1))/views.sdc
+	for corner in slow fast; do
+	  case $$$$corner in slow) kit_corner=WC ;; fast) kit_corner=BC ;; esac
+	  ABSTRACT_SDC=views.sdc ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(CURDIR)/build/$(1)/views \
+	    $$(call ORFS,$(1)) CORNER=$$$$kit_corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner > build/$(1)/views_$$$$corner.log 2>&1 || { tail -20 build/$(1)/views_$$$$corner.log; exit 1; }
+	done
+	rm -f build/$(1)/stamps/views-* && touch $$@
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -12,6 +12,8 @@ export FLOW_VARIANT = base
 # the netlist and constraints are put in place by the project's Makefile
 export VERILOG_FILES = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/base/1_2_yosys.v
 export SDC_FILE = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/base/1_2_yosys.sdc
+# the flow unsets SDC_FILE after synthesis; hooks that read the constraints again use this
+export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # slow corner, three flavours; the first gives flops and clock buffers
 export CORNER = WC
@@ -33,6 +35,7 @@ export SKIP_REPAIR_TIE_FANOUT = 0
 
 # placement hooks
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_checks.tcl
+export PLACE_CHECKS ?= fatal
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,6 +1,6 @@
 # checks after global placement
 #
-# The stage fails on an unconstrained endpoint or any other gap that
+# With PLACE_CHECKS at fatal, the stage fails on an unconstrained endpoint or any other gap that
 # check_setup finds, a memory or partition outside the core, overlapping
 # another or in a barred orientation, and a supply pin off its supply net.
 # Constraints that match nothing are caught in the log of the step that reads
@@ -76,10 +76,13 @@ foreach net [$block getNets] {
   }
 }
 
+foreach problem $problems {
+  puts "check: $problem"
+}
 if { [llength $problems] > 0 } {
-  foreach problem $problems {
-    puts "check: $problem"
+  if { $::env(PLACE_CHECKS) == "fatal" } {
+    utl::error FLW 931 "[llength $problems] problems after global placement"
   }
-  utl::error FLW 931 "[llength $problems] problems after global placement"
+  utl::warn FLW 933 "[llength $problems] problems after global placement"
 }
 utl::info FLW 932 "constraints, [llength $macros] macros and supplies checked"

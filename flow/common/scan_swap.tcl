@@ -3,7 +3,8 @@
 # Every DFFHQNxN becomes SDFHxN of the same flavour: D, CLK and QN keep their
 # nets, SE goes to scan_en. The chains are stitched by location after the
 # first global placement, so until then each SI reads its own QN, which keeps
-# the pin timed and changes nothing while scan_en is low.
+# the pin timed and changes nothing while scan_en is low. A new instance takes
+# the old one's name, so the constraints find it again.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,6 +55,9 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
+
+# exceptions on the old flops' pins went with them: read the constraints again
+read_sdc $::env(CONSTRAINTS_SDC)
 
 if { [llength $kept] > 0 } {
   utl::error FLW 913 "registers without a scan twin: [lrange $kept 0 9]"
