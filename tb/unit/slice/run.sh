@@ -22,11 +22,14 @@ for lanes in 1 2; do
 done
 
 # mode 1 sends as fast as the credits allow and measures the tile interval,
-# mode 0 leaves random gaps and holds cl_ready low at random
+# mode 0 leaves random gaps and holds cl_ready low at random, mode 2 also
+# holds each tile's seeds until its first sweep has started
 "$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
   | tee "$OUT/verilator1_mode1.log"
 "$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=0 \
   | tee "$OUT/verilator1_mode0.log"
+"$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=2 \
+  | tee "$OUT/verilator1_mode2.log"
 "$OUT/verilator2/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
   | tee "$OUT/verilator2_mode1.log"
 
@@ -34,3 +37,5 @@ poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +t
   | tee "$OUT/poppy_mode0.log"
 poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
   | tee "$OUT/poppy_mode1.log"
+poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=2 \
+  | tee "$OUT/poppy_mode2.log"

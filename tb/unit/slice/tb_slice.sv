@@ -67,6 +67,12 @@ module tb_slice;
   int seed_tile = 0;
   int seed_beat = 0;
 
+  // sweep state
+  int sweep_tile = -1;
+  int sweep_writes = 0;
+  int seeds_bypassed = 0;
+  int seeds_read = 0;
+
   // receiver state
   int     out_tile = 0;
   int     out_node = 0;
@@ -109,8 +115,11 @@ module tb_slice;
     edge_gap = edge_gap + 1;
     send_edge = edge_tile < tiles && edge_tile < edge_credits && edge_gap >= 4
              && (mode == 1 || $urandom_range(3) != 0);
+    // mode 2 holds a tile's seeds until its first sweep runs, so that the
+    // sweep waits for them and reads them back while they are written
     send_seed = !send_edge && seed_tile < tiles && seed_tile < seed_credits
-             && (mode == 1 || $urandom_range(2) != 0);
+             && (mode == 1 || $urandom_range(2) != 0)
+             && (mode != 2 || seed_tile <= sweep_tile);
 
     if (send_edge) begin
       dl_valid <= 1'b1;
@@ -184,8 +193,6 @@ module tb_slice;
   end
 
   // every list the sweeps write, against the model's lists after each sweep
-  int sweep_tile = -1;
-  int sweep_writes = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -193,6 +200,8 @@ module tb_slice;
         sweep_tile = sweep_tile + 1;
         sweep_writes = 0;
       end
+      if (dut.u_seed_intake.fetch_bypass) seeds_bypassed = seeds_bypassed + 1;
+      if (dut.u_seed_intake.fetch_ram) seeds_read = seeds_read + 1;
       if (dut.u_sweep.write_valid && dut.u_sweep.write_phase) begin
         logic [127:0] expected;
         expected = list_mem[4096*sweep_tile + 1024*(sweep_writes / 1024) + int'(dut.u_sweep.write_raster)];
@@ -212,6 +221,7 @@ module tb_slice;
   always @(posedge clk) begin
     if (out_tile == tiles) begin
       $display("tile interval: longest %0d cycles over %0d tiles", worst_interval, tiles);
+      $display("seed intake: %0d seeds taken from the write port, %0d read back", seeds_bypassed, seeds_read);
       if (mode == 1 && worst_interval > 16500) begin
         errors = errors + 1;
         $display("tile interval over 16,500 cycles");
