@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import glob
-import math
 import os
 import re
 import subprocess
@@ -49,8 +48,6 @@ TOP_ORIENT = {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "R0", "u_slice3": 
 ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 BUFFERS = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
 REGISTERS = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)\w*_ASAP7")
-TIES = re.compile(r"^TIE(HI|LO)")
-
 
 sites = {}  # LEF site: (width, height)
 
@@ -287,6 +284,11 @@ def pin_side(master, orient):
     return flips.get(orient, {}).get(side, side) if orient in flips else None
 
 
+def shown(name):
+    """A DEF name without its escapes."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def grow(box, by):
     return (box[0] - by[0], box[1] - by[1], box[2] + by[2], box[3] + by[3])
 
@@ -335,7 +337,7 @@ def settings_of(config, names):
     return found
 
 
-def as_def(path, lefs, folder):
+def as_def(path, folder):
     """A DEF of the layout; an OpenROAD database is written out first."""
     if path.suffix != ".odb":
         return path
@@ -349,16 +351,10 @@ def as_def(path, lefs, folder):
 # checks
 
 def check_utilization(result, layout, masters, level, stage):
-    core_boxes = []
-    for site, x, y, columns, rows, step_x, step_y in layout.rows:
-        width, height = sites.get(site, (step_x, 0.27))
-        core_boxes.append((x, y, x + max(columns * (step_x or width), width), y + max(rows * (step_y or height), height)))
-    macros = [name for name, (master, *_) in layout.components.items() if masters[master].kind.startswith("BLOCK")]
-    core_boxes += [box_of(layout, masters, name) for name in macros]
-    if not core_boxes:
+    if not layout.rows:
         result.check("utilization", False, "the layout has no rows")
         return
-    core = (min(box[0] for box in core_boxes), min(box[1] for box in core_boxes), max(box[2] for box in core_boxes), max(box[3] for box in core_boxes))
+    core = core_box(layout, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macro_area = 0.0
     for name, (master_name, status, *_rest) in layout.components.items():
@@ -391,7 +387,7 @@ def check_macros(result, layout, masters, level, halo):
     for name in macros:
         master_name, status, x, y, orient, own_halo = layout.components[name]
         master, box = masters[master_name], boxes[name]
-        label = f"macro {name} ({master_name})"
+        label = f"macro {shown(name)} ({master_name})"
         if status not in ("PLACED", "FIXED"):
             result.check(label, False, "not placed")
             continue
@@ -556,7 +552,7 @@ def check_scan(result, layout, masters, level, stage, stitched_wanted):
         if end and REGISTERS.match(end[1]) or end and masters[end[1]].kind.startswith("BLOCK"):
             ends.append(name)
             if re.search(r"stage1\b|stage1\$|stage1_", end[0]):
-                first_stages.append(f"{name} ({end[0]})")
+                first_stages.append(f"{name} ({shown(end[0])})")
         else:
             loose.append(name)
     stitched = len(ends)
@@ -596,7 +592,7 @@ def main():
                 raise RuntimeError(f"no LEF {lef}")
             read_lef(lef, masters, sites)
         with tempfile.TemporaryDirectory() as folder:
-            layout = read_def(as_def(arguments.layout, lefs, folder))
+            layout = read_def(as_def(arguments.layout, folder))
     except (OSError, RuntimeError, subprocess.SubprocessError, ValueError, IndexError) as error:
         print(f"FAIL floorplan: cannot run: {error}")
         print("0 passed, 1 failed")
