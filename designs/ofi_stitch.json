@@ -42,6 +42,7 @@
       "rtl/slice/ofi_lanes.sv",
       "rtl/slice/ofi_load.sv",
       "rtl/slice/ofi_merge.sv",
+      "rtl/slice/ofi_merge_bound.sv",
       "rtl/slice/ofi_seed_intake.sv",
       "rtl/slice/ofi_slice.sv",
       "rtl/slice/ofi_sweep.sv",
