@@ -22,10 +22,11 @@ module ofi_merge (
   logic [15:0] slot [8];
   logic [7:0]  filled;
 
-  // saturating add on the a side, its sum needed only as output data
+  // saturating add on the a side, its sum needed only as output data; a
+  // limit of 0 blocks the a side before the loop register has a value
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      valid_a[i] = {1'b0, list_a[16*i+8 +: 8]} < limit_a;
+      valid_a[i] = limit_a != 9'd0 && {1'b0, list_a[16*i+8 +: 8]} < limit_a;
       entry_a[i] = {list_a[16*i+8 +: 8] + edge_cost, list_a[16*i +: 8]};
       entry_b[i] = list_b[16*i +: 16];
       valid_b[i] = entry_b[i][15:8] != 8'hff;
