@@ -25,15 +25,15 @@ model = ["tb/macros/fakeram7_128x64.v"]
 # hardened partitions, simulated as their RTL
 [[macro]]
 name = "ofi_slice"
-lef = "build/ofi_slice/ofi_slice.lef"
+lef = "build/ofi_slice/views/ofi_slice.lef"
 gds = "build/ofi_slice/final.gds"
-lib = { SS = "build/ofi_slice/ofi_slice_SS.lib", TT = "build/ofi_slice/ofi_slice_TT.lib", FF = "build/ofi_slice/ofi_slice_FF.lib" }
+lib = { slow = "build/ofi_slice/views/ofi_slice_slow.lib", typical = "build/ofi_slice/views/ofi_slice_typical.lib", fast = "build/ofi_slice/views/ofi_slice_fast.lib" }
 
 [[macro]]
 name = "ofi_stitch"
-lef = "build/ofi_stitch/ofi_stitch.lef"
+lef = "build/ofi_stitch/views/ofi_stitch.lef"
 gds = "build/ofi_stitch/final.gds"
-lib = { SS = "build/ofi_stitch/ofi_stitch_SS.lib", TT = "build/ofi_stitch/ofi_stitch_TT.lib", FF = "build/ofi_stitch/ofi_stitch_FF.lib" }
+lib = { slow = "build/ofi_stitch/views/ofi_stitch_slow.lib", typical = "build/ofi_stitch/views/ofi_stitch_typical.lib", fast = "build/ofi_stitch/views/ofi_stitch_fast.lib" }
 
 [[mode]]
 name = "func"
