@@ -309,6 +309,33 @@ def edge_of(box, die):
     return touching[0] if len(touching) == 1 else None
 
 
+def tcl_list(text):
+    """The words of a Tcl list, braces taken off one level."""
+    words, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+        elif char.isspace() and not depth:
+            if word:
+                words.append(word)
+            word = ""
+            continue
+        else:
+            word += char
+        if not depth and char == "}":
+            words.append(word)
+            word = ""
+    if word:
+        words.append(word)
+    return words
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name or "")
     return int(match[1]) if match else 0
@@ -492,6 +519,26 @@ def check_pins(result, layout, level):
                      (f"; {', '.join(off[:5])} off the edges" if off else ""))
 
 
+def check_pin_segments(result, layout, segments):
+    """Each pin on the edge that the flow's PIN_SEGMENTS gives it."""
+    if not segments:
+        result.note("pins by the settings", "the settings give no PIN_SEGMENTS")
+        return
+    wanted = {}
+    for segment in tcl_list(segments):
+        words = tcl_list(segment)
+        if len(words) < 5:
+            continue
+        patterns = tcl_list(words[4]) + (tcl_list(words[5]) if len(words) > 5 else [])
+        for name in layout.pins:
+            if name not in wanted and matches(name, patterns):
+                wanted[name] = words[0]
+    wrong = sorted(name for name, side in wanted.items() if layout.pins[name]["box"] is None or
+                   edge_of(layout.pins[name]["box"], layout.die) != side)
+    result.check("pins by the settings", not wrong, f"{len(wanted) - len(wrong)} of {len(wanted)} pins on the edge that PIN_SEGMENTS gives" +
+                 (", not " + ", ".join(f"{name} ({wanted[name]})" for name in wrong[:5]) if wrong else ""))
+
+
 def check_layers(result, layout, level, settings, stage):
     top = TOP_LAYER[level]
     given = settings.get("MAX_ROUTING_LAYER", "")
@@ -582,7 +629,7 @@ def main():
 
     result = Result()
     try:
-        names = ["ADDITIONAL_LEFS", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MACRO_PLACE_HALO"]
+        names = ["ADDITIONAL_LEFS", "PIN_SEGMENTS", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MACRO_PLACE_HALO"]
         settings = settings_of(arguments.settings, names)
         kit = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
         lefs = sorted(glob.glob(f"{kit}/*.lef")) + settings.get("ADDITIONAL_LEFS", "").split() + arguments.lef
@@ -619,6 +666,7 @@ def main():
     check_utilization(result, layout, masters, level, arguments.stage)
     check_macros(result, layout, masters, level, halo)
     check_pins(result, layout, level)
+    check_pin_segments(result, layout, settings.get("PIN_SEGMENTS"))
     check_layers(result, layout, level, settings, arguments.stage)
     check_scan(result, layout, masters, level, arguments.stage, arguments.stitched)
     print(f"{result.passed} passed, {result.failed} failed")
