@@ -29,11 +29,10 @@ define equivalence_run
 	  bash $(TOOLS_DIR)/equivalence.sh $(1) > $(8) 2>&1 || { tail -30 $(8); exit 1; }
 endef
 
-# the top bench on RTL: $(1) file list, $(2) bench top, $(3) seed, $(4) log
-define simulation_run
-	$(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
-	grep -q 'BENCH PASS' $(4) && ! grep -q 'BENCH FAIL' $(4)
-endef
+# a bench on RTL: $(1) file list, $(2) bench top, $(3) seed, $(4) plusargs, $(5) log;
+# it passes on a last line BENCH PASS and no BENCH FAIL
+simulation_run = $(POPPY) sim --threads 2 --build-threads 2 -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1 \
+  && tail -1 $(5) | grep -q 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(5) || { tail -30 $(5); exit 1; }
 
 # a stage log that must show no unmatched object or unconnected pin
 # $(1) log
