@@ -14,10 +14,11 @@ KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 SIGNOFF_SDC_DIR := /opt/signoff
 
-# sources
-ofi_slice_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
-ofi_stitch_RTL := $(sort $(wildcard rtl/common/*.sv rtl/stitch/*.sv))
-ofi_top_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/stitch/*.sv rtl/top/*.sv))
+# sources: the design description's list, else the level's folders
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1) 2>/dev/null)
+ofi_slice_RTL := $(or $(call json_list,designs/ofi_slice.json,["files"]),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)))
+ofi_stitch_RTL := $(or $(call json_list,designs/ofi_stitch.json,["files"]),$(sort $(wildcard rtl/common/*.sv rtl/stitch/*.sv)))
+ofi_top_RTL := $(or $(call json_list,designs/ofi_top.json,["files"]),$(sort $(wildcard rtl/*/*.sv)))
 ofi_slice_PARAMETERS := FIT_LANES=1
 ofi_top_BLACKBOXES := ofi_slice ofi_stitch
 
@@ -53,7 +54,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL
 # stamp of the stage before
 content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum))
 
-FLOW_COMMON := $(wildcard flow/common/*)
+FLOORPLAN_FILES := $(addprefix flow/common/,config.mk pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+PLACE_FILES := $(addprefix flow/common/,place_checks.tcl place_report.tcl image.tcl)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $($(1)_ORFS_SETTINGS)
@@ -70,9 +72,9 @@ define level_rules
 $(1)_SDC := $$(call level_sdc,$(1))
 $(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk,$$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
 $(1)_SYNTH := build/$(1)/stamps/synth-$$($(1)_SYNTH_HASH)
-$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOW_COMMON) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $$($(1)_FLOORPLAN_INPUTS))
+$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOORPLAN_FILES) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $$($(1)_FLOORPLAN_INPUTS))
 $(1)_FLOORPLAN := build/$(1)/stamps/floorplan-$$($(1)_FLOORPLAN_HASH)
-$(1)_PLACE_HASH := $$(call content_hash,flow/$(1)/place.mk,$$($(1)_FLOORPLAN_HASH))
+$(1)_PLACE_HASH := $$(call content_hash,$(PLACE_FILES) flow/$(1)/place.mk,$$($(1)_FLOORPLAN_HASH))
 $(1)_PLACE := build/$(1)/stamps/place-$$($(1)_PLACE_HASH)
 
 synth-$(1): $$($(1)_SYNTH)
@@ -139,8 +141,8 @@ $$($(1)_VIEWS): $$($(1)_PLACE)
 	@echo "== views of $(1)"
 	mkdir -p build/$(1)/views
 	cp $$($(1)_SDC) $$(call results,$(1))/views.sdc
-	for corner in slow fast; do
-	  case $$$$corner in slow) kit_corner=WC ;; fast) kit_corner=BC ;; esac
+	for corner in slow typical fast; do
+	  case $$$$corner in slow) kit_corner=WC ;; typical) kit_corner=TC ;; fast) kit_corner=BC ;; esac
 	  ABSTRACT_SDC=views.sdc ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(CURDIR)/build/$(1)/views \
 	    $$(call ORFS,$(1)) CORNER=$$$$kit_corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$$$corner > build/$(1)/views_$$$$corner.log 2>&1 || { tail -20 build/$(1)/views_$$$$corner.log; exit 1; }
@@ -150,3 +152,76 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# equivalence of the placed netlist with the RTL, scan held off
+define equivalence_rules
+$(1)_EQUIVALENCE := build/$(1)/stamps/equivalence-$$(call content_hash,tools/equivalence.sh,$$($(1)_PLACE_HASH))
+
+equivalence-$(1): $$($(1)_EQUIVALENCE)
+
+$$($(1)_EQUIVALENCE): $$($(1)_PLACE)
+	@echo "== equivalence of $(1)"
+	$$(call equivalence_run,build/$(1)/equivalence,$(1),$$(call results,$(1))/3_place.v,build/$(1)/synth/hints,$(SS_LIBS) $(MEMORY_LIBS),$$($(1)_RTL),$$($(1)_PARAMETERS),build/$(1)/equivalence.log)
+	$$(call record,$(1),equivalence,$$$$(grep -ho 'Verdict: [A-Z-]*' build/$(1)/equivalence.log))
+	rm -f build/$(1)/stamps/equivalence-* && touch $$@
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
+
+# reference model and bench cases
+model:
+	python3 model/ofi_model.py selftest
+	python3 model/gen_cases.py
+
+# the top bench on RTL, once for each of its runs
+SIM_FILES := $(ofi_top_RTL) $(call json_list,designs/ofi_top.json,["bench"]["files"]) $(sort $(wildcard tb/macros/*.v))
+SIM_TOP := $(or $(call json_list,designs/ofi_top.json,["bench"]["top"].split()),ofi_tb)
+SIM_RUNS := $(shell python3 -c 'import json; [print(run.replace(" ", ",")) for run in json.load(open("designs/ofi_top.json"))["bench"]["plusargs"]]' 2>/dev/null)
+
+sim:
+	mkdir -p build/sim
+	printf '%s\n' $(SIM_FILES) > build/sim/files.f
+	for run in $(SIM_RUNS); do
+	  $(call simulation_run,build/sim/files.f,$(SIM_TOP),1,$$(echo $$run | tr , ' ') +period_ns=1.122,build/sim/$$run.log)
+	  echo "$$run: $$(grep -h 'BENCH PASS\|FIGURE' build/sim/$$run.log | tr '\n' ' ')"
+	done
+
+# the CI sequence: every step runs, and the last line counts them
+SIGNOFF_EARLY_ofi_slice = build/ofi_slice/placed.def
+SIGNOFF_EARLY_ofi_stitch = build/ofi_stitch/synth.v
+SIGNOFF_EARLY_ofi_top = build/ofi_top/synth.v
+
+ci:
+	mkdir -p build/ci
+	passed=0
+	failed=0
+	step() {
+	  local name=$$1
+	  shift
+	  if "$$@" > build/ci/$$name.log 2>&1; then
+	    echo "PASS $$name"
+	    passed=$$((passed + 1))
+	  else
+	    echo "FAIL $$name (build/ci/$$name.log)"
+	    failed=$$((failed + 1))
+	  fi
+	}
+	for level in $(LEVELS); do
+	  step design-$$level signoff run signoff/$$level.toml --only lock,design,bench
+	done
+	step place-ofi_slice $(MAKE) --no-print-directory place-ofi_slice
+	step equivalence-ofi_slice $(MAKE) --no-print-directory equivalence-ofi_slice
+	step synth-ofi_stitch $(MAKE) --no-print-directory synth-ofi_stitch
+	step synth-ofi_top $(MAKE) --no-print-directory synth-ofi_top
+	step early-ofi_slice signoff run signoff/ofi_slice.toml --early $(SIGNOFF_EARLY_ofi_slice)
+	step early-ofi_stitch signoff run signoff/ofi_stitch.toml --early $(SIGNOFF_EARLY_ofi_stitch)
+	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top)
+	step floorplan-ofi_slice python3 scripts/check_floorplan.py build/ofi_slice/placed.def \
+	  --settings flow/ofi_slice/config.mk --stage place
+	echo "$$passed passed, $$failed failed"
+	test $$failed -eq 0
+
+# routing and GDS of every level come in a later version of the flow
+signoff:
+	@echo "make signoff: the flow ends at placement; routing and GDS of the levels are not in it yet"
+	@exit 1

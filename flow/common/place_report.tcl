@@ -63,3 +63,6 @@ foreach net {VDD VSS} {
 }
 
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# the netlist for the equivalence check, without the physical cells
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/3_place.v
