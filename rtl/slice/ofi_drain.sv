@@ -2,10 +2,15 @@ module ofi_drain (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
-  // list banks, results in bits 31:0
+  // list banks, four results a word at node 4q
+  input  logic [3:0]   banks_busy,
   output logic [3:0]   bank_ce,
   output logic [7:0]   bank_addr,
   input  logic [511:0] bank_rdata,
+  // words read so far, for the next tile's first sweep
+  output logic [8:0]   words_read,
+  output logic         reading,
+  output logic         busy,
   // result link
   output logic [31:0]  cl_data,
   output logic         cl_valid,
@@ -14,28 +19,34 @@ module ofi_drain (
   output logic         done
 );
 
-  localparam int DEPTH = 4;
+  logic         active;
+  logic [9:0]   node;
+  logic [1:0]   bank;
+  logic         fetch;
+  logic         fetch_wait;
+  logic [1:0]   wait_bank;
+  logic         wait_last;
+  logic [127:0] ring_data [2];
+  logic         ring_last [2];
+  logic [1:0]   ring_count;
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   piece;
+  logic         push;
+  logic         pop;
+  logic         word_done;
 
-  logic        active;
-  logic [10:0] node;
-  logic        fetch;
-  logic        fetch_wait;
-  logic [1:0]  wait_bank;
-  logic        wait_last;
-  logic [31:0] queue_data [DEPTH];
-  logic        queue_last [DEPTH];
-  logic [2:0]  queue_count;
-  logic        push;
-  logic        pop;
-  logic [1:0]  write_slot;
-  logic [1:0]  read_slot;
-
-  // reads run ahead of the link by the queue depth
-  assign fetch = active && !node[10] && ({1'b0, queue_count} + {3'b0, fetch_wait}) < 4'(DEPTH);
+  // one word a fetch, in a cycle the sweep leaves its bank alone
+  assign node = {words_read[7:0], 2'd0};
+  assign bank = node[6:5];
+  assign reading = active && !words_read[8];
+  assign busy = active;
+  assign fetch = reading && !banks_busy[bank]
+              && ({1'b0, ring_count} + {2'b0, fetch_wait}) < 3'd2;
 
   always_comb begin
     bank_ce = '0;
-    bank_ce[node[6:5]] = fetch;
+    bank_ce[bank] = fetch;
   end
 
   assign bank_addr = {node[9:7], node[4:0]};
@@ -43,58 +54,57 @@ module ofi_drain (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      node <= '0;
+      words_read <= '0;
       fetch_wait <= 1'b0;
     end else begin
       fetch_wait <= fetch;
       if (start) begin
         active <= 1'b1;
-        node <= '0;
+        words_read <= '0;
       end else if (done) begin
         active <= 1'b0;
       end else if (fetch) begin
-        node <= node + 11'd1;
+        words_read <= words_read + 9'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch) begin
-      wait_bank <= node[6:5];
-      wait_last <= node[9:0] == 10'd1023;
+      wait_bank <= bank;
+      wait_last <= words_read == 9'd255;
     end
   end
 
-  // ring of four, then the link register
+  // ring of two words, then the link register, one result a cycle
   assign push = fetch_wait;
-  assign pop = queue_count != 3'd0 && (!cl_valid || cl_ready);
+  assign pop = ring_count != 2'd0 && (!cl_valid || cl_ready);
+  assign word_done = pop && piece == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      ring_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      piece <= '0;
     end else begin
-      queue_count <= queue_count + {2'b0, push} - {2'b0, pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_slot <= '0;
-      read_slot <= '0;
-    end else begin
+      ring_count <= ring_count + {1'b0, push} - {1'b0, word_done};
       if (push) begin
-        write_slot <= write_slot + 2'd1;
+        write_slot <= !write_slot;
+      end
+      if (word_done) begin
+        read_slot <= !read_slot;
       end
       if (pop) begin
-        read_slot <= read_slot + 2'd1;
+        piece <= piece + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_data[write_slot] <= bank_rdata[128*wait_bank +: 32];
-      queue_last[write_slot] <= wait_last;
+      ring_data[write_slot] <= bank_rdata[128*wait_bank +: 128];
+      ring_last[write_slot] <= wait_last;
     end
   end
 
@@ -104,7 +114,7 @@ module ofi_drain (
       cl_last <= 1'b0;
     end else if (pop) begin
       cl_valid <= 1'b1;
-      cl_last <= queue_last[read_slot];
+      cl_last <= ring_last[read_slot] && piece == 2'd3;
     end else if (cl_ready) begin
       cl_valid <= 1'b0;
       cl_last <= 1'b0;
@@ -113,7 +123,7 @@ module ofi_drain (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      cl_data <= queue_data[read_slot];
+      cl_data <= ring_data[read_slot][32*piece +: 32];
     end
   end
 

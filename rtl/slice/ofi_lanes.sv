@@ -47,7 +47,7 @@ module ofi_lanes #(
   logic         result_fallback;
   logic         store_valid;
   logic [9:0]   store_index;
-  logic [31:0]  store_data;
+  logic [127:0] store_data;
   logic         store;
 
   logic [FIT_LANES-1:0]    node_valid;
@@ -81,7 +81,7 @@ module ofi_lanes #(
     end
   end
 
-  assign bank_wdata = {96'b0, store_data};
+  assign bank_wdata = store_data;
 
   // each lane has its own holding register, because the lanes may take
   // nodes in the same cycle
@@ -210,7 +210,7 @@ module ofi_lanes #(
         if (result_take) begin
           result_count <= result_count + 11'd1;
           result_lane <= FIT_LANES == 2 ? !result_lane : 1'b0;
-          store_valid <= 1'b1;
+          store_valid <= result_index[1:0] == 2'd0;
         end else if (store) begin
           store_valid <= 1'b0;
         end
@@ -218,10 +218,12 @@ module ofi_lanes #(
     end
   end
 
+  // four results to a word, node 4q+k in bits 32k+31:32k, written over the
+  // list of node 4q once the last of them (node 4q) is out
   always_ff @(posedge clk) begin
     if (result_take) begin
       store_index <= result_index;
-      store_data <= result_data;
+      store_data[32*result_index[1:0] +: 32] <= result_data;
     end
   end
 

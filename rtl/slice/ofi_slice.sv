@@ -20,13 +20,11 @@ module ofi_slice #(
   output logic [7:0]   scan_out
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    WORK,
-    DRAIN
-  } state_t;
-
-  state_t state;
+  logic   working;
+  logic   drain_pending;
+  logic   drain_busy;
+  logic   drain_reading;
+  logic [8:0] drain_words;
   logic   tile_start;
   logic   fit_done;
   logic   drain_start;
@@ -86,23 +84,28 @@ module ofi_slice #(
 
   assign scan_out = '0;
 
-  // tile schedule: sweeps and fit, then the drain; the next tile starts once
-  // the drain is over and its edge costs are in
+  // tile schedule: sweeps and fit, then the drain, which the next tile's
+  // sweeps may overlap once its edge costs are in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      working <= 1'b0;
+      drain_pending <= 1'b0;
     end else begin
-      case (state)
-        IDLE:    state <= edges_loaded ? WORK : IDLE;
-        WORK:    state <= fit_done ? DRAIN : WORK;
-        DRAIN:   state <= drain_done ? IDLE : DRAIN;
-        default: state <= IDLE;
-      endcase
+      if (tile_start) begin
+        working <= 1'b1;
+      end else if (fit_done) begin
+        working <= 1'b0;
+      end
+      if (fit_done) begin
+        drain_pending <= 1'b1;
+      end else if (drain_start) begin
+        drain_pending <= 1'b0;
+      end
     end
   end
 
-  assign tile_start = state == IDLE && edges_loaded;
-  assign drain_start = state == WORK && fit_done;
+  assign tile_start = !working && !drain_pending && edges_loaded;
+  assign drain_start = drain_pending && !drain_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,6 +165,8 @@ module ofi_slice #(
     .seeds_valid    (seeds_valid),
     .seeds_list     (seeds_list),
     .seeds_take     (seeds_take),
+    .drain_reading  (drain_reading),
+    .drain_words    (drain_words),
     .edge_rd        (edge_rd),
     .edge_addr      (edge_rd_addr),
     .edge_rdata     (edge_rdata),
@@ -207,9 +212,13 @@ module ofi_slice #(
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (drain_start),
+    .banks_busy (sweep_ce | fit_ce),
     .bank_ce    (drain_ce),
     .bank_addr  (drain_addr),
     .bank_rdata (bank_rdata),
+    .words_read (drain_words),
+    .reading    (drain_reading),
+    .busy       (drain_busy),
     .cl_data    (cl_data),
     .cl_valid   (cl_valid),
     .cl_last    (cl_last),
@@ -306,7 +315,7 @@ module ofi_slice #(
 
   property sweep_inside_tile;
     @(posedge clk) disable iff (!rst_n)
-      sweep_done |-> state == WORK;
+      sweep_done |-> working;
   endproperty
   assert property (sweep_inside_tile);
 

@@ -6,6 +6,9 @@ module ofi_sweep (
   input  logic         seeds_valid,
   input  logic [127:0] seeds_list,
   output logic         seeds_take,
+  // the previous tile's drain, which the first sweep must not pass
+  input  logic         drain_reading,
+  input  logic [8:0]   drain_words,
   // edge costs
   output logic         edge_rd,
   output logic [7:0]   edge_addr,
@@ -114,7 +117,7 @@ module ofi_sweep (
   assign forward = !sweep[0];
   assign next_raster = forward ? next_node[9:0] : ~next_node[9:0];
   assign issue = active && slot_end && !next_node[10]
-              && (sweep != 2'd0 || seeds_valid)
+              && (sweep != 2'd0 || (seeds_valid && (!drain_reading || {1'b0, next_node[9:2]} < drain_words)))
               && (next_node != 11'd0 || !busy);
   assign seeds_take = issue && sweep == 2'd0;
 
