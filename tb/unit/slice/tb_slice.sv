@@ -72,8 +72,11 @@ module tb_slice;
   int sweep_writes = 0;
   int seeds_bypassed = 0;
   int seeds_read = 0;
+  int drain_waits = 0;
 
   // receiver state
+  int     hold_tile = -1;
+  int     hold_cycles = 0;
   int     out_tile = 0;
   int     out_node = 0;
   int     zero_count = 0;
@@ -151,7 +154,14 @@ module tb_slice;
       dl_kind <= 2'($urandom);
     end
 
-    cl_ready <= mode == 1 || $urandom_range(4) != 0 || (out_node > 500 && out_node < 520);
+    // in the slow modes every odd tile's drain stops for 2,000 cycles at node
+    // 100, so that the next tile's first sweep catches up with it and waits
+    if (out_node == 100 && out_tile % 2 == 1 && hold_tile != out_tile) begin
+      hold_tile = out_tile;
+      hold_cycles = mode == 1 ? 0 : 2000;
+    end
+    if (hold_cycles > 0) hold_cycles = hold_cycles - 1;
+    cl_ready <= mode == 1 || (hold_cycles == 0 && ($urandom_range(4) != 0 || (out_node > 500 && out_node < 520)));
   end
 
   // results and status against the model
@@ -202,6 +212,8 @@ module tb_slice;
       end
       if (dut.u_seed_intake.fetch_bypass) seeds_bypassed = seeds_bypassed + 1;
       if (dut.u_seed_intake.fetch_ram) seeds_read = seeds_read + 1;
+      if (dut.u_sweep.active && dut.u_sweep.sweep == 2'd0 && dut.u_sweep.slot_end && dut.drain_reading
+          && {1'b0, dut.u_sweep.next_node[9:2]} >= dut.drain_words) drain_waits = drain_waits + 1;
       if (dut.u_sweep.write_valid && dut.u_sweep.write_phase) begin
         logic [127:0] expected;
         expected = list_mem[4096*sweep_tile + 1024*(sweep_writes / 1024) + int'(dut.u_sweep.write_raster)];
@@ -222,6 +234,7 @@ module tb_slice;
     if (out_tile == tiles) begin
       $display("tile interval: longest %0d cycles over %0d tiles", worst_interval, tiles);
       $display("seed intake: %0d seeds taken from the write port, %0d read back", seeds_bypassed, seeds_read);
+      $display("first sweep: %0d slots waiting for the previous drain", drain_waits);
       if (mode == 1 && worst_interval > 16500) begin
         errors = errors + 1;
         $display("tile interval over 16,500 cycles");
@@ -232,7 +245,7 @@ module tb_slice;
       $display("slice testbench: %0d tiles passed", tiles);
       $finish;
     end
-    if (cycle > 20000 * (tiles + 1)) begin
+    if (cycle > 22000 * (tiles + 1)) begin
       $fatal(1, "slice testbench: time-out at tile %0d node %0d", out_tile, out_node);
     end
   end
