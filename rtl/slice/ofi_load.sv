@@ -104,7 +104,9 @@ module ofi_load (
     end
   end
 
-  // seeds are written at the edge after the beat; a count of 256 is full
+  // seeds are written at the edge after the beat; a count of 256 is full.
+  // The count clears with the request for the next seed credit, before the
+  // next tile's sweep can start reading.
   assign seed_we = seed_beat && !seed_count[8];
   assign seed_addr = seed_count[7:0];
   assign seed_wdata = dl_data[33:0];
@@ -113,7 +115,7 @@ module ofi_load (
     if (!rst_n) begin
       seed_count <= '0;
       seeds_closed <= 1'b0;
-    end else if (seed_pending && !edge_pending) begin
+    end else if (seed_credit_request) begin
       seed_count <= '0;
       seeds_closed <= 1'b0;
     end else begin
