@@ -23,13 +23,16 @@ done
 
 # mode 1 sends as fast as the credits allow and measures the tile interval,
 # mode 0 leaves random gaps and holds cl_ready low at random, mode 2 also
-# holds each tile's seeds until its first sweep has started
+# holds each tile's seeds until its first sweep has started, and mode 3
+# resets the slice twice in mid-tile
 "$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
   | tee "$OUT/verilator1_mode1.log"
 "$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=0 \
   | tee "$OUT/verilator1_mode0.log"
 "$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=2 \
   | tee "$OUT/verilator1_mode2.log"
+"$OUT/verilator1/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=3 \
+  | tee "$OUT/verilator1_mode3.log"
 "$OUT/verilator2/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
   | tee "$OUT/verilator2_mode1.log"
 
@@ -39,3 +42,5 @@ poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +t
   | tee "$OUT/poppy_mode1.log"
 poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=2 \
   | tee "$OUT/poppy_mode2.log"
+poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=3 \
+  | tee "$OUT/poppy_mode3.log"

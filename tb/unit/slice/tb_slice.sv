@@ -109,6 +109,16 @@ module tb_slice;
     dl_valid <= 1'b0;
     dl_last <= 1'b0;
 
+    if (!rst_n) begin
+      credits = 0;
+      edge_credits = out_tile;
+      seed_credits = out_tile;
+      edge_tile = out_tile;
+      edge_beat = 0;
+      seed_tile = out_tile;
+      seed_beat = 0;
+    end
+
     if (rst_n && dl_credit) begin
       if (credits % 2 == 0) edge_credits = edge_credits + 1;
       else seed_credits = seed_credits + 1;
@@ -117,11 +127,11 @@ module tb_slice;
 
     edge_gap = edge_gap + 1;
     send_edge = edge_tile < tiles && edge_tile < edge_credits && edge_gap >= 4
-             && (mode == 1 || $urandom_range(3) != 0);
+             && (mode == 1 || mode == 3 || $urandom_range(3) != 0);
     // mode 2 holds a tile's seeds until its first sweep runs, so that the
     // sweep waits for them and reads them back while they are written
     send_seed = !send_edge && seed_tile < tiles && seed_tile < seed_credits
-             && (mode == 1 || $urandom_range(2) != 0)
+             && (mode == 1 || mode == 3 || $urandom_range(2) != 0)
              && (mode != 2 || seed_tile <= sweep_tile);
 
     if (send_edge) begin
@@ -158,15 +168,20 @@ module tb_slice;
     // 100, so that the next tile's first sweep catches up with it and waits
     if (out_node == 100 && out_tile % 2 == 1 && hold_tile != out_tile) begin
       hold_tile = out_tile;
-      hold_cycles = mode == 1 ? 0 : 2000;
+      hold_cycles = mode == 1 || mode == 3 ? 0 : 2000;
     end
     if (hold_cycles > 0) hold_cycles = hold_cycles - 1;
-    cl_ready <= mode == 1 || (hold_cycles == 0 && ($urandom_range(4) != 0 || (out_node > 500 && out_node < 520)));
+    cl_ready <= mode == 1 || mode == 3 || (hold_cycles == 0 && ($urandom_range(4) != 0 || (out_node > 500 && out_node < 520)));
   end
 
-  // results and status against the model
+  // results and status against the model; a reset drops the tile in flight
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      out_node = 0;
+      zero_count = 0;
+      fallback_count = 0;
+      last_done = -1;
+    end else begin
       if (st_zero_node) zero_count = zero_count + 1;
       if (st_fallback_node) fallback_count = fallback_count + 1;
       if (cl_valid && cl_ready) begin
@@ -205,7 +220,9 @@ module tb_slice;
   // every list the sweeps write, against the model's lists after each sweep
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      sweep_tile = out_tile - 1;
+    end else begin
       if (dut.tile_start) begin
         sweep_tile = sweep_tile + 1;
         sweep_writes = 0;
@@ -229,12 +246,33 @@ module tb_slice;
     end
   end
 
+  // mode 3 resets the slice during a drain that overlaps the next tile's
+  // first sweep, and again during a fit; the tiles in flight are sent again
+  int resets = 0;
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (mode == 3 && (cycle == 30200 || cycle == 54000)) begin
+      rst_n <= 1'b0;
+      reset_cycles = 4;
+      resets = resets + 1;
+      $display("reset at cycle %0d, tile %0d node %0d", cycle, out_tile, out_node);
+    end else if (reset_cycles > 0) begin
+      reset_cycles = reset_cycles - 1;
+      if (reset_cycles == 0) rst_n <= 1'b1;
+    end
+  end
+
   // end of run
   always @(posedge clk) begin
     if (out_tile == tiles) begin
       $display("tile interval: longest %0d cycles over %0d tiles", worst_interval, tiles);
       $display("seed intake: %0d seeds taken from the write port, %0d read back", seeds_bypassed, seeds_read);
       $display("first sweep: %0d slots waiting for the previous drain", drain_waits);
+      if (mode == 3 && resets != 2) begin
+        errors = errors + 1;
+        $display("%0d resets instead of 2", resets);
+      end
       if (mode == 1 && worst_interval > 16500) begin
         errors = errors + 1;
         $display("tile interval over 16,500 cycles");
