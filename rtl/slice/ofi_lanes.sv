@@ -32,6 +32,8 @@ module ofi_lanes #(
   logic         fetch_wait;
   logic [1:0]   fetch_bank;
   logic         fetch_lane;
+  logic [1:0]   wait_bank;
+  logic [9:0]   wait_raster;
   logic         wait_lane;
   logic [FIT_LANES-1:0]   held_valid;
   logic [128*FIT_LANES-1:0] held_list;
@@ -111,9 +113,6 @@ module ofi_lanes #(
       end
     end
   end
-
-  logic [1:0] wait_bank;
-  logic [9:0] wait_raster;
 
   always_ff @(posedge clk) begin
     if (fetch) begin

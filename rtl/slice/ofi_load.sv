@@ -91,12 +91,14 @@ module ofi_load (
 
   // threshold of the first beat, taken a cycle later from a copy
   always_ff @(posedge clk) begin
+    thresh_sample <= cfg_fit_thresh;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      thresh_sample <= '0;
       first_beat <= 1'b0;
       tile_thresh <= '0;
     end else begin
-      thresh_sample <= cfg_fit_thresh;
       first_beat <= edge_beat && beat == 6'd0;
       if (first_beat) begin
         tile_thresh <= thresh_sample;
@@ -174,7 +176,8 @@ module ofi_load (
   endproperty
   assert property (seed_beat_credited);
 
-  // word 0 at the edge after the beat, words 1 to 3 at the next three edges
+  // word 0 at the edge after the beat, words 1 to 3 at the next three edges,
+  // unless a reset came between
   property edge_word_first;
     @(posedge clk) disable iff (!rst_n)
       edge_beat |-> edge_we && edge_addr == {beat, 2'd0} && edge_wdata == dl_data[31:0];
@@ -183,21 +186,21 @@ module ofi_load (
 
   property edge_word_second;
     @(posedge clk) disable iff (!rst_n)
-      $past(edge_beat) |-> edge_we && edge_addr == {$past(beat), 2'd1}
+      $past(edge_beat) && $past(rst_n) |-> edge_we && edge_addr == {$past(beat), 2'd1}
                            && edge_wdata == $past(dl_data[63:32]);
   endproperty
   assert property (edge_word_second);
 
   property edge_word_third;
     @(posedge clk) disable iff (!rst_n)
-      $past(edge_beat, 2) |-> edge_we && edge_addr == {$past(beat, 2), 2'd2}
+      $past(edge_beat, 2) && $past(rst_n, 2) && $past(rst_n) |-> edge_we && edge_addr == {$past(beat, 2), 2'd2}
                               && edge_wdata == $past(dl_data[95:64], 2);
   endproperty
   assert property (edge_word_third);
 
   property edge_word_fourth;
     @(posedge clk) disable iff (!rst_n)
-      $past(edge_beat, 3) |-> edge_we && edge_addr == {$past(beat, 3), 2'd3}
+      $past(edge_beat, 3) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n) |-> edge_we && edge_addr == {$past(beat, 3), 2'd3}
                               && edge_wdata == $past(dl_data[127:96], 3);
   endproperty
   assert property (edge_word_fourth);

@@ -20,17 +20,17 @@ module ofi_slice #(
   output logic [7:0]   scan_out
 );
 
-  logic   working;
-  logic   drain_pending;
-  logic   drain_busy;
-  logic   drain_reading;
-  logic [8:0] drain_words;
-  logic   tile_start;
-  logic   fit_done;
-  logic   drain_start;
-  logic   drain_done;
-  logic   edges_released;
-  logic   sweep_done;
+  logic         working;
+  logic         tile_start;
+  logic         fit_done;
+  logic         sweep_done;
+  logic         edges_released;
+  logic         drain_pending;
+  logic         drain_start;
+  logic         drain_busy;
+  logic         drain_reading;
+  logic [8:0]   drain_words;
+  logic         drain_done;
 
   logic         edges_loaded;
   logic [31:0]  tile_thresh;
