@@ -15,8 +15,7 @@ module ofi_drain (
   output logic [31:0]  cl_data,
   output logic         cl_valid,
   output logic         cl_last,
-  input  logic         cl_ready,
-  output logic         done
+  input  logic         cl_ready
 );
 
   logic         active;
@@ -35,6 +34,7 @@ module ofi_drain (
   logic         push;
   logic         pop;
   logic         word_done;
+  logic         done;
 
   // one word a fetch, in a cycle the sweep leaves its bank alone
   assign node = {words_read[7:0], 2'd0};

@@ -30,7 +30,6 @@ module ofi_slice #(
   logic         drain_busy;
   logic         drain_reading;
   logic [8:0]   drain_words;
-  logic         drain_done;
 
   logic         edges_loaded;
   logic [31:0]  tile_thresh;
@@ -222,8 +221,7 @@ module ofi_slice #(
     .cl_data    (cl_data),
     .cl_valid   (cl_valid),
     .cl_last    (cl_last),
-    .cl_ready   (cl_ready),
-    .done       (drain_done)
+    .cl_ready   (cl_ready)
   );
 
   // list banks; the schedule keeps the three users apart
