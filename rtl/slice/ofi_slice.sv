@@ -248,8 +248,9 @@ module ofi_slice #(
       .rdata (bank_rdata[128*bank +: 128])
     );
 
+    // checks start once the reset synchroniser gives a known value
     property bank_single_user;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         $onehot0({sweep_ce[bank], fit_ce[bank], drain_ce[bank]});
     endproperty
     assert property (bank_single_user);
@@ -269,7 +270,7 @@ module ofi_slice #(
   );
 
   property edge_port_free;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       !(edge_load_we && edge_rd);
   endproperty
   assert property (edge_port_free);
@@ -299,20 +300,20 @@ module ofi_slice #(
     );
 
     property seed_port_free;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         !(seed_load_we && lane_seed_rd[lane]);
     endproperty
     assert property (seed_port_free);
   end
 
   property sweep_done_before_fit;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       fit_done |-> last_written;
   endproperty
   assert property (sweep_done_before_fit);
 
   property sweep_inside_tile;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       sweep_done |-> working;
   endproperty
   assert property (sweep_inside_tile);

@@ -353,14 +353,14 @@ module ofi_sweep (
   assign take = slot_end && cand_valid;
 
   property loop_next_input;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       take && $past(take, 2) |=> loop_list == $past(loop_merged);
   endproperty
   assert property (loop_next_input);
 
   // the loop register and its inputs never change on consecutive edges
   property slot_two_cycles;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       slot_end |=> !slot_end;
   endproperty
   assert property (slot_two_cycles);
