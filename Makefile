@@ -150,8 +150,10 @@ $$($(1)_VIEWS): $$($(1)_PLACE)
 	rm -f build/$(1)/stamps/views-* && touch $$@
 endef
 
+# partitions first: the top's floorplan depends on their views
+$(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(eval $(call level_rules,ofi_top))
 
 # equivalence of the placed netlist with the RTL, scan held off
 define equivalence_rules

@@ -1,6 +1,8 @@
-# outline: core 155.0 x 136.08 um, 1.08 um to the die edge
-export DIE_AREA = 0 0 157.194 138.24
-export CORE_AREA = 1.08 1.08 156.114 137.16
+# outline: 3,780 um2 of cells from synthesis, 12% more for scan and 15% for
+# the flow's growth, and 6,344 um2 of memories at 52% need 21,560 um2; the
+# core is 156.87 x 137.43 um (2,905 sites by 509 rows), 1.08 um from the die
+export DIE_AREA = 0 0 159.03 139.59
+export CORE_AREA = 1.08 1.08 157.95 138.51
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,4 +1,6 @@
-# outline: core 59.994 x 270.0 um, 1.08 um to the die edge
+# outline: 2,151 um2 of cells from synthesis, 12% more for scan and 15% for
+# the flow's growth, and 5,979 um2 of memories at 54% need 16,200 um2; the
+# core is 59.994 x 270.0 um (1,111 sites by 1,000 rows), 1.08 um from the die
 export DIE_AREA = 0 0 62.154 272.16
 export CORE_AREA = 1.08 1.08 61.074 271.08
 

@@ -1,7 +1,9 @@
-# outline: two slices and a 12 um channel across, a 12 um channel and the
-# stitch column; two slices, a channel and a 20 um top strip up
-export DIE_AREA = 0 0 402.732 310.77
-export CORE_AREA = 1.08 1.08 401.652 309.69
+# outline: two slices (159.03 um) and a 12 um channel across, a 12 um
+# channel and the stitch (62.154 um); two slices (139.59 um), a channel and a
+# 20 um top strip up; the core is 404.244 x 311.31 um (7,486 sites by 1,153
+# rows), 1.08 um from the die
+export DIE_AREA = 0 0 406.404 313.47
+export CORE_AREA = 1.08 1.08 405.324 312.39
 export TOP_STRIP = 20.0
 export PARTITION_CHANNEL = 12.0
 
