@@ -429,7 +429,7 @@ pins.
 
 Seed tiles can be accepted ahead of the slice's work. A slice takes a tile's
 seeds once its fit of the previous tile has ended, and takes its next edge
-tile once its fit of the current tile has started.
+tile once its fourth sweep has read the last edge costs of the current tile.
 
 Stream recovery
 ~~~~~~~~~~~~~~~
@@ -643,9 +643,10 @@ beat is written at the edge after it appears. The slice never stalls a beat.
 
 Credits alternate between the two kinds, edge first. After reset the slice
 gives an edge credit and then a seed credit. It gives the next edge credit
-when its fit starts and the next seed credit when its fit ends. One credit
-admits one tile of that kind. The top sends edge beats at most once every four
-cycles and seed beats at most once a cycle.
+when its fourth sweep has read the tile's last edge word, and the next seed
+credit when its fit ends. One credit admits one tile of that kind. The top
+sends edge beats at most once every four cycles and seed beats at most once a
+cycle.
 
 The slice sends a tile's results in raster order, 1,024 beats, with
 ``cl_last`` on the last.

@@ -90,7 +90,8 @@ loop. Because the loop is a recursion over the raster, pipelining cannot
 shorten it beyond two cycles.
 
 Loading is hidden. A tile's edge costs are written into the 256x32 during the
-previous tile's fit, when the edge memory is idle, and a tile's seeds are
+previous tile's fit, once the fourth sweep has read its last edge costs, and
+a tile's seeds are
 written into the 256x34 once the previous fit has ended. Each edge beat
 carries 16 nodes, four words of the 256x32, so edge beats are accepted at
 one every four cycles while a slice loads: 256 cycles a tile, well inside the
