@@ -181,7 +181,7 @@ SIM_TOP := $(or $(call json_list,designs/ofi_top.json,["bench"]["top"].split()),
 SIM_RUNS := $(shell python3 -c 'import json; [print(run.replace(" ", ",")) for run in json.load(open("designs/ofi_top.json"))["bench"]["plusargs"]]' 2>/dev/null)
 
 sim:
-	mkdir -p build/sim
+	@mkdir -p build/sim
 	printf '%s\n' $(SIM_FILES) > build/sim/files.f
 	for run in $(SIM_RUNS); do
 	  $(call simulation_run,build/sim/files.f,$(SIM_TOP),1,$$(echo $$run | tr , ' ') +period_ns=1.122,build/sim/$$run.log)
@@ -194,7 +194,7 @@ SIGNOFF_EARLY_ofi_stitch = build/ofi_stitch/synth.v
 SIGNOFF_EARLY_ofi_top = build/ofi_top/synth.v
 
 ci:
-	mkdir -p build/ci
+	@mkdir -p build/ci
 	passed=0
 	failed=0
 	step() {

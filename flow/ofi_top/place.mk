@@ -1,5 +1,7 @@
 export PLACE_DENSITY = 0.55
 
-# the constraints give rst_n and presetn no input delay yet, only a bound to
-# their synchronisers, which check_setup counts as unconstrained
+# the constraints bound rst_n and presetn only to their synchronisers, with
+# no input delay; sign-off takes the bound, but check_setup here counts the
+# synchronisers' first stages as unconstrained, so its findings are reported
+# and do not stop the top
 export PLACE_CHECKS = report
