@@ -72,7 +72,7 @@ define level_rules
 $(1)_SDC := $$(call level_sdc,$(1))
 $(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk,$$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
 $(1)_SYNTH := build/$(1)/stamps/synth-$$($(1)_SYNTH_HASH)
-$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOORPLAN_FILES) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $$($(1)_FLOORPLAN_INPUTS))
+$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOORPLAN_FILES) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $(THREADS) $$($(1)_FLOORPLAN_INPUTS))
 $(1)_FLOORPLAN := build/$(1)/stamps/floorplan-$$($(1)_FLOORPLAN_HASH)
 $(1)_PLACE_HASH := $$(call content_hash,$(PLACE_FILES) flow/$(1)/place.mk,$$($(1)_FLOORPLAN_HASH))
 $(1)_PLACE := build/$(1)/stamps/place-$$($(1)_PLACE_HASH)
