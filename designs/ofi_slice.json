@@ -63,10 +63,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_frame +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=apb_reset +seed=5",
+      "+test=mismatch +seed=6",
+      "+test=registers +seed=7",
+      "+test=min_reset +seed=1",
+      "+test=min_reset +seed=2",
+      "+test=min_reset +seed=3",
+      "+test=min_reset +seed=4",
+      "+test=min_reset +seed=5"
     ]
   },
   "spec": "doc/interface.rst",
