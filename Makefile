@@ -84,6 +84,7 @@ place-$(1): $$($(1)_PLACE)
 # synthesis at full size, flat for layout and with units kept for the counts
 $$($(1)_SYNTH):
 	@echo "== synthesis of $(1)"
+	mkdir -p build/$(1)
 	start=$$$$(date +%s)
 	export SYNTH_TOP=$(1) SYNTH_FILES="$$($(1)_RTL)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  SYNTH_LIBS="$(SS_LIBS) $(MEMORY_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
