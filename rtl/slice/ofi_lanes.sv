@@ -222,7 +222,11 @@ module ofi_lanes #(
   always_ff @(posedge clk) begin
     if (result_take) begin
       store_index <= result_index;
-      store_data[32*result_index[1:0] +: 32] <= result_data;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (result_index[1:0] == 2'(slot)) begin
+          store_data[32*slot +: 32] <= result_data;
+        end
+      end
     end
   end
 

@@ -150,15 +150,19 @@ module ofi_stitch_overlap (
     for (int bank = 0; bank < 4; bank++) begin
       top_we[bank] <= top_write & (blend_y[1:0] == 2'(bank));
     end
-    if (blend_take && blend_y[4:2] == 3'd7) begin
-      top_wdata[32 * blend_x[1:0] +: 32] <= blend_data;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (blend_take && blend_y[4:2] == 3'd7 && blend_x[1:0] == 2'(slot)) begin
+        top_wdata[32 * slot +: 32] <= blend_data;
+      end
     end
     top_pending_bank <= node_y[1:0];
     top_pending_slot <= node_x[2];
     top_capture_bank <= top_pending_bank;
     top_capture_slot <= top_pending_slot;
-    if (top_capture) begin
-      top_side[128 * top_capture_slot +: 128] <= top_rdata[top_capture_bank];
+    for (int slot = 0; slot < 2; slot++) begin
+      if (top_capture && top_capture_slot == 1'(slot)) begin
+        top_side[128 * slot +: 128] <= top_rdata[top_capture_bank];
+      end
     end
   end
 

@@ -42,8 +42,12 @@ module ofi_stitch_rows (
   end
 
   always_ff @(posedge clk) begin
-    if (final_take) begin
-      current_row[32 * final_x +: 32] <= final_data;
+    // one compare a slot: a variable part-select write is read wrongly by
+    // the open synthesis front end that the mutant and coverage checks use
+    for (int slot = 0; slot < 32; slot++) begin
+      if (final_take && final_x == 5'(slot)) begin
+        current_row[32 * slot +: 32] <= final_data;
+      end
     end
     if (final_take && final_x == 5'd0) begin
       current_y <= final_y;
