@@ -1,6 +1,0 @@
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# the platform leaves M8 and M9 without resistance, which stops the grid's
-# own drop analysis; these are the extraction rules' values
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
