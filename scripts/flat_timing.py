@@ -33,7 +33,7 @@ def main():
     levels = sorted({level for _, level in instances})
     arguments.out.mkdir(parents=True, exist_ok=True)
     summary = []
-    failed = 0
+    failed = unread = 0
 
     for mode, sdc in sdcs.items():
         for corner in arguments.corners.split(","):
@@ -60,7 +60,7 @@ def main():
             except (timing.CannotRun, OSError) as error:
                 print(f"FAIL flat {label}: cannot run: {error}")
                 summary.append(f"{label}: cannot run: {error}")
-                failed += 1
+                unread += 1
                 continue
 
             summary.append(f"{label} ({result['cells']} cells, {result['unannotated']} drivers without parasitics)")
@@ -92,9 +92,10 @@ def main():
 
     (arguments.out / "flat_summary.txt").write_text("\n".join(summary) + "\n")
     runs = len(sdcs) * len(arguments.corners.split(","))
-    print(f"{'FAIL' if failed or not runs else 'PASS'} flat timing: {runs - failed} of {runs} mode and corner runs without negative slack "
-          f"(summary {arguments.out / 'flat_summary.txt'})")
-    return 1 if failed or not runs else 0
+    bad = failed or unread or not runs
+    print(f"{'FAIL' if bad else 'PASS'} flat timing: {runs - failed - unread} of {runs} mode and corner runs without negative slack"
+          + (f", {unread} could not run" if unread else "") + f" (summary {arguments.out / 'flat_summary.txt'})")
+    return 1 if bad else 0
 
 
 if __name__ == "__main__":
