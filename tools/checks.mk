@@ -48,7 +48,7 @@ checks:
 	  else \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	  verdict=$$(grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/$$target.log | tail -1); \
+	  verdict=$$(grep -E "^(PASS|FAIL) " $(CHECKS_OUT)/$$target.log | tail -1 || true); \
 	  echo "$$target: $${verdict:-FAIL no verdict (log $(CHECKS_OUT)/$$target.log)}"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -56,15 +56,14 @@ checks:
 
 # a pattern through every chain of every level at 100 MHz
 check-scan:
-	@status=0; \
+	@missed=""; \
 	for level in $(check_partitions); do \
 	  python3 scripts/scan_shift.py --level $$level --netlist $(CHECKS_FROM)/$$level/final.v \
-	    --chains $(CHECKS_FROM)/$$level/scan_chains.txt --simulator "$(CHECK_SIMULATOR)" --out $(CHECKS_OUT)/scan_$$level || status=1; \
+	    --chains $(CHECKS_FROM)/$$level/scan_chains.txt --simulator "$(CHECK_SIMULATOR)" --out $(CHECKS_OUT)/scan_$$level || missed="$$missed $$level"; \
 	done; \
 	python3 scripts/scan_shift.py --level ofi_top --netlist $(call check_netlist,ofi_top) --chains $(call check_chains,ofi_top) \
-	  $(check_top_partitions) --simulator "$(CHECK_SIMULATOR)" --out $(CHECKS_OUT)/scan_ofi_top || status=1; \
-	if [ $$status -eq 0 ]; then echo "PASS scan: every chain of every level shifts"; else echo "FAIL scan: a chain does not shift, or the check could not run"; fi; \
-	exit $$status
+	  $(check_top_partitions) --simulator "$(CHECK_SIMULATOR)" --out $(CHECKS_OUT)/scan_ofi_top || missed="$$missed ofi_top"; \
+	if [ -z "$$missed" ]; then echo "PASS scan: every chain of every level shifts"; else echo "FAIL scan: not every chain shifts, or the check could not run, in$$missed"; exit 1; fi
 
 check-scan-negative:
 	@python3 scripts/netlist_fault.py tests/cases/scan_cut_link.json --netlist $(call check_netlist,ofi_slice) \
