@@ -183,17 +183,29 @@ module ofi_sweep (
     if (read_valid && read_phase) begin
       if (read_own) begin
         bank_ce[read_raster[6:5]] = 1'b1;
-        bank_addr[8*read_raster[6:5] +: 8] = {read_raster[9:7], read_raster[4:0]};
+        for (int bank = 0; bank < 4; bank++) begin
+          if (read_raster[6:5] == 2'(bank)) begin
+            bank_addr[8*bank +: 8] = {read_raster[9:7], read_raster[4:0]};
+          end
+        end
       end
       if (read_up) begin
         bank_ce[up_raster[6:5]] = 1'b1;
-        bank_addr[8*up_raster[6:5] +: 8] = {up_raster[9:7], up_raster[4:0]};
+        for (int bank = 0; bank < 4; bank++) begin
+          if (up_raster[6:5] == 2'(bank)) begin
+            bank_addr[8*bank +: 8] = {up_raster[9:7], up_raster[4:0]};
+          end
+        end
       end
     end
     if (write_valid && write_phase) begin
       bank_ce[write_raster[6:5]] = 1'b1;
       bank_we[write_raster[6:5]] = 1'b1;
-      bank_addr[8*write_raster[6:5] +: 8] = {write_raster[9:7], write_raster[4:0]};
+      for (int bank = 0; bank < 4; bank++) begin
+        if (write_raster[6:5] == 2'(bank)) begin
+          bank_addr[8*bank +: 8] = {write_raster[9:7], write_raster[4:0]};
+        end
+      end
     end
   end
 
