@@ -215,4 +215,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL targets: the check stopped: {type(error).__name__}: {error}")
+        sys.exit(1)

@@ -99,4 +99,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL flat timing: the check stopped: {type(error).__name__}: {error}")
+        sys.exit(1)

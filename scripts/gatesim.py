@@ -5,7 +5,6 @@ import shlex
 import subprocess
 from pathlib import Path
 
-import netlist
 
 KIT_MODELS = "$FLOW_HOME/platforms/asap7/verilog/stdcell"
 KIT_LEFS = "$FLOW_HOME/platforms/asap7/lef"

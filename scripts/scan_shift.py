@@ -12,90 +12,41 @@ PERIOD_NS = 10
 EXTRA_CYCLES = 128
 CLOCKS = ("clk", "pclk")
 RESETS = ("rst_n", "presetn")
-KEYWORDS = {"length": "length", "flops": "length", "inversions": "inversions", "inversion": "inversions",
-            "inverted": "inversions", "parity": "inversions"}
 
 
 class Chain:
-    def __init__(self, index):
+    def __init__(self, index, length, inversions, flops):
         self.index = index
-        self.length = None
-        self.inversions = None
-        self.flops = []
-        self.numbers = []
-
-
-def chain_index(word):
-    match = re.fullmatch(r"(?:chain|scan_in|scan_out)?_?\[?(\d+)\]?:?", word)
-    return int(match[1]) if match else None
+        self.length = length
+        self.inversions = inversions
+        self.flops = flops
 
 
 def read_chains(path):
-    """Chains of a level's scan_chains.txt: index, length, inversion count and ordered flops, one chain a line, or a
-    head line and one flop a line."""
-    chains, current = {}, None
-    for line in Path(path).read_text().splitlines():
-        words = line.split("#")[0].replace(",", " ").replace("=", " ").split()
-        if not words:
+    """A level's scan_chains.txt: a line a chain with its index, length, inversion count and flops from scan_in on."""
+    chains = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
             continue
-        start = 0
-        if words[0].lower() == "chain" and len(words) > 1 and chain_index(words[1]) is not None:
-            start = 2
-            current = chains.setdefault(chain_index(words[1]), Chain(chain_index(words[1])))
-        elif chain_index(words[0]) is not None and (len(words) > 1 or current is None):
-            start = 1
-            current = chains.setdefault(chain_index(words[0]), Chain(chain_index(words[0])))
-        if current is None:
-            raise ValueError(f"{path}: no chain before '{line.strip()}'")
-        index = start
-        while index < len(words):
-            word = words[index]
-            key = KEYWORDS.get(word.lower().rstrip(":"))
-            if key and index + 1 < len(words) and re.fullmatch(r"\d+", words[index + 1]):
-                setattr(current, key, int(words[index + 1]))
-                index += 2
-                continue
-            if re.fullmatch(r"\d+", word):
-                current.numbers.append(int(word))
-            elif key is None:
-                current.flops.append(word)
-            index += 1
-    for chain in chains.values():
-        numbers = list(chain.numbers)
-        if chain.length is None and numbers:
-            chain.length = numbers.pop(0)
-        if chain.inversions is None and numbers:
-            chain.inversions = numbers.pop(0)
-        if chain.length is None:
-            chain.length = len(chain.flops)
-        if chain.inversions is None:
-            raise ValueError(f"{path}: chain {chain.index} has no inversion count")
+        if len(words) < 3 or not all(re.fullmatch(r"\d+", word) for word in words[:3]):
+            raise ValueError(f"{path}:{number}: no chain, length and inversion count")
+        chain = Chain(int(words[0]), int(words[1]), int(words[2]), words[3:])
         if chain.flops and len(chain.flops) != chain.length:
             raise ValueError(f"{path}: chain {chain.index} gives length {chain.length} and lists {len(chain.flops)} flops")
+        chains[chain.index] = chain
     if not chains:
         raise ValueError(f"{path}: no chains")
     return chains
 
 
-def expected_chains(level_chains, partitions, instances):
-    """A chain of the top passes its own segment and then the same chain of each partition in turn, unless its own
-    listing already names their flops."""
-    expected = {}
-    for index, chain in level_chains.items():
-        length, inversions = chain.length, chain.inversions
-        inside = any(flop.startswith(tuple(f"{instance}/" for instance, _ in instances) + tuple(f"{instance}." for instance, _ in instances))
-                     for flop in chain.flops)
-        passes = []
-        if not inside and index < 8:
-            for instance, level in instances:
-                part = partitions[level].get(index)
-                if part is None:
-                    raise ValueError(f"{level} has no chain {index}")
-                length += part.length
-                inversions += part.inversions
-                passes.append(instance)
-        expected[index] = (length, inversions % 2, passes)
-    return expected
+def route_of(chain):
+    """The partition instances that a chain of the top passes, in order."""
+    found = []
+    for flop in chain.flops:
+        if "/" in flop and flop.split("/")[0] not in found:
+            found.append(flop.split("/")[0])
+    return found
 
 
 def bench(module, expected, cycles, patterns, path):
@@ -156,10 +107,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
-    parser.add_argument("--partition", action="append", default=[], metavar="LEVEL=NETLIST,CHAINS",
-                        help="a partition's netlist and chains, for the top")
-    parser.add_argument("--instances", default="u_slice0=ofi_slice,u_slice1=ofi_slice,u_slice2=ofi_slice,u_slice3=ofi_slice,u_stitch=ofi_stitch",
-                        help="the partitions that each chain of the top passes, in order")
+    parser.add_argument("--partition", action="append", default=[], type=Path, help="a partition's routed netlist, for the top")
     parser.add_argument("--simulator", required=True, help="command that takes a file list, a bench top and a log")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -168,23 +116,14 @@ def main():
     label = f"scan shift {arguments.level}"
     try:
         arguments.out.mkdir(parents=True, exist_ok=True)
-        paths = [arguments.netlist]
-        partitions = {}
-        for entry in arguments.partition:
-            level, _, files = entry.partition("=")
-            part_netlist, part_chains = files.split(",")
-            paths.append(Path(part_netlist))
-            partitions[level] = read_chains(part_chains)
+        paths = [arguments.netlist] + arguments.partition
         for path in paths:
             if not path.is_file():
                 raise gatesim.CannotRun(f"no netlist {path}")
         modules, _ = netlist.read(paths)
         if arguments.level not in modules:
             raise gatesim.CannotRun(f"{arguments.netlist} has no module {arguments.level}")
-        instances = []
-        if partitions:
-            instances = [tuple(pair.split("=")) for pair in arguments.instances.split(",")]
-        expected = expected_chains(read_chains(arguments.chains), partitions, instances)
+        expected = {index: (chain.length, chain.inversions % 2, route_of(chain)) for index, chain in read_chains(arguments.chains).items()}
 
         cycles = max(length for length, *_ in expected.values()) + EXTRA_CYCLES
         draw = random.Random(f"{arguments.level} scan")
@@ -223,4 +162,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL scan shift: the check stopped: {type(error).__name__}: {error}")
+        sys.exit(1)
