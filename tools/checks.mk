@@ -31,7 +31,7 @@ check_levels := ofi_slice ofi_stitch ofi_top
 check_partitions := ofi_slice ofi_stitch
 check_netlists = $(foreach level,$(check_levels),--netlist $(level)=$(call check_netlist,$(level)))
 check_spefs = $(foreach level,$(check_levels),$(foreach corner,SS FF,--spef $(level):$(corner)=$(call check_spef,$(level),$(corner))))
-check_top_partitions = $(foreach level,$(check_partitions),--partition $(level)=$(call check_netlist,$(level)),$(call check_chains,$(level)))
+check_top_partitions = $(foreach level,$(check_partitions),--partition $(call check_netlist,$(level)))
 
 .PHONY: checks check-scan check-reset check-flat check-targets \
   check-scan-negative check-reset-negative check-flat-negative check-targets-negative
