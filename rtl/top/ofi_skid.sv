@@ -37,7 +37,8 @@ module ofi_skid #(
     if (advance) begin
       out_data <= hold_valid ? hold_data : in_data;
     end
-    if (take && !advance) begin
+    // loaded whenever it is free, so out_ready reaches only the output register
+    if (!hold_valid) begin
       hold_data <= in_data;
     end
   end
