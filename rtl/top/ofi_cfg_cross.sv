@@ -33,7 +33,7 @@ module ofi_cfg_cross (
 
   assign start = !p_core_reset && !req && pend && !ack_seen;
 
-  // pend is set out of reset, so every release sends the registers
+  // pend comes out of reset set, and every release sends the registers
   always_ff @(posedge pclk) begin
     if (!p_rst_n) begin
       pend <= 1'b1;
@@ -54,7 +54,7 @@ module ofi_cfg_cross (
     end
   end
 
-  // held from the request until the next one, so the core never samples it moving
+  // held from the request until the next one, which keeps it still while the core samples it
   always_ff @(posedge pclk) begin
     if (p_rst_n && start) begin
       hold <= p_values;

@@ -179,7 +179,7 @@ module ofi_dispatch (
     end else if (synced) begin
       edge_ready_next = edge_run_ok && s_edge_tvalid;
     end else begin
-      // while discarding, a beat is looked at before it is taken, so a start of frame is never taken by accident
+      // while discarding, a beat is taken only after a cycle on the pins with tready low, in which its start of frame is seen
       edge_ready_next = (s_edge_tvalid && !s_edge_tuser[0] && edge_space_next == 2'd0) || edge_skip;
     end
   end
@@ -345,7 +345,7 @@ module ofi_dispatch (
 
   assign last_col = tile_col == frame_cols - 6'd1;
   assign last_row = {1'b0, tile_row} == {1'b0, frame_rows} - 6'd1;
-  // a block is at most 32 nodes, so six bits of the frame size are enough
+  // a block is at most 32 nodes, and six bits of the frame size give its size
   assign cols_left = frame_width - tile_x0[5:0];
   assign rows_left = frame_height - tile_y0[5:0];
 

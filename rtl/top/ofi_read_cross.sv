@@ -62,7 +62,7 @@ module ofi_read_cross (
     end
   end
 
-  // no reset, so a value in flight stays put while the core resets
+  // no reset: a value in flight must stay put while the core resets
   always_ff @(posedge clk) begin
     if (c_rst_n && !c_apb_reset && req_seen && !ack) begin
       value <= c_counters[32*p_select +: 32];

@@ -16,7 +16,7 @@ module ofi_skid #(
   logic             take;
   logic             advance;
 
-  // ready comes straight from the hold flag, so it never waits on out_ready
+  // ready comes straight from the hold flag and never waits on out_ready
   assign in_ready = !hold_valid;
   assign take = in_valid && !hold_valid;
   assign advance = !out_valid || out_ready;
@@ -37,7 +37,7 @@ module ofi_skid #(
     if (advance) begin
       out_data <= hold_valid ? hold_data : in_data;
     end
-    // loaded whenever it is free, so out_ready reaches only the output register
+    // loaded whenever it is free, which keeps out_ready off its enable
     if (!hold_valid) begin
       hold_data <= in_data;
     end

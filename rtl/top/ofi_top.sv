@@ -105,7 +105,7 @@ module ofi_top (
     .rst_n_out (apb_rst_n)
   );
 
-  // each domain sees the other's reset; both start out assuming it asserted
+  // each domain sees the other's reset, taken as asserted until the first samples arrive
   ofi_sync u_core_state_sync (
     .clk   (pclk),
     .rst_n (apb_rst_n),

@@ -570,6 +570,19 @@ module tb_top;
     check_events(5'b00110, 5'b11111);
   endtask
 
+  // one frame of the default grid: 700 tiles, a last column and row of 8 nodes
+  task automatic test_full_frame();
+    int frames_before;
+    set_geometry(35, 20, 960, 540, 32'h0000_1000);
+    frames_before = frames_out;
+    add_frame(4'd3, 700);
+    drain(2000);
+    check_counters();
+    if (frames_out != frames_before + 1) fail("the default grid did not end its frame");
+    check_events(5'b00110, 5'b11111);
+    set_geometry(3, 2, 88, 60, 32'h0000_1000);
+  endtask
+
   task automatic test_mismatch();
     for (int n = 0; n < 6; n++) begin
       add_edge_tile(4'd8, n == 0, -1);
@@ -846,6 +859,8 @@ module tb_top;
     $display("registers done");
     test_traffic();
     $display("traffic done");
+    test_full_frame();
+    $display("full frame done");
     test_mismatch();
     $display("mismatch done");
     test_framing();
