@@ -1,5 +1,6 @@
 module ofi_skid #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,6 +16,10 @@ module ofi_skid #(
   logic [WIDTH-1:0] hold_data;
   logic             take;
   logic             advance;
+  logic             load;
+  logic [WIDTH-1:0] next_data;
+
+  localparam int PLAIN_WIDTH = WIDTH - RESET_WIDTH;
 
   // ready comes straight from the hold flag and never waits on out_ready
   assign in_ready = !hold_valid;
@@ -33,13 +38,27 @@ module ofi_skid #(
     end
   end
 
+  assign load = advance && (hold_valid || take);
+  assign next_data = hold_valid ? hold_data : in_data;
+
+  // only valid words are loaded, so reset bits stay known until the first one
   always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= hold_valid ? hold_data : in_data;
+    if (load) begin
+      out_data[PLAIN_WIDTH-1:0] <= next_data[PLAIN_WIDTH-1:0];
     end
     // loaded whenever it is free, which keeps out_ready off its enable
     if (!hold_valid) begin
       hold_data <= in_data;
+    end
+  end
+
+  if (RESET_WIDTH > 0) begin : g_reset_bits
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data[WIDTH-1:PLAIN_WIDTH] <= '0;
+      end else if (load) begin
+        out_data[WIDTH-1:PLAIN_WIDTH] <= next_data[WIDTH-1:PLAIN_WIDTH];
+      end
     end
   end
 

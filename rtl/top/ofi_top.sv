@@ -356,7 +356,8 @@ module ofi_top (
 
   // egress
   ofi_skid #(
-    .WIDTH (130)
+    .WIDTH       (130),
+    .RESET_WIDTH (2)
   ) u_egress (
     .clk       (clk),
     .rst_n     (core_rst_n),
