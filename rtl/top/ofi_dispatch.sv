@@ -490,37 +490,42 @@ module ofi_dispatch (
     end
   end
 
-`ifndef SYNTHESIS
-  // link checks
+  // link checks, from the first reset on: the state before it is random
+  logic       checks_on = 1'b0;
   logic [3:0] edge_beat_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
 
   assign edge_beat_link = dl_valid & {4{dl_kind == KIND_EDGE}};
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     edge_take && synced |=> dl_valid == 4'(1 << $past(edge_slice)) && dl_kind == KIND_EDGE && dl_data == $past(s_edge_tdata))
     else $error("accepted edge beat not on dl_ in the next cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     seed_take && synced && !seed_drop |=> dl_valid == 4'(1 << $past(seed_slice)) && dl_kind != KIND_EDGE && dl_data[63:0] == $past(s_seed_tdata))
     else $error("accepted seed beat not on dl_ in the next cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     |dl_valid |-> $past(edge_take || seed_take))
     else $error("dl_valid without an accepted beat");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     edge_take && synced && edge_beat == 6'd0 |-> credit_edge[edge_slice] != 2'd0)
     else $error("edge tile sent without an edge credit");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     seed_take && synced && seed_first |-> credit_seed[seed_slice] != 2'd0)
     else $error("seed tile sent without a seed credit");
 
   for (genvar s = 0; s < 4; s++) begin : g_spacing
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       edge_beat_link[s] |-> !$past(edge_beat_link[s], 1) && !$past(edge_beat_link[s], 2) && !$past(edge_beat_link[s], 3))
       else $error("edge beats to one slice less than 4 cycles apart");
   end
-`endif
 
 endmodule
