@@ -57,3 +57,8 @@ reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["sx_tile[11]", "sx_tile[16]"]
+reason = "these are bits 0 and 5 of the block's node-column count; the count is even, since FRAME_WIDTH is even, and at most 32, and the stitch takes its 2 to 16 beats a pixel row from bits 4:1 modulo 16, so the two bits carry nothing it needs, while the port keeps the specification's field"
