@@ -1,0 +1,4 @@
+# checks, then the scan chains
+set hook_dir [file dirname [info script]]
+source $hook_dir/place_checks.tcl
+source $hook_dir/scan_stitch.tcl
