@@ -27,7 +27,8 @@ ofi_top_FLOORPLAN_DEPENDS = $(ofi_slice_VIEWS) $(ofi_stitch_VIEWS)
 ofi_top_FLOORPLAN_INPUTS = $(ofi_slice_VIEWS_HASH) $(ofi_stitch_VIEWS_HASH)
 ofi_top_IMAGE_LEFS = build/ofi_slice/views/ofi_slice.lef build/ofi_stitch/views/ofi_stitch.lef
 ofi_top_IMAGE_RESOLUTION = 0.25
-ofi_top_ORFS_SETTINGS = SET_RC_TCL=$(CURDIR)/flow/ofi_top/set_rc.tcl
+ofi_top_FINAL_DEPENDS = $(ofi_slice_FINAL) $(ofi_stitch_FINAL)
+ofi_top_FINAL_INPUTS = $(ofi_slice_FINAL_HASH) $(ofi_stitch_FINAL_HASH)
 
 # constraints, or a scratch file until they exist
 level_sdc = $(firstword $(wildcard constraints/$(1).func.sdc) build/$(1)/scratch.sdc)
@@ -54,19 +55,28 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL
 # stamp of the stage before
 content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum))
 
-FLOORPLAN_FILES := $(addprefix flow/common/,config.mk pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-PLACE_FILES := $(addprefix flow/common/,place_checks.tcl place_report.tcl image.tcl)
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+FLOORPLAN_FILES := $(addprefix flow/common/,config.mk scan_free.sdc set_rc.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+SCAN_FILES := $(addprefix flow/common/,global_place_after.tcl place_checks.tcl scan_stitch.tcl)
+PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl)
+CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl summary.tcl)
+GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
+ROUTE_FILES := flow/common/route.mk
+FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl gds_pins.py image.tcl)
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $($(1)_ORFS_SETTINGS)
 results = build/$(1)/pnr/results/asap7/$(1)/base
 logs = build/$(1)/pnr/logs/asap7/$(1)/base
 reports = build/$(1)/pnr/reports/asap7/$(1)/base
 record = printf '%s %-10s %-9s %s\n' "$$(date -u +%FT%TZ)" $(1) $(2) "$(3)" >> build/flow_runs.txt
+# a picture of a level from its DEF: $(1) level, $(2) DEF, $(3) picture, $(4) 1 to draw the wires
+draw = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_LEFS="$(LEFS) $($(1)_IMAGE_LEFS)" IMAGE_ROUTED=$(4) \
+  IMAGE_FILE=$(3) IMAGE_RESOLUTION=$(or $($(1)_IMAGE_RESOLUTION),0.1) openroad -no_init -exit flow/common/image.tcl > build/$(1)/image.log 2>&1
 
-.PHONY: all model sim ci signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) \
+STAGES := synth floorplan scan place cts groute route final
+.PHONY: all model sim ci signoff $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
   $(foreach level,$(PARTITIONS),views-$(level))
-all: $(foreach level,$(LEVELS),place-$(level))
+all: $(foreach level,$(LEVELS),final-$(level))
 
 define level_rules
 $(1)_SDC := $$(call level_sdc,$(1))
@@ -74,12 +84,27 @@ $(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tc
 $(1)_SYNTH := build/$(1)/stamps/synth-$$($(1)_SYNTH_HASH)
 $(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOORPLAN_FILES) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $(THREADS) $$($(1)_FLOORPLAN_INPUTS))
 $(1)_FLOORPLAN := build/$(1)/stamps/floorplan-$$($(1)_FLOORPLAN_HASH)
-$(1)_PLACE_HASH := $$(call content_hash,$(PLACE_FILES) flow/$(1)/place.mk,$$($(1)_FLOORPLAN_HASH))
+$(1)_SCAN_HASH := $$(call content_hash,$(SCAN_FILES),$$($(1)_FLOORPLAN_HASH))
+$(1)_SCAN := build/$(1)/stamps/scan-$$($(1)_SCAN_HASH)
+$(1)_PLACE_HASH := $$(call content_hash,$(PLACE_FILES) flow/$(1)/place.mk,$$($(1)_SCAN_HASH))
 $(1)_PLACE := build/$(1)/stamps/place-$$($(1)_PLACE_HASH)
+$(1)_CTS_HASH := $$(call content_hash,$(CTS_FILES) $$(wildcard flow/$(1)/cts.mk),$$($(1)_PLACE_HASH))
+$(1)_CTS := build/$(1)/stamps/cts-$$($(1)_CTS_HASH)
+$(1)_GROUTE_HASH := $$(call content_hash,$(GROUTE_FILES) $$(wildcard flow/$(1)/route.mk),$$($(1)_CTS_HASH))
+$(1)_GROUTE := build/$(1)/stamps/groute-$$($(1)_GROUTE_HASH)
+$(1)_ROUTE_HASH := $$(call content_hash,$(ROUTE_FILES),$$($(1)_GROUTE_HASH))
+$(1)_ROUTE := build/$(1)/stamps/route-$$($(1)_ROUTE_HASH)
+$(1)_FINAL_HASH := $$(call content_hash,$(FINAL_FILES),$$($(1)_ROUTE_HASH) $$($(1)_FINAL_INPUTS))
+$(1)_FINAL := build/$(1)/stamps/final-$$($(1)_FINAL_HASH)
 
 synth-$(1): $$($(1)_SYNTH)
 floorplan-$(1): $$($(1)_FLOORPLAN)
+scan-$(1): $$($(1)_SCAN)
 place-$(1): $$($(1)_PLACE)
+cts-$(1): $$($(1)_CTS)
+groute-$(1): $$($(1)_GROUTE)
+route-$(1): $$($(1)_ROUTE)
+final-$(1): $$($(1)_FINAL)
 
 # synthesis at full size, flat for layout and with units kept for the counts
 $$($(1)_SYNTH):
@@ -104,54 +129,102 @@ $$($(1)_SYNTH):
 	rm -f build/$(1)/stamps/synth-* && mkdir -p build/$(1)/stamps && touch $$@
 
 # floorplan: outline, pins, scan flops, memories, taps and grid
+# the layout reads the constraints with scan_en free (flow/common/scan_free.sdc)
 $$($(1)_FLOORPLAN): $$($(1)_SYNTH) $$($(1)_FLOORPLAN_DEPENDS)
 	@echo "== floorplan of $(1)"
 	start=$$$$(date +%s)
 	rm -rf build/$(1)/pnr
 	mkdir -p $$(call results,$(1))
 	cp build/$(1)/synth.v $$(call results,$(1))/1_2_yosys.v
-	cp $$($(1)_SDC) $$(call results,$(1))/1_2_yosys.sdc
+	{ sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC); cat flow/common/scan_free.sdc; } > $$(call results,$(1))/1_2_yosys.sdc
 	$$(call ORFS,$(1)) do-1_synth > build/$(1)/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan.log; exit 1; }
 	$$(call layout_log_check,$$(call logs,$(1))/1_synth.log)
 	$$(call ORFS,$(1)) do-floorplan >> build/$(1)/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan.log; exit 1; }
 	$$(call record,$(1),floorplan,$$$$(( $$$$(date +%s) - start )) s)
-	rm -f build/$(1)/stamps/floorplan-* build/$(1)/stamps/place-* && touch $$@
+	rm -f build/$(1)/stamps/floorplan-* && touch $$@
 
-# global and detailed placement at the real clock
-$$($(1)_PLACE): $$($(1)_FLOORPLAN)
+# first global placement, then the scan chains by location
+$$($(1)_SCAN): $$($(1)_FLOORPLAN)
+	@echo "== global placement and scan chains of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > build/$(1)/scan.log 2>&1 || { tail -30 build/$(1)/scan.log; exit 1; }
+	cp $$(call reports,$(1))/scan_stitch.txt build/$(1)/scan_stitch.txt
+	$$(call record,$(1),scan,$$$$(grep -c '^chain' build/$(1)/scan_stitch.txt) chains $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/scan-* && touch $$@
+
+# repair of slew and load, detailed placement
+$$($(1)_PLACE): $$($(1)_SCAN)
 	@echo "== placement of $(1)"
 	start=$$$$(date +%s)
-	$$(call ORFS,$(1)) do-place > build/$(1)/place.log 2>&1 || { tail -30 build/$(1)/place.log; exit 1; }
+	$$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > build/$(1)/place.log 2>&1 || { tail -30 build/$(1)/place.log; exit 1; }
 	cp $$(call results,$(1))/3_place.def build/$(1)/placed.def
 	cp $$(call reports,$(1))/place_timing.rpt build/$(1)/place_timing.rpt
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$(1)/placed.def IMAGE_LEFS="$(LEFS) $$($(1)_IMAGE_LEFS)" \
-	  IMAGE_FILE=build/$(1)/placed.png IMAGE_RESOLUTION=$$(or $$($(1)_IMAGE_RESOLUTION),0.1) openroad -no_init -exit flow/common/image.tcl > build/$(1)/image.log 2>&1
+	$$(call draw,$(1),build/$(1)/placed.def,build/$(1)/placed.png,0)
 	$$(call record,$(1),place,$$$$(grep -h '^summary' build/$(1)/place_timing.rpt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/place-* && touch $$@
+
+# clock tree, then timing repair against the tree at both corners
+$$($(1)_CTS): $$($(1)_PLACE)
+	@echo "== clock tree of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) do-cts > build/$(1)/cts.log 2>&1 || { tail -30 build/$(1)/cts.log; exit 1; }
+	$$(call record,$(1),cts,$$$$(grep -h '^summary' $$(call reports,$(1))/cts_summary.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/cts-* && touch $$@
+
+# global routing, judged before the detailed router starts
+$$($(1)_GROUTE): $$($(1)_CTS)
+	@echo "== global routing of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) do-5_1_grt > build/$(1)/groute.log 2>&1 || { tail -30 build/$(1)/groute.log; exit 1; }
+	$$(call record,$(1),groute,$$$$(grep -h '^summary' $$(call reports,$(1))/groute_summary.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	grep -q 'overflow 0$$$$' $$(call reports,$(1))/groute_summary.txt || { echo "global routing of $(1) overflows"; exit 1; }
+	rm -f build/$(1)/stamps/groute-* && touch $$@
+
+# detailed routing, antenna repair and fill
+$$($(1)_ROUTE): $$($(1)_GROUTE)
+	@echo "== detailed routing of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$(1)/route.log 2>&1 || { tail -30 build/$(1)/route.log; exit 1; }
+	$$(call record,$(1),route,violations $$$$(grep -c 'violation type' $$(call reports,$(1))/5_route_drc.rpt || true) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/route-* && touch $$@
+
+# final database, netlist, parasitics, chains, clock report and GDS
+$$($(1)_FINAL): $$($(1)_ROUTE) $$($(1)_FINAL_DEPENDS)
+	@echo "== final outputs of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > build/$(1)/final.log 2>&1 || { tail -30 build/$(1)/final.log; exit 1; }
+	$$(call ORFS,$(1)) do-gds >> build/$(1)/final.log 2>&1 || { tail -30 build/$(1)/final.log; exit 1; }
+	cp $$(call results,$(1))/6_final.def build/$(1)/final.def
+	cp $$(call results,$(1))/6_final.v build/$(1)/final.v
+	for corner in slow typical fast; do cp $$(call results,$(1))/6_final.spef build/$(1)/final_$$$$corner.spef; done
+	$$(if $$(filter $(1),$(PARTITIONS)),python3 flow/common/gds_pins.py $$(call results,$(1))/6_final.gds build/$(1)/final.gds,cp $$(call results,$(1))/6_final.gds build/$(1)/final.gds)
+	cp $$(call reports,$(1))/scan_chains.txt $$(call reports,$(1))/clock_tree.txt build/$(1)/
+	$$(call draw,$(1),build/$(1)/final.def,build/$(1)/routed.png,1)
+	$$(call record,$(1),final,$$$$(grep -h '^summary' $$(call reports,$(1))/final_summary.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/final-* && touch $$@
 endef
 
-# views of a placed partition: LEF, and a timing model for each corner in a
-# session of its own
+# views of a routed partition: LEF, and a timing model for each corner in a
+# session of its own, from the constraints without driving cells
 define view_rules
-$(1)_VIEWS_HASH := $$(call content_hash,flow/common/abstract.tcl,$$($(1)_PLACE_HASH))
+$(1)_VIEWS_HASH := $$(call content_hash,flow/common/abstract.tcl,$$($(1)_FINAL_HASH))
 $(1)_VIEWS := build/$(1)/stamps/views-$$($(1)_VIEWS_HASH)
 
 views-$(1): $$($(1)_VIEWS)
 
-$$($(1)_VIEWS): $$($(1)_PLACE)
+$$($(1)_VIEWS): $$($(1)_FINAL)
 	@echo "== views of $(1)"
 	mkdir -p build/$(1)/views
-	cp $$($(1)_SDC) $$(call results,$(1))/views.sdc
+	sed '/set_driving_cell/d' $$(call results,$(1))/1_2_yosys.sdc > $$(call results,$(1))/views.sdc
 	for corner in slow typical fast; do
-	  case $$$$corner in slow) kit_corner=WC ;; typical) kit_corner=TC ;; fast) kit_corner=BC ;; esac
 	  ABSTRACT_SDC=views.sdc ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(CURDIR)/build/$(1)/views \
-	    $$(call ORFS,$(1)) CORNER=$$$$kit_corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    $$(call ORFS,$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$$$corner > build/$(1)/views_$$$$corner.log 2>&1 || { tail -20 build/$(1)/views_$$$$corner.log; exit 1; }
 	done
 	rm -f build/$(1)/stamps/views-* && touch $$@
 endef
 
-# partitions first: the top's floorplan depends on their views
+# partitions first: the top's floorplan depends on their views, its GDS on theirs
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 $(eval $(call level_rules,ofi_top))
@@ -224,7 +297,15 @@ ci:
 	echo "$$passed passed, $$failed failed"
 	test $$failed -eq 0
 
-# routing and GDS of every level come in a later version of the flow
-signoff:
-	@echo "make signoff: the flow ends at placement; routing and GDS of the levels are not in it yet"
-	@exit 1
+# every level from its netlist to GDS, then sign-off of each in turn and the
+# project's own checks
+-include tools/checks.mk
+
+signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top
+	@failed=0
+	for level in $(LEVELS); do
+	  echo "== sign-off of $$level"
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=$$((failed + 1))
+	done
+	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
+	test $$failed -eq 0

@@ -21,8 +21,17 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # memories
 MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS += $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# setup is repaired at the slow corner and hold at both; the memories have a
+# typical view only, which serves every corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLOW_VIEW_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TYPICAL_VIEW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(FAST_VIEW_LIBS)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 
 # floorplan hooks
 export FOOTPRINT_TCL = $(COMMON_DIR)/pins.tcl
@@ -33,8 +42,11 @@ export PDN_TCL = $(COMMON_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 0
 export SKIP_REPAIR_TIE_FANOUT = 0
 
-# placement hooks
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_checks.tcl
+# placement hooks: checks and scan chains after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_after.tcl
+export SCAN_CLOCK_CHAINS ?= clk {0 1 2 3 4 5 6 7}
+export SCAN_NO_END = *sync.stage1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export PLACE_CHECKS ?= fatal
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
 export GPL_TIMING_DRIVEN = 1
@@ -42,3 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 export SKIP_REPORT_METRICS = 1
+
+include $(COMMON_DIR)/cts.mk
+include $(COMMON_DIR)/route.mk
+include $(COMMON_DIR)/final.mk

@@ -41,11 +41,14 @@ if { [llength $banks] != 4 || [llength $edge_memory] != 1 || [llength $seed_memo
   utl::error FLW 921 "slice memories: [llength $banks] banks, [llength $edge_memory] edge, [llength $seed_memories] seed"
 }
 
+# the middle pair stands 0.432 um apart, since their M4 obstructions abutting
+# break the metal spacing rule
 set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set middle [expr { ($x0 + $x1) / 2 }]
+set gap 0.216
 place_memory [lindex $banks 0] $x0 $y0 MY
-place_memory [lindex $banks 1] [expr { $middle - $bank_width }] $y0 R0
-place_memory [lindex $banks 2] $middle $y0 MY
+place_memory [lindex $banks 1] [expr { $middle - $gap - $bank_width }] $y0 R0
+place_memory [lindex $banks 2] [expr { $middle + $gap }] $y0 MY
 place_memory [lindex $banks 3] [expr { $x1 - $bank_width }] $y0 R0
 
 set edge_height [ord::dbu_to_microns [[[lindex $edge_memory 0] getMaster] getHeight]]
