@@ -9,7 +9,21 @@ set -euo pipefail
 folder=$(realpath -m "$1")
 rm -rf "$folder"
 mkdir -p "$folder/reference" "$folder/netlist"
-cp "$NETLIST" "$folder/netlist/netlist.v"
+# the chains drive scan_out, which the RTL ties low, so the check leaves these
+# outputs out on both sides: the netlist keeps them as wires
+python3 - "$NETLIST" "$folder/netlist/netlist.v" "${REMOVE_PORTS:-}" <<'EDIT'
+import re
+import sys
+
+source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3].split()
+text = open(source).read()
+for port in ports:
+    header_end = text.index(");") + 1
+    header = re.sub(rf"\s*,\s*{port}\b(?=\s*\))|\b{port}\s*,\s*", "", text[:header_end], count=1)
+    text = header + text[header_end:]
+    text = re.sub(rf"^(\s*)output(\s+\[[^]]+\])?\s+{port}\s*;", r"\1wire\2 " + port + ";", text, count=1, flags=re.M)
+open(target, "w").write(text)
+EDIT
 cp -r "$(realpath "$HINTS")" "$folder/hints"
 
 parameters=()
@@ -21,7 +35,12 @@ for lib in $LIBS; do
   libraries+=(--lib "$lib")
 done
 
-gatesyn ref --top "$TOP" "${libraries[@]}" "${parameters[@]}" --ignore-assertions \
+removed=()
+for port in ${REMOVE_PORTS:-}; do
+  removed+=(--remove-port "$port")
+done
+
+gatesyn ref --top "$TOP" "${libraries[@]}" "${parameters[@]}" "${removed[@]}" --ignore-assertions \
   -o "$folder/reference/reference.v" --findings "$folder/reference/findings.txt" $RTL
 
 # x in the reference (undriven bits, reads past an end) may take any value

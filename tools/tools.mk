@@ -25,7 +25,7 @@ endef
 # $(1) folder, $(2) top, $(3) netlist, $(4) hints folder, $(5) libraries,
 # $(6) RTL files, $(7) parameters (NAME=VALUE), $(8) log
 define equivalence_run
-	TOP=$(2) NETLIST=$(3) HINTS=$(4) LIBS="$(5)" RTL="$(6)" PARAMETERS="$(7)" \
+	TOP=$(2) NETLIST=$(3) HINTS=$(4) REMOVE_PORTS=scan_out LIBS="$(5)" RTL="$(6)" PARAMETERS="$(7)" \
 	  bash $(TOOLS_DIR)/equivalence.sh $(1) > $(8) 2>&1 || { tail -30 $(8); exit 1; }
 endef
 
