@@ -61,7 +61,7 @@ PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl)
 CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl summary.tcl)
 GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
 ROUTE_FILES := flow/common/route.mk
-FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl gds_pins.py image.tcl)
+FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl partition_contacts.tcl gds_pins.py image.tcl)
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $($(1)_ORFS_SETTINGS)
@@ -199,6 +199,7 @@ $$($(1)_FINAL): $$($(1)_ROUTE) $$($(1)_FINAL_DEPENDS)
 	for corner in slow typical fast; do cp $$(call results,$(1))/6_final.spef build/$(1)/final_$$$$corner.spef; done
 	$$(if $$(filter $(1),$(PARTITIONS)),python3 flow/common/gds_pins.py $$(call results,$(1))/6_final.gds build/$(1)/final.gds,cp $$(call results,$(1))/6_final.gds build/$(1)/final.gds)
 	cp $$(call reports,$(1))/scan_chains.txt $$(call reports,$(1))/clock_tree.txt build/$(1)/
+	$$(if $$(filter $(1),$(PARTITIONS)),,cp $$(call reports,$(1))/partition_contacts.txt build/$(1)/)
 	$$(call draw,$(1),build/$(1)/final.def,build/$(1)/routed.png,1)
 	$$(call record,$(1),final,$$$$(grep -h '^summary' $$(call reports,$(1))/final_summary.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/final-* && touch $$@

@@ -18,3 +18,7 @@ close $channel
 clock_report $::env(REPORTS_DIR)/clock_tree.txt
 
 source [file dirname [info script]]/scan_report.tcl
+
+if { [info exists ::env(PARTITION_CONTACTS)] } {
+  source [file dirname [info script]]/partition_contacts.tcl
+}

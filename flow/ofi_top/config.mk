@@ -20,3 +20,7 @@ export ADDITIONAL_GDS = $(foreach build,$(PARTITION_BUILD),$(build)/final.gds)
 export SCAN_CLOCK_CHAINS = clk {0 1 2 3 4 5 6 7} pclk {8}
 export SCAN_PARTITIONS = u_slice0 u_slice1 u_slice2 u_slice3 u_stitch
 export SCAN_PARTITION_REPORTS = $(foreach partition,$(PARTITIONS),$(partition) $(PROJECT_DIR)/build/$(partition)/scan_chains.txt)
+
+# contacts of the top's grid on the partitions' supply pins, for their own
+# drop analysis
+export PARTITION_CONTACTS = $(REPORTS_DIR)/partition_contacts.txt
