@@ -23,7 +23,7 @@ test or run that covers it. Test names are runs of the top bench
      - high
      - The drain starts when the fit ends, and the next tile's first sweep
        waits behind it.
-     - ``frame_idle``
+     - ``one_frame``
    * - R2
      - 256 seeds on one node stall the sweep 254 cycles and 256 seeds in row
        0 stall it 192, against 116 spare cycles with one fit lane.
@@ -40,7 +40,7 @@ test or run that covers it. Test names are runs of the top bench
        reloads configuration before raising ``tready``, core accesses during
        a core reset end with ``apb_pslverr``, and each reset's minimum length
        includes three cycles of the other clock.
-     - ``core_reset``, ``apb_reset``, ``both_resets``
+     - ``core_reset``, ``apb_reset``, ``min_reset``
    * - R4
      - With five register stages before the first write, words 1 to 3 of an
        edge beat reach the 256x32 at cycles 6 to 8.
@@ -114,7 +114,7 @@ test or run that covers it. Test names are runs of the top bench
      - The crossings carry levels, not toggles. A request stays high until it
        is acknowledged and is answered after the other side's release, so
        there is no toggle to re-base.
-     - ``both_resets`` (resets at minimum length in each cycle of a transfer)
+     - ``min_reset`` (resets at minimum length in each cycle of a transfer)
    * - S3
      - After ``presetn`` alone the registers read their defaults while the
        slices keep the old settings, and a later ``rst_n`` changes results
