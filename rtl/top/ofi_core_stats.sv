@@ -5,6 +5,7 @@ module ofi_core_stats (
   input  logic [3:0]   st_zero_node,
   input  logic [3:0]   st_fallback_node,
   input  logic         st_frame_done,
+  input  logic         flow_last_taken,
   input  logic         ev_mismatch,
   input  logic         ev_drop,
   input  logic         ev_framing,
@@ -16,6 +17,9 @@ module ofi_core_stats (
   logic [3:0]  zero_in;
   logic [3:0]  fallback_in;
   logic        done_in;
+  logic        last_in;
+  logic        frame_pending;
+  logic        frame_done;
   logic [31:0] zero_nodes;
   logic [31:0] fallback_nodes;
   logic [31:0] frames_done;
@@ -29,10 +33,25 @@ module ofi_core_stats (
       zero_in <= 4'd0;
       fallback_in <= 4'd0;
       done_in <= 1'b0;
+      last_in <= 1'b0;
     end else begin
       zero_in <= st_zero_node;
       fallback_in <= st_fallback_node;
       done_in <= st_frame_done;
+      last_in <= flow_last_taken;
+    end
+  end
+
+  // a frame is done when m_flow takes its last beat, which the egress may
+  // still hold after the stitch has reported it; a block has at least two
+  // beats, so the next tlast taken after the report is the frame's last
+  assign frame_done = last_in && (frame_pending || done_in);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_pending <= 1'b0;
+    end else begin
+      frame_pending <= (frame_pending || done_in) && !last_in;
     end
   end
 
@@ -49,7 +68,7 @@ module ofi_core_stats (
     end else begin
       zero_nodes <= zero_nodes + 32'(zero_sum);
       fallback_nodes <= fallback_nodes + 32'(fallback_sum);
-      frames_done <= frames_done + 32'(done_in);
+      frames_done <= frames_done + 32'(frame_done);
       mismatch_tiles <= mismatch_tiles + 32'(ev_mismatch);
     end
   end
@@ -60,7 +79,7 @@ module ofi_core_stats (
     if (!rst_n) begin
       events <= 5'd0;
     end else begin
-      events <= {ev_framing, ev_drop, done_in, |zero_in, ev_mismatch};
+      events <= {ev_framing, ev_drop, frame_done, |zero_in, ev_mismatch};
     end
   end
 

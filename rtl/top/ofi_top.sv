@@ -194,6 +194,7 @@ module ofi_top (
     .st_zero_node     (st_zero_node),
     .st_fallback_node (st_fallback_node),
     .st_frame_done    (st_frame_done),
+    .flow_last_taken  (m_flow_tvalid & m_flow_tready & m_flow_tlast),
     .ev_mismatch      (ev_mismatch),
     .ev_drop          (ev_drop),
     .ev_framing       (ev_framing),
