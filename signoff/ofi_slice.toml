@@ -1,4 +1,4 @@
-include = "signoff/ofi_slice.limits.toml"
+include = ["signoff/ofi_slice.limits.toml", "signoff/ofi_slice.sources.toml"]
 design = "designs/ofi_slice.json"
 
 [files]

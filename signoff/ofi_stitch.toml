@@ -1,4 +1,4 @@
-include = "signoff/ofi_stitch.limits.toml"
+include = ["signoff/ofi_stitch.limits.toml", "signoff/ofi_stitch.sources.toml"]
 design = "designs/ofi_stitch.json"
 
 [files]
