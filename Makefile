@@ -264,6 +264,7 @@ sim:
 	done
 
 # the CI sequence: every step runs, and the last line counts them
+SIGNOFF_JOBS ?= 6
 SIGNOFF_EARLY_ofi_slice = build/ofi_slice/placed.def
 SIGNOFF_EARLY_ofi_stitch = build/ofi_stitch/synth.v
 SIGNOFF_EARLY_ofi_top = build/ofi_top/synth.v
@@ -284,15 +285,16 @@ ci:
 	  fi
 	}
 	for level in $(LEVELS); do
-	  step design-$$level signoff run signoff/$$level.toml --only lock,design,bench
+	  step design-$$level signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out build/signoff/ci_$$level
 	done
 	step place-ofi_slice $(MAKE) --no-print-directory place-ofi_slice
 	step equivalence-ofi_slice $(MAKE) --no-print-directory equivalence-ofi_slice
 	step synth-ofi_stitch $(MAKE) --no-print-directory synth-ofi_stitch
 	step synth-ofi_top $(MAKE) --no-print-directory synth-ofi_top
-	step early-ofi_slice signoff run signoff/ofi_slice.toml --early $(SIGNOFF_EARLY_ofi_slice)
-	step early-ofi_stitch signoff run signoff/ofi_stitch.toml --early $(SIGNOFF_EARLY_ofi_stitch)
-	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top)
+	step early-ofi_slice signoff run signoff/ofi_slice.toml --early $(SIGNOFF_EARLY_ofi_slice) --out build/signoff/ci_early_ofi_slice
+	step early-ofi_stitch signoff run signoff/ofi_stitch.toml --early $(SIGNOFF_EARLY_ofi_stitch) --out build/signoff/ci_early_ofi_stitch
+	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top) --out build/signoff/ci_early_ofi_top
 	step floorplan-ofi_slice python3 scripts/check_floorplan.py build/ofi_slice/placed.def \
 	  --settings flow/ofi_slice/config.mk --stage place
 	echo "$$passed passed, $$failed failed"
@@ -310,3 +312,8 @@ signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final
 	done
 	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
 	test $$failed -eq 0
+
+# the partitions' IR feed points, from the top's grid contacts
+sources: build/ofi_top/partition_contacts.txt
+	python3 scripts/contact_sources.py $< u_slice0 signoff/ofi_slice.sources.toml
+	python3 scripts/contact_sources.py $< u_stitch signoff/ofi_stitch.sources.toml
