@@ -32,7 +32,10 @@ lassign [size_of [partition u_stitch]] stitch_width stitch_height
 
 set upper_y [expr { $y1 - $strip - $slice_height }]
 set lower_y [expr { $upper_y - $channel - $slice_height }]
-set right_x [expr { $x0 + $slice_width + $channel }]
+# place_macro moves a partition onto its pin tracks, by up to one M5 pitch,
+# so the right pair starts a pitch early to keep the channel within its width
+set track 0.048
+set right_x [expr { $x0 + $slice_width + $channel - $track }]
 if { $lower_y < $y0 } {
   utl::error FLW 924 "the slices need [expr { $y0 - $lower_y }] um more height"
 }
@@ -41,6 +44,4 @@ place_macro -macro_name u_slice0 -location [list $x0 $upper_y] -orientation R0
 place_macro -macro_name u_slice1 -location [list $right_x $upper_y] -orientation MY
 place_macro -macro_name u_slice2 -location [list $x0 $lower_y] -orientation R0
 place_macro -macro_name u_slice3 -location [list $right_x $lower_y] -orientation MY
-# place_macro moves a partition onto its pin tracks, by up to one M5 pitch
-set track 0.048
-place_macro -macro_name u_stitch -location [list [expr { $x1 - $stitch_width - $track }] [expr { $y1 - $strip - $stitch_height }]] -orientation R0
+place_macro -macro_name u_stitch -location [list [expr { $right_x + $slice_width + $channel - $track }] [expr { $y1 - $strip - $stitch_height }]] -orientation R0
