@@ -356,8 +356,32 @@ near the west edge.
 Cell counts
 -----------
 
-The counts of the first synthesis, per level and per unit, are recorded in
-runs/ with the run that made them.
+The first synthesis at full size (run T1) counted the cells below. One fit
+lane gives 28,511 cells a slice and two give 40,528, so ``FIT_LANES`` is 1,
+the count nearest the planned 26,000. The per-unit counts are in the record
+of run T1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - First synthesis (T1)
+   * - slice, one lane
+     - 26,000
+     - 28,511
+   * - slice, two lanes
+     -
+     - 40,528
+   * - stitch
+     - 19,000
+     - 14,879
+   * - top, own cells
+     - 9,000
+     - 6,073
+   * - block, one lane
+     - about 132,000
+     - 128,996
 
 Verification
 ------------
