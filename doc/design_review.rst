@@ -48,8 +48,8 @@ test or run that covers it. Test names are runs of the top bench
      - The ingress register drives the slices' SRAM write ports, the staging
        register writes words 1 to 3 at edges 3 to 5, and edge beats are
        accepted at one every four cycles while a slice loads.
-     - RTL assertions in the slice and the top, on every run; placed timing
-       of the far-slice path
+     - RTL assertions in the slice and the top, on every run; routed flat
+       timing of the far-slice path (``make checks``)
    * - R5
      - After a core reset in mid-frame the seed stream runs two tiles ahead
        of the edge stream for the rest of the frame, and a tile without seeds
@@ -86,14 +86,14 @@ test or run that covers it. Test names are runs of the top bench
      - medium
      - Utilization is measured on the final routed database and the outlines
        are fixed at RTL freeze from the first full pass's routed area.
-     - first full pass (open)
+     - run S1 read 51.3% and 53.5% routed; the frozen outlines are open
    * - R10
      - The drop along a partition's M6 between the top's contacts is counted
        at no level.
      - medium
      - The top drops to the partitions' M6 at every M8 crossing, and each
        partition's IR run is fed only at those points.
-     - partition IR runs (open)
+     - run S1, fed at the contacts: slice 0.52%, stitch 0.68%
    * - S1
      - A core reset while a slice fits the last tile of frame k, with the
        edges of frame k+1's first tile already accepted, makes the edge stream
