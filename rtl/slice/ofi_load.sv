@@ -26,6 +26,15 @@ module ofi_load (
   output logic [31:0]  tile_thresh
 );
 
+  // assertions start at the first reset, since the state before it is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic        edge_beat;
   logic        seed_beat;
   logic        marker_beat;
@@ -165,13 +174,13 @@ module ofi_load (
 
   // no beat without a credit of its kind
   property edge_beat_credited;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       edge_beat |-> edge_open;
   endproperty
   assert property (edge_beat_credited);
 
   property seed_beat_credited;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       (seed_beat || marker_beat) |-> seed_open;
   endproperty
   assert property (seed_beat_credited);
@@ -179,27 +188,27 @@ module ofi_load (
   // word 0 at the edge after the beat, words 1 to 3 at the next three edges,
   // unless a reset came between
   property edge_word_first;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       edge_beat |-> edge_we && edge_addr == {beat, 2'd0} && edge_wdata == dl_data[31:0];
   endproperty
   assert property (edge_word_first);
 
   property edge_word_second;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $past(edge_beat) && $past(rst_n) |-> edge_we && edge_addr == {$past(beat), 2'd1}
                            && edge_wdata == $past(dl_data[63:32]);
   endproperty
   assert property (edge_word_second);
 
   property edge_word_third;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $past(edge_beat, 2) && $past(rst_n, 2) && $past(rst_n) |-> edge_we && edge_addr == {$past(beat, 2), 2'd2}
                               && edge_wdata == $past(dl_data[95:64], 2);
   endproperty
   assert property (edge_word_third);
 
   property edge_word_fourth;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $past(edge_beat, 3) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n) |-> edge_we && edge_addr == {$past(beat, 3), 2'd3}
                               && edge_wdata == $past(dl_data[127:96], 3);
   endproperty

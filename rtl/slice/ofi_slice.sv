@@ -20,6 +20,15 @@ module ofi_slice #(
   output logic [7:0]   scan_out
 );
 
+  // assertions start at the first reset, since the state before it is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic         working;
   logic         tile_start;
   logic         fit_done;
@@ -250,7 +259,7 @@ module ofi_slice #(
 
     // checks start once the reset synchroniser gives a known value
     property bank_single_user;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
         $onehot0({sweep_ce[bank], fit_ce[bank], drain_ce[bank]});
     endproperty
     assert property (bank_single_user);
@@ -270,7 +279,7 @@ module ofi_slice #(
   );
 
   property edge_port_free;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(edge_load_we && edge_rd);
   endproperty
   assert property (edge_port_free);
@@ -300,20 +309,20 @@ module ofi_slice #(
     );
 
     property seed_port_free;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
         !(seed_load_we && lane_seed_rd[lane]);
     endproperty
     assert property (seed_port_free);
   end
 
   property sweep_done_before_fit;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       fit_done |-> last_written;
   endproperty
   assert property (sweep_done_before_fit);
 
   property sweep_inside_tile;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       sweep_done |-> working;
   endproperty
   assert property (sweep_inside_tile);

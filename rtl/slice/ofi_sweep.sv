@@ -27,6 +27,15 @@ module ofi_sweep (
   output logic         done
 );
 
+  // assertions start at the first reset, since the state before it is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic        active;
   logic [1:0]  sweep;
   logic [10:0] next_node;
@@ -365,14 +374,14 @@ module ofi_sweep (
   assign take = slot_end && cand_valid;
 
   property loop_next_input;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       take && $past(take, 2) |=> loop_list == $past(loop_merged);
   endproperty
   assert property (loop_next_input);
 
   // the loop register and its inputs never change on consecutive edges
   property slot_two_cycles;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       slot_end |=> !slot_end;
   endproperty
   assert property (slot_two_cycles);
