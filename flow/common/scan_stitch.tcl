@@ -4,7 +4,7 @@
 # fill, so that no chain mixes clocks. The registers of a clock are cut into
 # bands across the core, one band a chain, and each band is walked down its
 # west half and up its east half. At the top, SCAN_PARTITIONS lists the
-# partitions that chains 0 to 7 pass through after their top segment, each
+# partitions that chains 0 to 7 pass through before their top segment, each
 # partition's scan_out[k] feeding the next one's scan_in[k].
 
 set block [ord::get_db_block]
@@ -160,14 +160,9 @@ dict for {clock chains} $::env(SCAN_CLOCK_CHAINS) {
     drop_tie $scan_in
     set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
     port_buffer "scan_in\[$chain\]" $scan_in $net
-    foreach inst $order {
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $net
-      set net [output_net $inst]
-    }
 
-    # through the partitions, each chain k from scan_in[k] to scan_out[k]
+    # through the partitions first, as the RTL connects them, then the top's
+    # own segment, so that the partitions' inputs match the RTL's
     foreach name $partitions {
       set partition [$block findInst $name]
       set si [$partition findITerm "scan_in\[$chain\]"]
@@ -182,6 +177,14 @@ dict for {clock chains} $::env(SCAN_CLOCK_CHAINS) {
         set net [odb::dbNet_create $block "${name}_scan_out_$chain"]
         $so connect $net
       }
+    }
+
+    # the top's own segment
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [output_net $inst]
     }
 
     set scan_out [port_net "scan_out\[$chain\]"]

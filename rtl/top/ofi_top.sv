@@ -253,7 +253,7 @@ module ofi_top (
     .st_zero_node     (st_zero_node[0]),
     .st_fallback_node (st_fallback_node[0]),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (scan_in[7:0]),
     .scan_out         (slice_scan_out[0])
   );
 
@@ -273,7 +273,7 @@ module ofi_top (
     .st_zero_node     (st_zero_node[1]),
     .st_fallback_node (st_fallback_node[1]),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (slice_scan_out[0]),
     .scan_out         (slice_scan_out[1])
   );
 
@@ -293,7 +293,7 @@ module ofi_top (
     .st_zero_node     (st_zero_node[2]),
     .st_fallback_node (st_fallback_node[2]),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (slice_scan_out[1]),
     .scan_out         (slice_scan_out[2])
   );
 
@@ -313,7 +313,7 @@ module ofi_top (
     .st_zero_node     (st_zero_node[3]),
     .st_fallback_node (st_fallback_node[3]),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (slice_scan_out[2]),
     .scan_out         (slice_scan_out[3])
   );
 
@@ -351,7 +351,7 @@ module ofi_top (
     .fo_ready      (fo_ready),
     .st_frame_done (st_frame_done),
     .scan_en       (scan_en),
-    .scan_in       (8'd0),
+    .scan_in       (slice_scan_out[3]),
     .scan_out      (stitch_scan_out)
   );
 
@@ -370,7 +370,8 @@ module ofi_top (
     .out_data  ({m_flow_tuser, m_flow_tlast, m_flow_tdata})
   );
 
-  // chains are stitched in the layout
+  // chains 0 to 7 run through the partitions from scan_in; the layout
+  // stitches the top's own segments after them and drives scan_out
   assign scan_out = 9'd0;
 
 endmodule
