@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is a run that reached the stage given. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates, with estimated parasitics before routing.
+(SS, 0.63 V, 100 C) with 5% derates, with estimated parasitics before routing
+and extracted ones after it; hold is the worst over the corners. DRC counts
+markers beyond the rules that stock blocks break.
 Area is the standard-cell area without fill, taps or macros.
 
 .. list-table::
@@ -48,3 +50,53 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - 1,196
      - T1-trial-netlist.rst
+   * - S1
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,640
+     - S1-first-full-pass.rst
+   * - S1
+     - stitch
+     - sign-off, SIGNOFF PASS
+     - +72.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,616
+     - S1-first-full-pass.rst
+   * - S1
+     - top
+     - sign-off, SIGNOFF FAIL (5 checks)
+     - +117.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 1,391
+     - S1-first-full-pass.rst
+   * - S1b
+     - top
+     - route (flow), after the scan fix
+     - +103.9
+     - 0
+     - +5.4
+     - 0
+     - 0 (router)
+     - not measured
+     - S1-first-full-pass.rst
+   * - IR1
+     - slice
+     - trial grid, power and IR
+     - +18.0 (flow)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - not measured
+     - IR1-partition-drop.rst
