@@ -121,10 +121,18 @@ passed, with setup slack of +109.2 ps and hold of +6.3 ps. After the rebuild the
 the slow corner and +6.6 ps hold at the fast one. The whole runs of all three
 levels are to be repeated on this revision.
 
+Run S2
+------
+
+The slice and the stitch were run whole again on the fixed RTL (the slice's
+assertions and the top's scan connection; their layouts are unchanged, since
+the netlists are), and both read SIGNOFF PASS with the figures of S1.
+
 Not run or open
 ---------------
 
-The partition budgets have not been rebudgeted from the flat timing, and
+The top's whole run on the fixed layout was started after S2. The partition
+budgets have not been rebudgeted from the flat timing, and
 the outlines that give 52% and 54% on the final layout are not fixed yet,
 so RTL freeze is not declared. ``make signoff`` has not been run end to end
 from a clean checkout; its stages ran one by one in this pass.

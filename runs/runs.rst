@@ -100,3 +100,23 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - not measured
      - IR1-partition-drop.rst
+   * - S2
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,640
+     - S1-first-full-pass.rst
+   * - S2
+     - stitch
+     - sign-off, SIGNOFF PASS
+     - +72.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,616
+     - S1-first-full-pass.rst
