@@ -36,11 +36,11 @@ done
 "$OUT/verilator2/tb_slice" +verilator+seed+"$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
   | tee "$OUT/verilator2_mode1.log"
 
-poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=0 \
-  | tee "$OUT/poppy_mode0.log"
-poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
-  | tee "$OUT/poppy_mode1.log"
-poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=2 \
-  | tee "$OUT/poppy_mode2.log"
-poppy sim -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=3 \
-  | tee "$OUT/poppy_mode3.log"
+tools/simulate.sh -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=0 \
+  | tee "$OUT/sim4_mode0.log"
+tools/simulate.sh -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=1 \
+  | tee "$OUT/sim4_mode1.log"
+tools/simulate.sh -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=2 \
+  | tee "$OUT/sim4_mode2.log"
+tools/simulate.sh -f "$OUT/files.f" --top tb_slice --seed "$SEED" +vec="$OUT/vectors" +tiles="$tiles" +mode=3 \
+  | tee "$OUT/sim4_mode3.log"
