@@ -198,8 +198,8 @@ Scan
 ----
 
 Every register is scanned. Each partition has eight chains (``scan_in[7:0]``,
-``scan_out[7:0]``). The top has nine: eight ``clk`` chains that pass through a
-top segment and the matching chain of each slice and the stitch, and one
+``scan_out[7:0]``). The top has nine: eight ``clk`` chains that pass through the
+matching chain of each slice and the stitch and then a top segment, and one
 ``pclk`` chain, so no chain mixes clocks. No chain ends on a synchroniser's
 first stage. Clock gates are ``ICGx2`` cells behind ``ofi_icg`` with their test
 enable on ``scan_en``. The scan ports stand in the RTL with their outputs tied
