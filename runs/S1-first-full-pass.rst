@@ -128,11 +128,30 @@ The slice and the stitch were run whole again on the fixed RTL (the slice's
 assertions and the top's scan connection; their layouts are unchanged, since
 the netlists are), and both read SIGNOFF PASS with the figures of S1.
 
+Run S3
+------
+
+The top was run whole on the fixed layout once the partitions had passed
+in S2, and read SIGNOFF PASS with 29 checks passed::
+
+  SIGNOFF PASS ofi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: bench_tile_cycles=14813 synth_cells=5741 power_mw=169.39 period_ns=1.122
+           setup_slack_ns=0.1092 hold_slack_ns=0.006312 exceptions=26
+
+Its drop is 1.95% of its 2.0% share and the DRC deck found no marker beyond
+the stock rules on 263 windows. ``make checks`` on the layouts of S2 and S3
+passed all four checks and their negative tests: flat timing reads +21.3 ps
+setup and +7.2 ps hold at SS and +9.5 ps hold at FF on ``clk``, with every
+partition port met. A first start of S3 was stopped in its DRC because
+``signoff/pending`` still held the rows of S1, under which nothing failed any
+more, and it was started again with the list emptied.
+
 Not run or open
 ---------------
 
-The top's whole run on the fixed layout was started after S2. The partition
-budgets have not been rebudgeted from the flat timing, and
-the outlines that give 52% and 54% on the final layout are not fixed yet,
-so RTL freeze is not declared. ``make signoff`` has not been run end to end
-from a clean checkout; its stages ran one by one in this pass.
+The partition budgets have not been rebudgeted from the flat timing, and the
+outlines that give 52% and 54% on the final layout are not fixed yet (run
+IR1 sized them), so RTL freeze is not declared. ``make signoff`` has not
+been run end to end from a clean checkout; its stages ran one by one in this
+pass. The top's hold margin of +6.3 ps is small against the 4 to 6 ps that
+flat timing can lose inside a block.

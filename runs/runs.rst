@@ -120,3 +120,13 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 2,616
      - S1-first-full-pass.rst
+   * - S3
+     - top
+     - sign-off, SIGNOFF PASS
+     - +109.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,394
+     - S1-first-full-pass.rst

@@ -26,16 +26,16 @@ ofi_stitch,synth_cells,14795
 ofi_stitch,timed_endpoints,15972
 ofi_stitch,wire_length_um,134651
 ofi_top,bench_tile_cycles,14813
-ofi_top,cell_area_um2,1391.38
+ofi_top,cell_area_um2,1393.92
 ofi_top,core_area_um2,125845
 ofi_top,die_area_um2,127395
 ofi_top,excepted_endpoints,532
 ofi_top,exceptions,26
-ofi_top,hold_slack_ns,0.002216
+ofi_top,hold_slack_ns,0.006312
 ofi_top,max_delays_ns,1.122
 ofi_top,period_ns,1.122
-ofi_top,power_mw,169.405
-ofi_top,setup_slack_ns,0.116955
-ofi_top,synth_cells,5750
+ofi_top,power_mw,169.393
+ofi_top,setup_slack_ns,0.1092
+ofi_top,synth_cells,5741
 ofi_top,timed_endpoints,8629
-ofi_top,wire_length_um,192435
+ofi_top,wire_length_um,188221
