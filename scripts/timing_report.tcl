@@ -20,6 +20,39 @@ proc clock_arrival {pin} {
   return [get_property [lindex $clock_pins 0] arrival_max_rise]
 }
 
+# Where a port's paths cross the partition's edge: the arrival at the pins
+# inside on the port's net, the loads for an input and the driver for an
+# output, the latest for max and the earliest for min, with the slack of the
+# worst path through the port. The wire between those pins and the port counts
+# to the outside.
+proc boundary {pin direction paths kind} {
+  if {[llength $paths] == 0} {
+    return "- -"
+  }
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {[llength $net] == 0} {
+    error "no net inside the port [get_full_name $pin]"
+  }
+  set wanted [expr {$direction eq "input" ? "input" : "output"}]
+  set arrivals {}
+  foreach leaf [get_pins -of_objects $net] {
+    if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $wanted} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set arrival [get_property $leaf arrival_${kind}_$edge]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no timed pin inside the port [get_full_name $pin]"
+  }
+  set arrival [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+  return [format "%.1f %.1f" $arrival [get_property [lindex $paths 0] slack]]
+}
+
 proc line {text} {
   puts $::report $text
 }
@@ -103,9 +136,18 @@ foreach instance [env_list TIMING_INSTANCES] {
     error "no instance $instance"
   }
   foreach pin $pins {
-    set setup [slack_of [find_timing_paths -through $pin -path_delay max]]
-    set hold [slack_of [find_timing_paths -through $pin -path_delay min]]
-    line "PORT $instance [get_property $pin direction] [get_full_name $pin] setup $setup hold $hold"
+    set direction [get_property $pin direction]
+    set late [find_timing_paths -through $pin -path_delay max]
+    set setup [slack_of $late]
+    set budget [expr {[env_list TIMING_BUDGET] ne ""}]
+    set late_edge [expr {$budget ? [boundary $pin $direction $late max] : ""}]
+    set early [find_timing_paths -through $pin -path_delay min]
+    set hold [slack_of $early]
+    set early_edge [expr {$budget ? [boundary $pin $direction $early min] : ""}]
+    line "PORT $instance $direction [get_full_name $pin] setup $setup hold $hold"
+    if {$budget} {
+      line "BUDGET $instance $direction [get_full_name $pin] max $late_edge min $early_edge"
+    }
   }
 }
 line ""
