@@ -111,3 +111,13 @@ check-targets-negative:
 	@python3 scripts/negative.py tests/cases/targets_top.json --log $(CHECKS_OUT)/negative/targets_top.log -- \
 	  python3 scripts/check_targets.py --def ofi_top=tests/cases/targets_top.def --lef tests/cases/targets_top.lef \
 	  --out $(CHECKS_OUT)/negative/targets_top
+
+# the partitions' port budgets from flat timing: derived once, then frozen in
+# their constraints (not a check, and not part of make checks)
+.PHONY: budgets
+budgets:
+	@python3 scripts/port_budget.py --timer "$(CHECK_TIMER)" $(check_netlists) $(check_spefs) \
+	  --sdc func=constraints/ofi_top.func.sdc --sdc shift=constraints/ofi_top.shift.sdc \
+	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc \
+	  --partition-sdc ofi_slice=constraints/ofi_slice.func.sdc --partition-sdc ofi_stitch=constraints/ofi_stitch.func.sdc \
+	  --out $(CHECKS_OUT)/budget
