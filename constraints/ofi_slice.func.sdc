@@ -29,34 +29,52 @@ if {![info exists ::timing_views] || !$::timing_views} {
 }
 set_load 10 [all_outputs]
 
-# port budgets: 60% of the period outside, 40% inside
+# port budgets, frozen from flat timing with extracted parasitics (run B1):
+# each group's outside delay is the middle of the window between the largest
+# outside share and the smallest that the inside leaves, over every context
+# of the partition; the scan ports keep 60% of the period, since only shift
+# mode times them
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset, synchronised at the top
-set_input_delay {*}$outside -max 673 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 650 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
-# dl_ link
-set_input_delay {*}$outside -max 673 [get_ports {dl_data* dl_valid dl_kind* dl_last}]
-set_input_delay {*}$outside -min 0 [get_ports {dl_data* dl_valid dl_kind* dl_last}]
-set_output_delay {*}$outside -max 673 [get_ports dl_credit]
-set_output_delay {*}$outside -min 0 [get_ports dl_credit]
+# dl_ link from the dispatch
+set_input_delay {*}$outside -max 685 [get_ports dl_data*]
+set_input_delay {*}$outside -min 10 [get_ports dl_data*]
+set_input_delay {*}$outside -max 590 [get_ports dl_valid]
+set_input_delay {*}$outside -min 25 [get_ports dl_valid]
+set_input_delay {*}$outside -max 600 [get_ports dl_kind*]
+set_input_delay {*}$outside -min 25 [get_ports dl_kind*]
+set_input_delay {*}$outside -max 665 [get_ports dl_last]
+set_input_delay {*}$outside -min 20 [get_ports dl_last]
+set_output_delay {*}$outside -max 635 [get_ports dl_credit]
+set_output_delay {*}$outside -min 20 [get_ports dl_credit]
 
-# cl_ link
-set_output_delay {*}$outside -max 673 [get_ports {cl_data* cl_valid cl_last}]
-set_output_delay {*}$outside -min 0 [get_ports {cl_data* cl_valid cl_last}]
-set_input_delay {*}$outside -max 673 [get_ports cl_ready]
-set_input_delay {*}$outside -min 0 [get_ports cl_ready]
+# cl_ link to the collection
+set_output_delay {*}$outside -max 665 [get_ports cl_data*]
+set_output_delay {*}$outside -min -15 [get_ports cl_data*]
+set_output_delay {*}$outside -max 790 [get_ports cl_valid]
+set_output_delay {*}$outside -min 0 [get_ports cl_valid]
+set_output_delay {*}$outside -max 610 [get_ports cl_last]
+set_output_delay {*}$outside -min -10 [get_ports cl_last]
+set_input_delay {*}$outside -max 650 [get_ports cl_ready]
+set_input_delay {*}$outside -min 15 [get_ports cl_ready]
 
 # configuration and status
-set_input_delay {*}$outside -max 673 [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-set_output_delay {*}$outside -max 673 [get_ports st_*]
-set_output_delay {*}$outside -min 0 [get_ports st_*]
+set_input_delay {*}$outside -max 765 [get_ports cfg_fit_thresh*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_fit_thresh*]
+set_output_delay {*}$outside -max 630 [get_ports st_zero_node]
+set_output_delay {*}$outside -min 10 [get_ports st_zero_node]
+set_output_delay {*}$outside -max 655 [get_ports st_fallback_node]
+set_output_delay {*}$outside -min 10 [get_ports st_fallback_node]
 
 # scan
-set_input_delay {*}$outside -max 673 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 673 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 673 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 673 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 10 [get_ports scan_out*]

@@ -29,32 +29,47 @@ if {![info exists ::timing_views] || !$::timing_views} {
 }
 set_load 10 [all_outputs]
 
-# port budgets: 60% of the period outside, 40% inside
+# port budgets, frozen: the shift clock's paths keep 60% of the period
+# outside, and the hold budgets are those of functional mode (run B1)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset, synchronised at the top
 set_input_delay {*}$outside -max 6000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 70 [get_ports rst_n]
 
 # sx_ link from the collection
-set_input_delay {*}$outside -max 6000 [get_ports {sx_data* sx_valid sx_last sx_tile*}]
-set_input_delay {*}$outside -min 0 [get_ports {sx_data* sx_valid sx_last sx_tile*}]
+set_input_delay {*}$outside -max 6000 [get_ports sx_data*]
+set_input_delay {*}$outside -min 20 [get_ports sx_data*]
+set_input_delay {*}$outside -max 6000 [get_ports sx_valid]
+set_input_delay {*}$outside -min 30 [get_ports sx_valid]
+set_input_delay {*}$outside -max 6000 [get_ports sx_last]
+set_input_delay {*}$outside -min 35 [get_ports sx_last]
+set_input_delay {*}$outside -max 6000 [get_ports sx_tile*]
+set_input_delay {*}$outside -min 25 [get_ports sx_tile*]
 set_output_delay {*}$outside -max 6000 [get_ports sx_ready]
-set_output_delay {*}$outside -min 0 [get_ports sx_ready]
+set_output_delay {*}$outside -min 30 [get_ports sx_ready]
 
 # fo_ link to the egress
-set_output_delay {*}$outside -max 6000 [get_ports {fo_data* fo_valid fo_last fo_user}]
-set_output_delay {*}$outside -min 0 [get_ports {fo_data* fo_valid fo_last fo_user}]
+set_output_delay {*}$outside -max 6000 [get_ports fo_data*]
+set_output_delay {*}$outside -min -5 [get_ports fo_data*]
+set_output_delay {*}$outside -max 6000 [get_ports fo_valid]
+set_output_delay {*}$outside -min 0 [get_ports fo_valid]
+set_output_delay {*}$outside -max 6000 [get_ports fo_last]
+set_output_delay {*}$outside -min -5 [get_ports fo_last]
+set_output_delay {*}$outside -max 6000 [get_ports fo_user]
+set_output_delay {*}$outside -min 0 [get_ports fo_user]
 set_input_delay {*}$outside -max 6000 [get_ports fo_ready]
-set_input_delay {*}$outside -min 0 [get_ports fo_ready]
+set_input_delay {*}$outside -min 10 [get_ports fo_ready]
 
 # status
-set_output_delay {*}$outside -max 6000 [get_ports st_*]
-set_output_delay {*}$outside -min 0 [get_ports st_*]
+set_output_delay {*}$outside -max 6000 [get_ports st_frame_done]
+set_output_delay {*}$outside -min 5 [get_ports st_frame_done]
 
 # scan
-set_input_delay {*}$outside -max 6000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 6000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 80 [get_ports scan_in*]
 set_output_delay {*}$outside -max 6000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

@@ -222,7 +222,8 @@ Timing budgets
        it: ingress register (edge 1), word 0 and the slice's staging register
        (edge 2), words 1 to 3 (edges 3 to 5)
    * - partition ports
-     - 60% outside (673 ps), 40% inside (449 ps)
+     - first pass: 60% outside (673 ps), 40% inside (449 ps); frozen: the
+       middle of each port group's measured window (below)
    * - SRAM read
      - 218 ps after the clock plus 10% derate, registered before any
        arithmetic
@@ -239,11 +240,82 @@ staging registers. That path is the longest at the top. From the top strip to
 a lower slice it crosses an upper slice on M7 (about 170 um) and drops to M5
 in the channel. A single budget must fit both that route and the short route
 to an upper slice, since all four contexts share one slice abstract and one
-constraint set. The first budget therefore gives the outside 673 ps, enough for
+constraint set. The first budget therefore gave the outside 673 ps, enough for
 the ingress clock-to-output, about 170 um of buffered M7 and the drop, and the
-inside 449 ps for the pin-to-SRAM path and the SRAM's setup. The budgets are
-rebudgeted once from flat timing with extracted parasitics after the first
-assembly and then frozen.
+inside 449 ps for the pin-to-SRAM path and the SRAM's setup.
+
+The budgets were rebudgeted once from flat timing with extracted parasitics
+on the first full pass's layouts (run B1) and are now frozen. The top was
+timed with every partition's routed netlist and parasitics linked in, in both
+modes at SS and FF. For each port the worst path through it gives the arrival
+where it crosses the partition's edge, counted from the mean clock arrival at
+that partition's registers as the partition's constraints count it, and its
+slack. Each path so bounds the port's outside delay from both sides: it must
+cover the outside's share, and leave the inside its share. Over every
+context of the partition (the four slices share one set) the largest lower
+bound and the smallest upper bound make a window, and the budget is its
+middle, so that each side keeps half of the narrowest window. Setup budgets
+(``-max``) come from functional mode and are rounded up to 5 ps; hold budgets
+(``-min``) come from both modes at both corners, since one number serves every
+corner, and are rounded down. The scan ports keep 60% of the period in
+functional mode, since only shift mode times them, and shift mode keeps 60% of
+its 10 ns period on every port.
+
+Every group had ``-max 673`` and ``-min 0`` before; the frozen budgets (ps of
+outside delay) and their windows, from the outside's largest share to the
+most that the inside leaves, are below. ``scan_en`` is held constant in both
+modes and keeps ``-min 0``.
+
+=========  ====================  ===  ===============  ========  ===============  ========
+Partition  Port group            Dir  ``-max`` window  ``-max``  ``-min`` window  ``-min``
+=========  ====================  ===  ===============  ========  ===============  ========
+slice      ``cfg_fit_thresh``    in   641.9 to 887.5   765       -35.6 to 40.0    0
+slice      ``cl_data``           out  590.2 to 734.5   665       -40.6 to 13.3    -15
+slice      ``cl_last``           out  393.0 to 822.0   610       -58.8 to 47.0    -10
+slice      ``cl_ready``          in   543.4 to 753.3   650       -35.4 to 73.7    15
+slice      ``cl_valid``          out  731.1 to 844.8   790       -49.6 to 49.7    0
+slice      ``dl_credit``         out  375.9 to 892.7   635       -27.0 to 71.4    20
+slice      ``dl_data``           in   643.5 to 721.2   685       -26.7 to 49.8    10
+slice      ``dl_kind``           in   465.2 to 727.3   600       -33.8 to 88.7    25
+slice      ``dl_last``           in   474.4 to 852.6   665       -55.9 to 103.2   20
+slice      ``dl_valid``          in   447.0 to 729.0   590       -36.7 to 94.8    25
+slice      ``rst_n``             in   521.2 to 772.6   650       -28.5 to 73.9    20
+slice      ``scan_in``           in   shift only       673 kept  -20.0 to 28.3    0
+slice      ``scan_out``          out  shift only       673 kept  -38.1 to 59.4    10
+slice      ``st_fallback_node``  out  435.8 to 868.3   655       -42.3 to 62.5    10
+slice      ``st_zero_node``      out  402.5 to 853.1   630       -48.7 to 77.6    10
+stitch     ``fo_data``           out  173.5 to 851.7   515       -38.1 to 30.9    -5
+stitch     ``fo_last``           out  166.5 to 890.6   530       -39.3 to 36.8    -5
+stitch     ``fo_ready``          in   314.6 to 768.5   545       -52.6 to 81.6    10
+stitch     ``fo_user``           out  161.9 to 892.5   530       -38.7 to 39.4    0
+stitch     ``fo_valid``          out  263.0 to 864.6   565       -45.8 to 51.3    0
+stitch     ``rst_n``             in   454.9 to 808.9   635       -51.4 to 194.1   70
+stitch     ``scan_in``           in   shift only       673 kept  -34.2 to 198.6   80
+stitch     ``scan_out``          out  shift only       673 kept  -42.4 to 5.1     -20
+stitch     ``st_frame_done``     out  145.5 to 872.0   510       -45.7 to 55.7    5
+stitch     ``sx_data``           in   424.3 to 837.7   635       -28.2 to 74.9    20
+stitch     ``sx_last``           in   373.5 to 898.2   640       -35.2 to 115.2   35
+stitch     ``sx_ready``          out  615.3 to 865.8   745       -50.6 to 116.9   30
+stitch     ``sx_tile``           in   397.4 to 858.6   630       -27.8 to 83.9    25
+stitch     ``sx_valid``          in   343.5 to 806.0   575       -39.2 to 100.0   30
+=========  ====================  ===  ===============  ========  ===============  ========
+
+The narrowest setup window is the slice's ``dl_data``: its outside share is
+643.5 ps (from the dispatch's register in the top strip to the edge of
+``u_slice3``), and its inside needs up to 366.8 ps (to the write data of the
+edge-cost memory in ``u_slice2``), which leaves 77.7 ps between them; the
+frozen 685 ps gives the outside 41.5 ps and the inside 36.2 ps of it. The
+lower slices' ``cl_valid`` reaches the collection in the top strip with an
+outside share of 731.1 ps, more than the first budget gave, so its budget
+rises to 790 ps. The stitch's outputs reach the egress register in the top
+strip directly above them, so their outside shares are small and the stitch's
+inside gains up to 163 ps. The narrowest hold windows are the stitch's
+``scan_out`` (47.5 ps), the slice's ``scan_in`` (48.3 ps) and the slice's
+``cl_data`` (53.9 ps, with the top's capture close to its hold limit), where
+the budget of -15 ps asks the slice to hold its data 15 ps (and the 8 ps
+uncertainty) past the mean clock
+arrival. The full table, with the context and run that set each bound, is in
+the run's record.
 
 Floorplan
 ---------

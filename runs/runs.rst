@@ -130,3 +130,13 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,394
      - S1-first-full-pass.rst
+   * - B1
+     - flat (S2, S3 layouts)
+     - port budgets
+     - +21.3
+     - 0
+     - +7.2
+     - 0
+     - not run
+     - not measured
+     - B1-port-budgets.rst
