@@ -1,8 +1,8 @@
-# outline: 3,780 um2 of cells from synthesis, 12% more for scan and 15% for
-# the flow's growth, and 6,344 um2 of memories at 52% need 21,560 um2; the
-# core is 156.87 x 137.43 um (2,905 sites by 509 rows), 1.08 um from the die
-export DIE_AREA = 0 0 159.03 139.59
-export CORE_AREA = 1.08 1.08 157.95 138.51
+# outline, frozen with the RTL: the first full pass routed 11,056 um2 of
+# cells, taps and memories, which at 52% need 21,262 um2; the core is
+# 156.924 x 135.54 um (2,906 sites by 502 rows, 51.98%), 1.08 um from the die
+export DIE_AREA = 0 0 159.084 137.7
+export CORE_AREA = 1.08 1.08 158.004 136.62
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -15,5 +15,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export TAP_DISTANCE = 25
 
-export PDN_M5_PITCH = 5.4
+# M5 straps every 2.7 um cross each memory three times or more, and leave no
+# row's rails more than 2.7 um from a strap
+export PDN_M5_PITCH = 2.7
 export PDN_M6_PITCH = 5.4

@@ -1,8 +1,8 @@
-# outline: 2,151 um2 of cells from synthesis, 12% more for scan and 15% for
-# the flow's growth, and 5,979 um2 of memories at 54% need 16,200 um2; the
-# core is 59.994 x 270.0 um (1,111 sites by 1,000 rows), 1.08 um from the die
-export DIE_AREA = 0 0 62.154 272.16
-export CORE_AREA = 1.08 1.08 61.074 271.08
+# outline, frozen with the RTL: the first full pass routed 8,663 um2 of
+# cells, taps and memories, which at 54% need 16,043 um2; the core is
+# 59.994 x 267.3 um (1,111 sites by 990 rows, 54.02%), 1.08 um from the die
+export DIE_AREA = 0 0 62.154 269.46
+export CORE_AREA = 1.08 1.08 61.074 268.38
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -15,5 +15,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export TAP_DISTANCE = 25
 
-export PDN_M5_PITCH = 5.4
+# M5 straps every 2.7 um cross each memory three times or more, and leave no
+# row's rails more than 2.7 um from a strap
+export PDN_M5_PITCH = 2.7
 export PDN_M6_PITCH = 5.4

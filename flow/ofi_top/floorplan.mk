@@ -1,9 +1,11 @@
-# outline: two slices (159.03 um) and a 12 um channel across, a 12 um
-# channel and the stitch (62.154 um); two slices (139.59 um), a channel and a
-# 20 um top strip up; the core is 404.244 x 311.31 um (7,486 sites by 1,153
-# rows), 1.08 um from the die
-export DIE_AREA = 0 0 406.404 313.47
-export CORE_AREA = 1.08 1.08 405.324 312.39
+# outline, frozen with the RTL: two slices (159.084 um) and a 12 um channel
+# across, a 12 um channel and the stitch (62.154 um), with the first slice on
+# its pin tracks 0.024 um from the core's edge; two slices (137.7 um), a
+# channel and a 20 um top strip up, 0.13 um to spare; the core is
+# 404.352 x 307.53 um (7,488 sites by 1,139 rows), 1.08 um from the die, and
+# the die 1.31 times as wide as it is tall
+export DIE_AREA = 0 0 406.512 309.69
+export CORE_AREA = 1.08 1.08 405.432 308.61
 export TOP_STRIP = 20.0
 export PARTITION_CHANNEL = 12.0
 

@@ -5,3 +5,8 @@ export PLACE_DENSITY = 0.55
 # synchronisers' first stages as unconstrained, so its findings are reported
 # and do not stop the top
 export PLACE_CHECKS = report
+
+# the top lost 5.7 ps (first full pass) and 10.0 ps (rebuild at freeze) of
+# fast-corner hold from global routing to the extracted final report, against
+# 10 ps of margin, so it repairs hold with 20 ps
+export HOLD_SLACK_MARGIN = 20
