@@ -304,11 +304,17 @@ ci:
 # project's own checks
 -include tools/checks.mk
 
+# The partitions' drop is fed at the top's grid contacts, so their feed points
+# are written again from the top's layout first; a change to them is shown.
+SIGNOFF_FULL_JOBS ?= 12
 signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top
 	@failed=0
+	$(MAKE) --no-print-directory sources
+	git diff --quiet -- signoff/ofi_slice.sources.toml signoff/ofi_stitch.sources.toml \
+	  || echo "NOTE the partitions' feed points differ from the committed ones; sign-off reads the new ones"
 	for level in $(LEVELS); do
 	  echo "== sign-off of $$level"
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed=$$((failed + 1))
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$$level || failed=$$((failed + 1))
 	done
 	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
 	test $$failed -eq 0
