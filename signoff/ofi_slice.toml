@@ -31,18 +31,179 @@ sdc = ["constraints/ofi_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/ofi_slice.shift.sdc"]
 
-# partition budget: 60% of the period outside
+# partition budgets, frozen from run B1 with the constraints: for each mode
+# the loosest over the port groups, then each group at its own budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
+input_ns = [0.025, 0.59]
+output_ns = [0.02, 0.61]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
+name = "dl_data*"
+modes = ["func"]
+input_ns = [0.01, 0.685]
+
+[[timing.port]]
+name = "dl_valid"
+modes = ["func"]
+input_ns = [0.025, 0.59]
+
+[[timing.port]]
+name = "dl_kind*"
+modes = ["func"]
+input_ns = [0.025, 0.6]
+
+[[timing.port]]
+name = "dl_last"
+modes = ["func"]
+input_ns = [0.02, 0.665]
+
+[[timing.port]]
+name = "dl_credit"
+modes = ["func"]
+output_ns = [0.02, 0.635]
+
+[[timing.port]]
+name = "cl_data*"
+modes = ["func"]
+output_ns = [-0.015, 0.665]
+
+[[timing.port]]
+name = "cl_valid"
+modes = ["func"]
+output_ns = [0.0, 0.79]
+
+[[timing.port]]
+name = "cl_last"
+modes = ["func"]
+output_ns = [-0.01, 0.61]
+
+[[timing.port]]
+name = "cl_ready"
+modes = ["func"]
+input_ns = [0.015, 0.65]
+
+[[timing.port]]
+name = "cfg_fit_thresh*"
+modes = ["func"]
+input_ns = [0.0, 0.765]
+
+[[timing.port]]
+name = "st_zero_node"
+modes = ["func"]
+output_ns = [0.01, 0.63]
+
+[[timing.port]]
+name = "st_fallback_node"
+modes = ["func"]
+output_ns = [0.01, 0.655]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
 input_ns = [0.0, 0.673]
-output_ns = [0.0, 0.673]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.673]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.01, 0.673]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.025, 6]
+output_ns = [0.02, 6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 6]
+
+[[timing.port]]
+name = "dl_data*"
+modes = ["shift"]
+input_ns = [0.01, 6]
+
+[[timing.port]]
+name = "dl_valid"
+modes = ["shift"]
+input_ns = [0.025, 6]
+
+[[timing.port]]
+name = "dl_kind*"
+modes = ["shift"]
+input_ns = [0.025, 6]
+
+[[timing.port]]
+name = "dl_last"
+modes = ["shift"]
+input_ns = [0.02, 6]
+
+[[timing.port]]
+name = "dl_credit"
+modes = ["shift"]
+output_ns = [0.02, 6]
+
+[[timing.port]]
+name = "cl_data*"
+modes = ["shift"]
+output_ns = [-0.015, 6]
+
+[[timing.port]]
+name = "cl_valid"
+modes = ["shift"]
+output_ns = [0.0, 6]
+
+[[timing.port]]
+name = "cl_last"
+modes = ["shift"]
+output_ns = [-0.01, 6]
+
+[[timing.port]]
+name = "cl_ready"
+modes = ["shift"]
+input_ns = [0.015, 6]
+
+[[timing.port]]
+name = "cfg_fit_thresh*"
+modes = ["shift"]
+input_ns = [0.0, 6]
+
+[[timing.port]]
+name = "st_zero_node"
+modes = ["shift"]
+output_ns = [0.01, 6]
+
+[[timing.port]]
+name = "st_fallback_node"
+modes = ["shift"]
+output_ns = [0.01, 6]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.01, 6]
 
 [[timing.port]]
 name = "*"

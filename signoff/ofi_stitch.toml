@@ -31,18 +31,169 @@ sdc = ["constraints/ofi_stitch.func.sdc"]
 name = "shift"
 sdc = ["constraints/ofi_stitch.shift.sdc"]
 
-# partition budget: 60% of the period outside
+# partition budgets, frozen from run B1 with the constraints: for each mode
+# the loosest over the port groups, then each group at its own budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
+input_ns = [0.08, 0.545]
+output_ns = [0.03, 0.51]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.07, 0.635]
+
+[[timing.port]]
+name = "sx_data*"
+modes = ["func"]
+input_ns = [0.02, 0.635]
+
+[[timing.port]]
+name = "sx_valid"
+modes = ["func"]
+input_ns = [0.03, 0.575]
+
+[[timing.port]]
+name = "sx_last"
+modes = ["func"]
+input_ns = [0.035, 0.64]
+
+[[timing.port]]
+name = "sx_tile*"
+modes = ["func"]
+input_ns = [0.025, 0.63]
+
+[[timing.port]]
+name = "sx_ready"
+modes = ["func"]
+output_ns = [0.03, 0.745]
+
+[[timing.port]]
+name = "fo_data*"
+modes = ["func"]
+output_ns = [-0.005, 0.515]
+
+[[timing.port]]
+name = "fo_valid"
+modes = ["func"]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = "fo_last"
+modes = ["func"]
+output_ns = [-0.005, 0.53]
+
+[[timing.port]]
+name = "fo_user"
+modes = ["func"]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "fo_ready"
+modes = ["func"]
+input_ns = [0.01, 0.545]
+
+[[timing.port]]
+name = "st_frame_done"
+modes = ["func"]
+output_ns = [0.005, 0.51]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
 input_ns = [0.0, 0.673]
-output_ns = [0.0, 0.673]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.08, 0.673]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.02, 0.673]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.08, 6]
+output_ns = [0.03, 6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.07, 6]
+
+[[timing.port]]
+name = "sx_data*"
+modes = ["shift"]
+input_ns = [0.02, 6]
+
+[[timing.port]]
+name = "sx_valid"
+modes = ["shift"]
+input_ns = [0.03, 6]
+
+[[timing.port]]
+name = "sx_last"
+modes = ["shift"]
+input_ns = [0.035, 6]
+
+[[timing.port]]
+name = "sx_tile*"
+modes = ["shift"]
+input_ns = [0.025, 6]
+
+[[timing.port]]
+name = "sx_ready"
+modes = ["shift"]
+output_ns = [0.03, 6]
+
+[[timing.port]]
+name = "fo_data*"
+modes = ["shift"]
+output_ns = [-0.005, 6]
+
+[[timing.port]]
+name = "fo_valid"
+modes = ["shift"]
+output_ns = [0.0, 6]
+
+[[timing.port]]
+name = "fo_last"
+modes = ["shift"]
+output_ns = [-0.005, 6]
+
+[[timing.port]]
+name = "fo_user"
+modes = ["shift"]
+output_ns = [0.0, 6]
+
+[[timing.port]]
+name = "fo_ready"
+modes = ["shift"]
+input_ns = [0.01, 6]
+
+[[timing.port]]
+name = "st_frame_done"
+modes = ["shift"]
+output_ns = [0.005, 6]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.08, 6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.02, 6]
 
 [[timing.port]]
 name = "*"
