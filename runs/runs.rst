@@ -140,3 +140,63 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - B1-port-budgets.rst
+   * - F1
+     - slice
+     - sign-off, SIGNOFF FAIL (sdc)
+     - +25.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,608
+     - F1-clean-signoff.rst
+   * - F1
+     - stitch
+     - sign-off, SIGNOFF FAIL (sdc)
+     - +78.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,598
+     - F1-clean-signoff.rst
+   * - F1
+     - top
+     - sign-off, SIGNOFF FAIL (levels)
+     - +122.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,426
+     - F1-clean-signoff.rst
+   * - F2
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,608
+     - F1-clean-signoff.rst
+   * - F2
+     - stitch
+     - sign-off, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,598
+     - F1-clean-signoff.rst
+   * - F2
+     - top
+     - sign-off, SIGNOFF PASS
+     - +122.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,426
+     - F1-clean-signoff.rst
