@@ -1,9 +1,9 @@
 Ravine-OFI design review
 ========================
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it. They worked concrete cases through it and
-recomputed its budgets. A second review of the plan added cases S1 to S3.
+The plan was reviewed against the requirements before design work: concrete
+cases were worked through it and its budgets recomputed. A second review of
+the plan added cases S1 to S3.
 Each finding below gives the failing case, its severity, the fix made and the
 test or run that covers it. Test names are runs of the top bench
 (``+test=NAME``).
@@ -86,14 +86,16 @@ test or run that covers it. Test names are runs of the top bench
      - medium
      - Utilization is measured on the final routed database and the outlines
        are fixed at RTL freeze from the first full pass's routed area.
-     - run S1 read 51.3% and 53.5% routed; the frozen outlines are open
+     - run S1 read 51.3% and 53.5% routed; on the frozen outlines run F2
+       reads 51.8% and 53.9%
    * - R10
      - The drop along a partition's M6 between the top's contacts is counted
        at no level.
      - medium
      - The top drops to the partitions' M6 at every M8 crossing, and each
        partition's IR run is fed only at those points.
-     - run S1, fed at the contacts: slice 0.52%, stitch 0.68%
+     - run F2, fed at the contacts: slice 0.33%, stitch 0.44% (0.52% and
+       0.68% in run S1, before the M5 straps went to 2.7 um)
    * - S1
      - A core reset while a slice fits the last tile of frame k, with the
        edges of frame k+1's first tile already accepted, makes the edge stream

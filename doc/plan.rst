@@ -368,7 +368,7 @@ over the core area, measured by the project's script on the final routed
 database. Scan adds 11 to 13% of cell area and the flow 8 to 24% more, so
 outlines sized at 52% and 54% on the synthesized netlist would place at 56 to
 61%. The slice and stitch outlines are therefore fixed at RTL freeze from the
-first full pass's routed cell area.
+first full pass's routed cell area (see RTL freeze below).
 
 Pins and channels
 ~~~~~~~~~~~~~~~~~
@@ -418,12 +418,81 @@ and 1.0% in each partition, 3% in all, with SRAM estimates of 2.5 mW
 (256x128), 1.2 mW (256x32, 256x34) and 1.0 mW (128x64). The top's M8 straps
 drop to the partitions' M6 pins at every crossing, and each partition's own
 drop is computed with its supply fed only at those contact points, so that the
-drop along its M6 is counted at its level.
+drop along its M6 is counted at its level. The partitions' M5 straps stand
+every 2.7 um, so that each memory's M4 rails meet three straps of each net or
+more and no row's rails end more than 2.7 um from a strap: at a pitch of
+5.4 um a single strap carried each small memory's current (run IR1).
 
 The ``clk`` tree of the top runs from the west edge along the top strip to the
 five partition clock pins and the top's registers, and balances the
 partitions' insertion delay from their views. ``pclk`` has its own small tree
 near the west edge.
+
+RTL freeze
+----------
+
+The RTL is frozen with the revision of run F2, which rebuilt every level from
+a clean checkout and signed each off. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+port budgets above, the outlines and the pin order below are frozen with it.
+
+North pins of the top, in the DMA's order from the west corner, each on M5 at
+the north edge and each bus from its lowest bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Pins
+     - From west (um)
+   * - ``s_edge_``: ``tdata[127:0]``, ``tvalid``, ``tready``, ``tlast``,
+       ``tuser[4:0]``
+     - 136
+     - 8.124 to 162.588
+   * - ``s_seed_``: ``tdata[63:0]``, ``tvalid``, ``tready``, ``tlast``,
+       ``tuser``
+     - 68
+     - 182.940 to 252.060
+   * - ``m_flow_``: ``tdata[127:0]``, ``tvalid``, ``tready``, ``tlast``,
+       ``tuser``
+     - 132
+     - 345.516 to 402.444
+
+APB, the clocks, the resets, ``irq`` and scan stand on the west edge from
+288.0 to 308.1 um up, beside the top strip.
+
+Outlines, from the first full pass's routed area of cells, taps and memories
+(11,056 um2 in the slice and 8,663 um2 in the stitch, as sign-off measured
+them in run S2), sized for 52% and 54%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Utilization, planned / run F2
+   * - ``ofi_slice``
+     - 156.924 x 135.54
+     - 159.084 x 137.7
+     - 21,905.9
+     - 51.98% / 51.83%
+   * - ``ofi_stitch``
+     - 59.994 x 267.3
+     - 62.154 x 269.46
+     - 16,748.0
+     - 54.02% / 53.90%
+   * - ``ofi_top``
+     - 404.352 x 307.53
+     - 406.512 x 309.69
+     - 125,892.7
+     - not a target / 85.20%
+
+The top's die is 1.31 times as wide as it is tall. The slices stand 12.000 um
+apart both ways and 11.976 um from the stitch, with the lower left corners of
+``u_slice0`` to ``u_slice3`` at (1.104, 150.91), (172.188, 150.91),
+(1.104, 1.21) and (172.188, 1.21) um and ``u_stitch`` at (343.248, 19.15) um.
 
 Cell counts
 -----------
