@@ -121,3 +121,13 @@ budgets:
 	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc \
 	  --partition-sdc ofi_slice=constraints/ofi_slice.func.sdc --partition-sdc ofi_stitch=constraints/ofi_stitch.func.sdc \
 	  --out $(CHECKS_OUT)/budget
+
+# the budget script on constraints that leave no port a window must fail
+.PHONY: budgets-negative
+budgets-negative:
+	@python3 scripts/negative.py tests/cases/budget_tight.json --log $(CHECKS_OUT)/negative/budget_tight.log -- \
+	  python3 scripts/port_budget.py --timer "$(CHECK_TIMER)" $(check_netlists) $(check_spefs) \
+	  --sdc func=tests/cases/flat_tight.sdc --sdc shift=constraints/ofi_top.shift.sdc \
+	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc \
+	  --partition-sdc ofi_slice=constraints/ofi_slice.func.sdc --partition-sdc ofi_stitch=constraints/ofi_stitch.func.sdc \
+	  --out $(CHECKS_OUT)/negative/budget_tight
