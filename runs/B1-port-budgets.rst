@@ -174,3 +174,30 @@ rebudgeted in functional mode, and the shift-mode ``-max`` values were left
 at 60% of the period. The split uses the mean clock arrival of each
 instance's registers, so a path to a register far from the mean keeps the
 tree's spread in its inside share.
+
+The frozen budgets on the frozen layouts
+----------------------------------------
+
+``make budgets`` was run again on the layouts of run F2 (the frozen outlines,
+budgets and grids) to see whether each frozen budget still lies inside the
+window that those layouts measure. 53 of the 54 derived budgets do. The slice's
+``dl_data`` ``-max`` does not: the top's path from the dispatch register to
+``u_slice3`` now takes 691.9 ps outside (``u_slice3/dl_data[121]``), 6.9 ps
+over the frozen 685 ps, while the insides still need at most 352.4 ps
+(``u_slice2/dl_data[16]``, to the edge-cost memory), 50.6 ps under the 403 ps
+that the budget leaves them. The top's part of that path is an inverter and
+nine buffers along the route over the upper slice, and its dispatch register is
+clocked 22 ps after the mean of ``u_slice3``'s registers, which counts to the
+outside. No path fails: the window is 691.9 to 735.6 ps because it pairs the
+worst outside of one context with the worst inside of another, and every
+single path through a slice's ports has at least +166.6 ps in flat timing
+(``make checks`` on F2). The overrun is the top's, and stays listed until the
+top's next layout brings the path back within 685 ps.
+
+``make budgets-negative`` runs the script on the top's functional
+constraints with two clock periods of setup uncertainty, and it fails as it
+must::
+
+  PASS negative budget_tight: ... and the check failed: FAIL port budgets: no
+    budget meets both sides: ofi_slice cfg_fit_thresh -max -330 outside 672.8
+    to -1334.3; ...
