@@ -196,7 +196,7 @@ $$($(1)_FINAL): $$($(1)_ROUTE) $$($(1)_FINAL_DEPENDS)
 	$$(call ORFS,$(1)) do-gds >> build/$(1)/final.log 2>&1 || { tail -30 build/$(1)/final.log; exit 1; }
 	cp $$(call results,$(1))/6_final.def build/$(1)/final.def
 	cp $$(call results,$(1))/6_final.v build/$(1)/final.v
-	for corner in slow typical fast; do cp $$(call results,$(1))/6_final.spef build/$(1)/final_$$$$corner.spef; done
+	cp $$(call results,$(1))/6_final.spef build/$(1)/final.spef
 	$$(if $$(filter $(1),$(PARTITIONS)),python3 flow/common/gds_pins.py $$(call results,$(1))/6_final.gds build/$(1)/final.gds,cp $$(call results,$(1))/6_final.gds build/$(1)/final.gds)
 	cp $$(call reports,$(1))/scan_chains.txt $$(call reports,$(1))/clock_tree.txt build/$(1)/
 	$$(if $$(filter $(1),$(PARTITIONS)),,cp $$(call reports,$(1))/partition_contacts.txt build/$(1)/)
