@@ -20,13 +20,12 @@ check_libs = $(foreach vt,LVT RVT SLVT, \
 export CHECK_LIBS_SS = $(strip $(call check_libs,SS))
 export CHECK_LIBS_FF = $(strip $(call check_libs,FF))
 
-# the flow's routed outputs
-CHECK_SPEF_SS ?= slow
-CHECK_SPEF_FF ?= fast
+# the flow's routed outputs; the kit has one set of extraction rules, so one
+# SPEF serves both corners
 check_netlist = $(CHECKS_FROM)/$(1)/final.v
 check_chains = $(CHECKS_FROM)/$(1)/scan_chains.txt
 check_def = $(CHECKS_FROM)/$(1)/final.def
-check_spef = $(CHECKS_FROM)/$(1)/final_$(CHECK_SPEF_$(2)).spef
+check_spef = $(CHECKS_FROM)/$(1)/final.spef
 check_levels := ofi_slice ofi_stitch ofi_top
 check_partitions := ofi_slice ofi_stitch
 check_netlists = $(foreach level,$(check_levels),--netlist $(level)=$(call check_netlist,$(level)))
