@@ -32,12 +32,12 @@ check_netlists = $(foreach level,$(check_levels),--netlist $(level)=$(call check
 check_spefs = $(foreach level,$(check_levels),$(foreach corner,SS FF,--spef $(level):$(corner)=$(call check_spef,$(level),$(corner))))
 check_top_partitions = $(foreach level,$(check_partitions),--partition $(call check_netlist,$(level)))
 
-.PHONY: checks check-scan check-reset check-flat check-targets \
-  check-scan-negative check-reset-negative check-flat-negative check-targets-negative
+.PHONY: checks check-scan check-reset check-flat check-targets check-budgets \
+  check-scan-negative check-reset-negative check-flat-negative check-targets-negative check-budgets-negative
 
 # every check and every negative test; each prints its verdict last
 CHECK_TARGETS := check-scan check-scan-negative check-reset check-reset-negative check-flat check-flat-negative \
-  check-targets check-targets-negative
+  check-targets check-targets-negative check-budgets check-budgets-negative
 
 checks:
 	@mkdir -p $(CHECKS_OUT); passed=0; failed=0; \
@@ -110,6 +110,22 @@ check-targets-negative:
 	@python3 scripts/negative.py tests/cases/targets_top.json --log $(CHECKS_OUT)/negative/targets_top.log -- \
 	  python3 scripts/check_targets.py --def ofi_top=tests/cases/targets_top.def --lef tests/cases/targets_top.lef \
 	  --out $(CHECKS_OUT)/negative/targets_top
+
+# the partitions' frozen port budgets, both modes, against flat timing at both corners
+check_budget_sdcs = $(foreach level,$(check_partitions),$(foreach mode,func shift,--partition-sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
+check-budgets:
+	@python3 scripts/budget_report.py --timer "$(CHECK_TIMER)" --jobs 2 $(check_netlists) $(check_spefs) \
+	  --sdc func=constraints/ofi_top.func.sdc --sdc shift=constraints/ofi_top.shift.sdc \
+	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc \
+	  $(check_budget_sdcs) --out $(CHECKS_OUT)/budget_report --report $(CHECKS_OUT)/budget_report.txt
+
+check-budgets-negative:
+	@python3 scripts/negative.py tests/cases/budget_frozen_tight.json --log $(CHECKS_OUT)/negative/budget_frozen_tight.log -- \
+	  python3 scripts/budget_report.py --timer "$(CHECK_TIMER)" $(check_netlists) $(check_spefs) \
+	  --sdc func=constraints/ofi_top.func.sdc --corners SS \
+	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc \
+	  --partition-sdc ofi_slice:func=tests/cases/budget_frozen_tight.sdc --partition-sdc ofi_stitch:func=constraints/ofi_stitch.func.sdc \
+	  --out $(CHECKS_OUT)/negative/budget_frozen_tight
 
 # the partitions' port budgets from flat timing: derived once, then frozen in
 # their constraints (not a check, and not part of make checks)
