@@ -317,6 +317,35 @@ uncertainty) past the mean clock
 arrival. The full table, with the context and run that set each bound, is in
 the run's record.
 
+The frozen budgets are held against the routed levels by ``make
+check-budgets``, one of the project's own checks. It times the top flat in
+both modes at SS and FF, measures every port as above, and compares both sides
+of each port group in each context with the budget of that mode. For ``-max``
+the outside's share must not exceed the budget, and the budget must not
+exceed what the inside leaves, which is the outside share plus the path's
+slack (the inside's own need is the period less the setup uncertainty less
+that figure). For ``-min`` the outside's earliest arrival must not fall below
+the budget, and the budget must not fall below what the inside needs, which
+is the outside's earliest less the hold slack for an input, and the hold
+uncertainty less the inside's earliest arrival for an output. Any negative
+slack on either side fails the check. The scan ports' ``-max`` is compared in
+shift mode only. Ports that no path crosses in a run (``scan_en``, ``rst_n``
+in shift mode, and bits 11 and 16 of the stitch's ``sx_tile``, which the
+stitch leaves unused) are listed in the report and not compared. On the
+layouts of run F2 the check fails on the one overrun that run B1's record
+lists, the top's share of 691.9 ps to ``u_slice3``'s ``dl_data[121]``. The
+worst slack of each side on those layouts, in ps:
+
+==========  ================  ===============  ================  ===============
+Instance    ``-max`` outside  ``-max`` inside  ``-min`` outside  ``-min`` inside
+==========  ================  ===============  ================  ===============
+u_slice0    180.4             72.9             21.5              9.9
+u_slice1    99.6              54.5             24.9              22.1
+u_slice2    46.1              50.6             69.9              25.4
+u_slice3    -6.9              53.4             71.1              29.5
+u_stitch    206.3             159.2            36.6              23.7
+==========  ================  ===============  ================  ===============
+
 Floorplan
 ---------
 
