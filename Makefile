@@ -323,3 +323,113 @@ signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final
 sources: build/ofi_top/partition_contacts.txt
 	python3 scripts/contact_sources.py $< u_slice0 signoff/ofi_slice.sources.toml
 	python3 scripts/contact_sources.py $< u_stitch signoff/ofi_stitch.sources.toml
+
+# hand-off kit of one revision: every level's views, netlist, parasitics and
+# constraints, the flat timing and budget reports, and MANIFEST
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_THREADS ?= 2
+HANDOFF_RUN ?=
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+HANDOFF_FLAT_REPORTS := flat_summary.txt $(foreach mode,func shift,$(foreach corner,SS FF,flat_$(mode)_$(corner).rpt))
+
+# each stamp with the outputs that it covers
+HANDOFF_STAMPS := $(ofi_slice_FINAL) $(ofi_slice_VIEWS) $(ofi_stitch_FINAL) $(ofi_stitch_VIEWS) $(ofi_top_FINAL)
+HANDOFF_SOURCES := \
+  --stamp $(ofi_slice_FINAL) $(addprefix build/ofi_slice/final.,gds v spef) \
+  --stamp $(ofi_slice_VIEWS) build/ofi_slice/views/ofi_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_slice/views/ofi_slice_$(corner).lib) \
+  --stamp $(ofi_stitch_FINAL) $(addprefix build/ofi_stitch/final.,gds v spef) \
+  --stamp $(ofi_stitch_VIEWS) build/ofi_stitch/views/ofi_stitch.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_stitch/views/ofi_stitch_$(corner).lib) \
+  --stamp $(ofi_top_FINAL) $(addprefix build/ofi_top/final.,gds v spef) $(addprefix $(call results,ofi_top)/,6_final.odb 6_final.spef 1_2_yosys.sdc)
+
+# the top's views from a folder with its 6_final database and parasitics and
+# its layout constraints; the flow's own by default
+HANDOFF_TOP_FROM ?= $(CURDIR)/$(call results,ofi_top)
+HANDOFF_TOP_TO ?= $(CURDIR)/$(HANDOFF)/ofi_top
+HANDOFF_TOP_WORK ?= $(CURDIR)/$(HANDOFF_WORK)/ofi_top
+HANDOFF_PARTITION_BUILD ?=
+
+.PHONY: handoff handoff-check handoff-negative handoff-top-views
+
+handoff-check:
+	@python3 scripts/handoff.py check --make "$(MAKE) -f $(HANDOFF_MAKEFILE)" $(HANDOFF_SOURCES)
+
+# the check on stamps that no layout was built with (those of another thread
+# count), and the corner check on a slow view named fast, once the top's views exist
+handoff-negative:
+	@python3 scripts/negative.py tests/cases/handoff_stale.json --log $(HANDOFF_WORK)/negative/handoff_stale.log -- \
+	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-check THREADS=$$(( $(THREADS) + 1 ))
+	negative=$(HANDOFF_WORK)/negative/handoff_views
+	rm -rf $$negative
+	mkdir -p $$negative
+	cp $(HANDOFF_TOP_TO)/ofi_top.lef $(HANDOFF_TOP_TO)/ofi_top_slow.lib $(HANDOFF_TOP_TO)/ofi_top_typical.lib $$negative/
+	sed 's/ofi_top_slow/ofi_top_fast/' $(HANDOFF_TOP_TO)/ofi_top_slow.lib > $$negative/ofi_top_fast.lib
+	python3 scripts/negative.py tests/cases/handoff_views.json --log $$negative.log -- \
+	  python3 scripts/handoff.py views --design ofi_top --dir $$negative $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner))
+
+# one corner a session, from the constraints without driving cells, with the
+# partitions' views of that corner linked as in the top's layout
+handoff-top-views:
+	@echo "== views of ofi_top"
+	results=$(HANDOFF_TOP_WORK)/results/asap7/ofi_top/base
+	rm -rf $(HANDOFF_TOP_WORK)
+	mkdir -p $$results $(HANDOFF_TOP_TO)
+	ln -s $(HANDOFF_TOP_FROM)/6_final.odb $(HANDOFF_TOP_FROM)/6_final.spef $$results/
+	sed '/set_driving_cell/d' $(HANDOFF_TOP_FROM)/1_2_yosys.sdc > $$results/views.sdc
+	for corner in $(HANDOFF_CORNERS); do
+	  ABSTRACT_SDC=views.sdc ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_TOP_TO) \
+	    $(call ORFS,ofi_top) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(HANDOFF_TOP_WORK) \
+	    $(if $(HANDOFF_PARTITION_BUILD),PARTITION_BUILD="$(HANDOFF_PARTITION_BUILD)") \
+	    CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(HANDOFF_TOP_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_TOP_WORK)/views_$$corner.log; exit 1; }
+	done
+	python3 scripts/handoff.py views --design ofi_top --dir $(HANDOFF_TOP_TO) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner))
+
+# The budget script's verdict is recorded, not judged: its report is taken as
+# it stands, and only its absence stops the hand-off.
+handoff:
+	@echo "== hand-off of $$(git rev-parse --short HEAD)"
+	sub="$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE)"
+	$$sub handoff-check
+	revision=$$(git rev-parse HEAD)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)
+	$$sub handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(call results,ofi_top) HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top \
+	  HANDOFF_TOP_WORK=$(CURDIR)/$(HANDOFF_WORK)/ofi_top HANDOFF_PARTITION_BUILD=
+	$$sub handoff-negative HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top
+
+	echo "== views, netlists, parasitics and constraints"
+	for level in $(LEVELS); do
+	  mkdir -p $(HANDOFF)/$$level
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/
+	done
+	for level in $(PARTITIONS); do
+	  cp build/$$level/views/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),build/$$level/views/$${level}_$(corner).lib) $(HANDOFF)/$$level/
+	done
+
+	echo "== flat timing and port budgets"
+	mkdir -p $(HANDOFF)/timing
+	$$sub check-flat CHECKS_OUT=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check-flat.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/check-flat.log; echo "FAIL handoff: flat timing failed or could not run (log $(HANDOFF_WORK)/check-flat.log)"; exit 1; }
+	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/check-flat.log | tail -1
+	cp $(addprefix $(HANDOFF_WORK)/checks/,$(HANDOFF_FLAT_REPORTS)) $(HANDOFF)/timing/
+	budgets=0
+	$$sub check-budgets CHECKS_OUT=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check-budgets.log 2>&1 || budgets=$$?
+	test -s $(HANDOFF_WORK)/checks/budget_report.txt \
+	  || { tail -5 $(HANDOFF_WORK)/check-budgets.log; echo "FAIL handoff: make check-budgets wrote no budget_report.txt (log $(HANDOFF_WORK)/check-budgets.log)"; exit 1; }
+	cp $(HANDOFF_WORK)/checks/budget_report.txt $(HANDOFF)/timing/
+	budget_verdict="$$(grep -hE '^(PASS|FAIL) ' $(HANDOFF_WORK)/check-budgets.log | tail -1 || true)"
+
+	echo "== file list"
+	$$sub handoff-check
+	python3 scripts/handoff.py manifest --dir $(HANDOFF) --exclude work --revision $$revision --run "$(HANDOFF_RUN)" \
+	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) \
+	  --note "Each level's SPEF is the one extraction of its layout. The kit has a single set of extraction rules, without corner names, so the one SPEF serves every timing corner." \
+	  --note "ofi_top.v instantiates ofi_slice (u_slice0 to u_slice3) and ofi_stitch (u_stitch), whose netlists, views and parasitics are in their own folders." \
+	  --note "The top's Liberty leaves out the exceptions that end on pins, among them the resets' maximum delay and cut hold paths into their synchronisers, so it times rst_n and presetn as plain inputs." \
+	  --note "Flat timing covers SS and FF in both modes. No flat run is made at the typical corner." \
+	  --note "make check-budgets ended with status $$budgets and printed $${budget_verdict:-no verdict line}"
