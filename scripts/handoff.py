@@ -40,7 +40,7 @@ def check(arguments):
         label = stage(stamp)
         path = Path(stamp)
         if not path.exists():
-            problems.append(f"{label} stamp is missing ({stamp}): the outputs come from other sources, run make signoff")
+            problems.append(f"{label} stamp is missing ({stamp}): so this checkout's sources were never laid out (make signoff lays them out)")
             continue
         built = path.stat().st_mtime
         for output in map(Path, outputs):
