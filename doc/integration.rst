@@ -1,0 +1,594 @@
+Ravine-OFI integration notes
+============================
+
+Ravine-OFI is delivered as one hard block, ``ofi_top``, for the ASAP7 kit. Its
+die is 406.512 x 309.69 um (125,892.7 um2) and holds four copies of the
+hardened slice, the hardened stitch and the top's own logic in a strip under
+the north edge. The core runs on ``clk`` at 891 MHz and the register interface
+on ``pclk`` at 100 MHz. Every signal pin stands on the north or the west edge,
+and the supply enters on M9. The behaviour at the ports is defined in the
+interface specification, and the derivation of the sizes and budgets in the
+implementation plan.
+
+Figures below come from run F2, the sign-off from a clean checkout of the
+frozen revision, unless another run is named. Later runs will replace some of
+them, the top's IR drop among them.
+
+Pins
+----
+
+North edge
+~~~~~~~~~~
+
+The three streams stand on the north edge in the DMA's order, each on M5 and
+each bus from its lowest bit at the west end. The order is frozen with the
+RTL (implementation plan, RTL freeze). Positions are pin centres from the
+west die edge in run F2's routed layout. Each pin shape is 0.024 um wide and
+reaches 0.5 um into the die from its north edge. The LEF holds every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - From west (um)
+   * - ``s_edge_tdata[127:0]``
+     - 128
+     - 8.124 to 153.468
+   * - ``s_edge_tvalid``
+     - 1
+     - 154.572
+   * - ``s_edge_tready``
+     - 1
+     - 155.724
+   * - ``s_edge_tlast``
+     - 1
+     - 156.876
+   * - ``s_edge_tuser[4:0]``
+     - 5
+     - 158.028 to 162.588
+   * - ``s_seed_tdata[63:0]``
+     - 64
+     - 182.940 to 247.932
+   * - ``s_seed_tvalid``
+     - 1
+     - 248.940
+   * - ``s_seed_tready``
+     - 1
+     - 249.996
+   * - ``s_seed_tlast``
+     - 1
+     - 251.004
+   * - ``s_seed_tuser``
+     - 1
+     - 252.060
+   * - ``m_flow_tdata[127:0]``
+     - 128
+     - 345.516 to 400.716
+   * - ``m_flow_tvalid``
+     - 1
+     - 401.148
+   * - ``m_flow_tready``
+     - 1
+     - 401.580
+   * - ``m_flow_tlast``
+     - 1
+     - 402.012
+   * - ``m_flow_tuser``
+     - 1
+     - 402.444
+
+The pins stand about 1.14 um apart in ``s_edge_``, 1.03 um in ``s_seed_`` and
+0.43 um in ``m_flow_``, which sits above the stitch in the east column.
+
+West edge
+~~~~~~~~~
+
+APB, the clocks, the resets, ``irq`` and scan stand on the west edge beside
+the top strip, from 288.012 to 308.124 um above the south die edge, in the
+order below. The layers alternate between M4 and M6 from pin to pin. Each pin
+shape reaches 0.5 um into the die, 0.024 um wide on M4 and 0.032 um on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - From south (um)
+     - Layer
+   * - ``clk``
+     - 1
+     - 288.012
+     - M4
+   * - ``rst_n``
+     - 1
+     - 288.208
+     - M6
+   * - ``pclk``
+     - 1
+     - 288.396
+     - M4
+   * - ``presetn``
+     - 1
+     - 288.592
+     - M6
+   * - ``apb_psel``
+     - 1
+     - 288.780
+     - M4
+   * - ``apb_penable``
+     - 1
+     - 288.976
+     - M6
+   * - ``apb_pwrite``
+     - 1
+     - 289.164
+     - M4
+   * - ``apb_paddr[11:0]``
+     - 12
+     - 289.360 to 291.516
+     - even bits M6, odd bits M4
+   * - ``apb_pwdata[31:0]``
+     - 32
+     - 291.664 to 297.708
+     - even bits M6, odd bits M4
+   * - ``apb_prdata[31:0]``
+     - 32
+     - 297.872 to 303.900
+     - even bits M6, odd bits M4
+   * - ``apb_pready``
+     - 1
+     - 304.080
+     - M6
+   * - ``apb_pslverr``
+     - 1
+     - 304.284
+     - M4
+   * - ``irq``
+     - 1
+     - 304.464
+     - M6
+   * - ``scan_en``
+     - 1
+     - 304.668
+     - M4
+   * - ``scan_in[8:0]``
+     - 9
+     - 304.848 to 306.384
+     - even bits M6, odd bits M4
+   * - ``scan_out[8:0]``
+     - 9
+     - 306.588 to 308.124
+     - even bits M4, odd bits M6
+
+The south and east edges carry no pins.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with its pins on M9. The top's grid
+runs from rails on M1 and M2 through M5, M6 and M7 straps to the M8 and M9
+straps. Its M7 straps meet the partitions' M6 supply pins at every crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Straps, centres (um)
+   * - M9
+     - north to south, from 1.071 to 308.619 um up
+     - 1.6
+     - 21.6
+     - 19 VSS at x = 5.08 to 393.88, 19 VDD at x = 8.28 to 397.08
+   * - M8
+     - west to east, across the core
+     - 1.6
+     - 21.6
+     - 15 VSS at y = 5.08 to 307.48, 14 VDD at y = 8.28 to 289.08
+   * - M7
+     - north to south, across the core
+     - 0.544
+     - 10.8
+     - 38 of each net
+
+The 38 M9 straps are the block's supply pins, each over its whole length. The
+SoC's grid connects to every one of them. They stop 1.071 um inside the north
+and south die edges, so a SoC strap that continues one of them must reach over
+that margin.
+
+The static drop is shared inside the block, 2.0% of the supply for the top's
+grid and 1.0% for each partition, 3% in all. The figures of run F2 at SS
+(0.63 V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Share
+     - Fed at
+   * - ``ofi_top``
+     - 1.97%
+     - 2.0%
+     - every M9 strap, over its whole length
+   * - ``ofi_slice``
+     - 0.33%
+     - 1.0%
+     - the top's contacts on its M6 pins
+   * - ``ofi_stitch``
+     - 0.44%
+     - 1.0%
+     - the top's contacts on its M6 pins
+
+The top's sign-off configuration names no feed points, so the sign-off
+command held VDD and VSS ideal along every M9 strap. The block's 3% is
+therefore spent between its M9 straps and its cells, and none of it is left
+for the SoC. The SoC's grid must hold every M9 strap of the block at the
+supply. Whatever drop the SoC's grid has up to those straps adds to the
+block's own, and must be budgeted by the SoC outside the block's 3%. A feed at
+fewer points than the straps' full length was not analysed.
+
+The block draws 170.1 mW at SS on the bench's workload (run F2), about 270 mA
+at 0.63 V. Each slice takes 34.9 mW of that and the stitch 28.2 mW. The
+memories' share rests on the plan's estimates (see `Known limitations`_).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Shift
+     - Uncertainty
+     - Domain
+   * - ``clk``
+     - 891 MHz (1.122 ns)
+     - 100 MHz
+     - 34 ps setup, 8 ps hold
+     - the slices, the stitch and the top strip
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - 34 ps setup, 8 ps hold
+     - the APB registers and ``irq``
+
+Both clocks enter on the west edge (see `West edge`_). The constraints derate
+cells and wires by 5% early and late, and drive both clock pins from a
+``BUFx2_ASAP7_75t_R``. The two domains meet only in the block's own level
+handshakes, so the SoC can treat the clocks as unrelated.
+
+The ``clk`` tree runs from its pin along the top strip to the five partition
+clock pins and the top's registers. ``pclk`` has a small tree of its own near
+the west edge. The insertion delay from each pin to the register clock pins,
+the partitions' own trees included, as run F2's routed clock report gives it
+with the early and late derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Latency (ps)
+     - Skew (ps)
+   * - SS
+     - ``clk``
+     - 411.5 to 512.9
+     - 101.4
+   * - SS
+     - ``pclk``
+     - 109.8 to 134.1
+     - 24.3
+   * - FF
+     - ``clk``
+     - 227.3 to 293.9
+     - 66.6
+   * - FF
+     - ``pclk``
+     - 60.8 to 74.7
+     - 13.9
+
+The report covers SS and FF only. No clock figure was made at the typical
+corner.
+
+The block's port budgets count from the mean clock arrival at its registers,
+not from the clock pin. In flat timing of run F2's layouts (record of run B1,
+last section) the top's ``clk`` registers have a mean arrival of 461.3 ps at
+SS and 259.7 ps at FF, and its ``pclk`` registers 122.3 ps and 68.0 ps. The
+SoC's clock tree must balance the block's ``clk`` and ``pclk`` pins as sinks
+with that insertion delay, so that the SoC's stream and APB registers see the
+clock when the block's registers do.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pins. Each passes a two-stage
+synchroniser in its own domain, so the SoC can drive them from any clock or
+from none. The block's constraints bound each pin to its synchroniser's first
+stage by one ``clk`` period (1.122 ns) and cut the hold check there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low
+     - Outputs while the synchronised reset is asserted
+   * - ``rst_n``
+     - 40 ns
+     - ``s_edge_tready``, ``s_seed_tready`` and ``m_flow_tvalid`` low
+   * - ``presetn``
+     - 50 ns
+     - ``apb_pready`` and ``irq`` low
+
+Each minimum length covers the reset's own synchroniser and three cycles of
+the other clock (implementation plan, Clocks and resets), so both clocks must
+run at their functional rates while either reset is held. The two resets can
+be asserted and released in any order. After ``rst_n`` is released the core
+takes its configuration from the APB registers before it raises ``tready``,
+so ``tready`` also waits for the release of ``presetn``. Each input stream then
+discards beats until both stand at a start of frame with equal frame numbers (interface specification, Resets and Stream
+recovery). A core reset in mid-packet stops ``m_flow`` without ``tlast``.
+While ``scan_en`` is high both synchronisers are forced released, so a reset
+pin cannot clear a chain during shift.
+
+Streams and APB
+---------------
+
+All three streams are AXI4-Stream on ``clk``. The block registers every stream
+input in the top strip, drives ``s_edge_tready`` and ``s_seed_tready`` from
+registers and drives ``m_flow_`` from its egress register.
+
+``s_edge_tready`` rises only in the cycle after ``s_edge_tvalid`` is seen
+high, so the DMA must raise ``tvalid`` without waiting for ``tready``, as the
+protocol requires. Edge beats are taken at most once every four ``clk``
+cycles, and the first beat of a tile at least 1,024 cycles after the first
+beat of the previous tile. Seed beats can be taken every cycle, never in a
+cycle in which ``s_edge_tready`` is high. Tile ``t`` of each stream goes to
+slice ``t mod 4``, and ``tready`` stays low for a tile until that slice can
+accept it. Every word of an accepted edge beat, and every seed, is written
+into its slice's memory at most five ``clk`` edges after the edge at which the
+pins accept it, so the block holds no input queue. ``m_flow_tvalid`` stays high until its beat is taken, and the beat
+does not change while it waits.
+
+The SoC side of each port must meet the budgets of the top's constraints,
+which run F2's sign-off met on the block's side. A ``-max`` figure is the
+SoC's share of the cycle, from its register's clock to the block's pin for a
+block input and from the block's pin to its register's setup for a block
+output. Both count from the mean clock arrival of `Clocks`_. The ``-min``
+figure of 0 asks the SoC to hold each block input until that arrival, and
+the block holds its outputs until then. The block's inputs were timed from a
+``BUFx2_ASAP7_75t_R`` and its outputs into 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``-max`` (ps)
+     - ``-min`` (ps)
+   * - ``s_edge_tdata``, ``s_edge_tvalid``, ``s_edge_tlast``, ``s_edge_tuser``
+     - in
+     - ``clk``
+     - 450
+     - 0
+   * - ``s_edge_tready``
+     - out
+     - ``clk``
+     - 450
+     - 0
+   * - ``s_seed_tdata``, ``s_seed_tvalid``, ``s_seed_tlast``, ``s_seed_tuser``
+     - in
+     - ``clk``
+     - 500
+     - 0
+   * - ``s_seed_tready``
+     - out
+     - ``clk``
+     - 500
+     - 0
+   * - ``m_flow_tdata``, ``m_flow_tvalid``, ``m_flow_tlast``, ``m_flow_tuser``
+     - out
+     - ``clk``
+     - 560
+     - 0
+   * - ``m_flow_tready``
+     - in
+     - ``clk``
+     - 560
+     - 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - ``pclk``
+     - 4,500
+     - 0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - out
+     - ``pclk``
+     - 4,500
+     - 0
+
+Shift mode keeps these budgets on the same ports at its 10 ns period.
+
+The APB interface follows AMBA 3 with ``apb_paddr[1:0]`` ignored. A read of a
+core counter can wait about 30 ``pclk`` cycles for its value, and the register
+map is in the interface specification (Registers).
+
+Scan
+----
+
+Every register of the block is on one of nine chains, 24,072 in all. Chains 0
+to 7 run on ``clk`` from ``scan_in[k]`` through chain k of ``u_slice0`` to
+``u_slice3`` and ``u_stitch`` in turn, then through a segment of the top's
+own registers, to ``scan_out[k]``. Chain 8 runs on ``pclk`` through the top's
+``pclk`` registers alone, so no chain mixes the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - In the slices, the stitch and the top
+     - Inversions
+   * - 0
+     - ``clk``
+     - 2,983
+     - 4 x 586, 451, 188
+     - 3,335 (odd)
+   * - 1
+     - ``clk``
+     - 2,988
+     - 4 x 587, 451, 189
+     - 3,108 (even)
+   * - 2
+     - ``clk``
+     - 2,984
+     - 4 x 586, 451, 189
+     - 3,224 (even)
+   * - 3
+     - ``clk``
+     - 2,989
+     - 4 x 587, 452, 189
+     - 3,077 (odd)
+   * - 4
+     - ``clk``
+     - 2,987
+     - 4 x 587, 451, 188
+     - 3,003 (odd)
+   * - 5
+     - ``clk``
+     - 2,984
+     - 4 x 586, 451, 189
+     - 2,992 (even)
+   * - 6
+     - ``clk``
+     - 2,988
+     - 4 x 587, 451, 189
+     - 3,068 (even)
+   * - 7
+     - ``clk``
+     - 2,989
+     - 4 x 587, 452, 189
+     - 3,085 (odd)
+   * - 8
+     - ``pclk``
+     - 180
+     - top only
+     - 180 (even)
+
+The lengths and inversions are traced from run F2's final netlist. The kit's
+scan flop has only an inverted output, so a chain with an odd count gives at
+``scan_out`` the complement of the bits shifted in. The project's scan check
+shifted through every chain of every level on run F2's layouts.
+
+Shift mode holds ``scan_en`` at 1 and runs both clocks at 100 MHz. The
+longest chain takes 2,989 shift cycles, 29.9 us a load. The scan ports have
+5 ns of their 10 ns period outside in shift mode, on ``clk`` for chains 0 to
+7 and on ``pclk`` for chain 8. In function ``scan_en`` must be held at 0. The
+chains exist in the netlists only. The RTL
+ties ``scan_out`` low, so an RTL simulation of the SoC sees 0 there.
+
+Constraints and views
+---------------------
+
+``make handoff`` writes the hand-off of one revision into ``build/handoff``.
+Each level has a folder with its GDS, netlist, SPEF and both constraint sets,
+and its LEF and Liberty at the slow, typical and fast corners. The ``timing``
+folder holds the flat timing reports at SS and FF in both modes and the port
+budget report. ``MANIFEST`` gives the revision, the notes and a checksum of
+every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use at the SoC
+     - Files
+   * - floorplan, routing and the supply
+     - ``ofi_top.lef``
+   * - timing of the block as one macro
+     - ``ofi_top_slow.lib``, ``ofi_top_typical.lib``, ``ofi_top_fast.lib``
+   * - the stream of the full chip
+     - ``ofi_top.gds``, which holds the partitions' layouts merged in
+   * - timing across the block, with its inside
+     - ``ofi_top.v`` with the partitions' ``ofi_slice.v`` and
+       ``ofi_stitch.v``, and the SPEF of each level
+   * - the block's context and port budgets
+     - ``ofi_top.func.sdc`` and ``ofi_top.shift.sdc``
+
+The functional mode (``func``) runs ``clk`` at 1.122 ns and ``pclk`` at 10 ns
+with ``scan_en`` at 0, and the shift mode (``shift``) runs both at 10 ns with
+``scan_en`` at 1. Both constraint files source the sign-off command's
+``sdc.tcl`` for ``at_mean_arrival``, which sets the port budgets' reference
+pin from the built clock tree, so a tool that reads them needs that file.
+
+The views leave out the following:
+
+* The memories have typical timing views only, which serve every corner with
+  a 10% derate. Every figure that rests on them (timing, power and drop) is an
+  estimate.
+* The top's Liberty is a model of the whole block at its ports. It omits the
+  exceptions that end on pins, among them the resets' maximum delay and cut
+  hold paths, so it times ``rst_n`` and ``presetn`` as plain inputs. The
+  SoC's constraints must treat both as asynchronous.
+* The kit has one set of extraction rules, so each level has one SPEF, which
+  serves every corner.
+* Flat timing covers SS and FF. No flat run was made at the typical corner.
+* The extraction saw no SoC wires above the block.
+
+Routing over the block
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use in the block
+     - SoC over the block
+   * - M1 to M6
+     - the partitions' signals and grid, and the top's signals and grid in the
+       strip and the channels
+     - nothing
+   * - M7
+     - the top's signals, including the links over the slices, and its M7
+       straps
+     - nothing
+   * - M8
+     - supply straps
+     - nothing
+   * - M9
+     - supply straps, the block's supply pins
+     - only its own connection to those straps
+
+The block's signals stay on M2 to M7, which sign-off's routing check held in
+run F2. The block's views and parasitics assume nothing above it but its own
+grid, so the SoC should route no signals over it.
+
+Known limitations
+-----------------
+
+* Every memory figure (timing, power, drop) rests on the memories'
+  typical-only views and the plan's power estimates, so the memories carry
+  twice the cells' derate.
+* The top's hold margin of +6.5 ps at FF (run F2) is thin against the 4 to
+  6 ps that flat timing can lose inside a block. Flat timing itself reads
+  +9.7 ps.
+* For 320 of 14,760 compare points of the slice (the fit's divider and product
+  registers) sign-off's RTL check rests on 20,000 random cycles rather than a
+  proof (run F2).
+* 14 drawn mutants survive (3 and 3 of the slice, 1 and 2 of the stitch, 1 and
+  4 of the top, in the plain and control draws). Those traced in the RTL
+  change nothing at the ports under the inputs that the specification allows,
+  by reasoning only. No proof of that was made.
+* The port budgets rest on one set of layouts (runs S2 and S3). The scan
+  ports' functional ``-max`` and every shift-mode ``-max`` stay at 60% of the
+  period. On run F2's layouts the top's share of the slice's ``dl_data``
+  budget is 691.9 ps against 685 ps, absorbed by the slice's inside, which
+  needs at most 352.4 ps of the 403 ps it is given. No path fails (record of
+  run B1, last section).
