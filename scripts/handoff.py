@@ -40,7 +40,7 @@ def check(arguments):
         label = stage(stamp)
         path = Path(stamp)
         if not path.exists():
-            problems.append(f"{label} stamp is missing ({stamp}): so this checkout's sources were never laid out (make signoff lays them out)")
+            problems.append(f"{label} stamp is missing ({stamp}), so this checkout's sources were never laid out (make signoff lays them out)")
             continue
         built = path.stat().st_mtime
         for output in map(Path, outputs):
@@ -165,13 +165,13 @@ def main():
     command = commands.add_parser("check", help="every stamp current, its outputs in place, the tree as committed")
     command.add_argument("--make", default="make")
     command.add_argument("--stamp", nargs="+", action="append", required=True, metavar="STAMP [OUTPUT ...]")
-    command.set_defaults(run=check)
+    command.set_defaults(action=check)
 
     command = commands.add_parser("views", help="a level's LEF, and its Liberty faster at each corner in turn")
     command.add_argument("--design", required=True)
     command.add_argument("--dir", type=Path, required=True)
     command.add_argument("--corner", action="append", required=True, help="slowest first")
-    command.set_defaults(run=views)
+    command.set_defaults(action=views)
 
     command = commands.add_parser("manifest", help="MANIFEST: revision, stamps, notes and every file's sha256")
     command.add_argument("--dir", type=Path, required=True)
@@ -180,10 +180,10 @@ def main():
     command.add_argument("--stamp", action="append", default=[])
     command.add_argument("--note", action="append", default=[])
     command.add_argument("--exclude", action="append", default=[], help="a folder of the kit left out of the list")
-    command.set_defaults(run=manifest)
+    command.set_defaults(action=manifest)
 
     arguments = parser.parse_args()
-    return arguments.run(arguments)
+    return arguments.action(arguments)
 
 
 if __name__ == "__main__":
