@@ -26,24 +26,25 @@ Levels
    * - top
      - ``ofi_top``
      - 1
-     - 9,000 of its own
+     - 6,100 of its own
      - none
    * - slice
      - ``ofi_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
-     - 26,000
+     - 28,500
      - 4x 256x128, 256x32, 256x34 for each fit lane
    * - stitch
      - ``ofi_stitch``
      - 1 (``u_stitch``)
-     - 19,000
+     - 14,900
      - 4x 256x128, 128x64
 
-The block holds about 132,000 cells and 29 SRAMs with one fit lane. The slice
+The block holds about 135,000 cells and 29 SRAMs with one fit lane. The slice
 parameter ``FIT_LANES`` (1 or 2) is the sizing parameter. A second lane adds a
-fit datapath and a second 256x34 in every slice, 33 SRAMs in all. The counts
-measured at the first synthesis and the lane count chosen from them are
-recorded in `Cell counts`_.
+fit datapath and a second 256x34 in every slice, 33 SRAMs in all. The planned
+cells are the sizes corrected from the first synthesis, and `Cell counts`_
+gives the first plan, the counts measured, the lane count chosen from them and
+the reason for each correction.
 
 Tile rate and schedule
 ----------------------
@@ -526,32 +527,170 @@ apart both ways and 11.976 um from the stitch, with the lower left corners of
 Cell counts
 -----------
 
-The first synthesis at full size (run T1) counted the cells below. One fit
-lane gives 28,511 cells a slice and two give 40,528, so ``FIT_LANES`` is 1,
-the count nearest the planned 26,000. The per-unit counts are in the record
-of run T1.
+The first plan gave one count for each level and none for its units: 26,000
+cells for the slice, 19,000 for the stitch and 9,000 for the top's own logic,
+about 132,000 for the block. The first synthesis at full size (run T1)
+counted every unit with its boundaries kept. One fit lane gives 28,511 cells a
+slice and two give 40,528, so ``FIT_LANES`` is 1, the count nearest the
+planned 26,000. The frozen RTL, as run F2 synthesized it, lies within 65 cells
+of T1 at every level. The planned sizes are corrected to the measured counts,
+rounded to 100 cells. Nothing was added to the design or taken out of it to
+meet the first figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Planned
+     - First plan
      - First synthesis (T1)
+     - Frozen RTL (F2)
+     - Corrected plan
    * - slice, one lane
      - 26,000
      - 28,511
+     - 28,492
+     - 28,500
    * - slice, two lanes
      -
      - 40,528
+     - 40,502
+     -
    * - stitch
      - 19,000
      - 14,879
+     - 14,944
+     - 14,900
    * - top, own cells
      - 9,000
      - 6,073
+     - 6,117
+     - 6,100
    * - block, one lane
      - about 132,000
-     - 128,996
+     - 134,996
+     - 135,029
+     - about 135,000
+
+The block's sum at T1 is 4 x 28,511 + 14,879 + 6,073 = 134,996, 3,000 cells
+over the first plan. It was given as 128,996 before, a slip of 6,000 in the
+sum. The flat synthesis that layout starts from is free of the units'
+boundaries and counts fewer cells, 27,221 a slice, 14,756 for the stitch and
+5,741 for the top in run F2's sign-off. The counts by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - T1
+     - Frozen RTL (F2)
+     - What sets its size
+   * - slice
+     - ``ofi_lanes``, one fit lane
+     - 12,689
+     - 12,763
+     - the solve's multipliers of 30 by 41 and 21 by 21 bits, used in turn
+       over the eight cycles of a node (5,357), the twelve weighted sums with
+       their seven small products (3,365), and the divider for u and v with
+       67 bits of state each (1,875)
+   * -
+     - ``ofi_sweep``
+     - 12,050
+     - 11,935
+     - two 16-into-8 merges, each comparing every entry of one list with
+       every entry of the other (3,454 and 3,477), and the loop and list
+       registers (4,711)
+   * -
+     - ``ofi_drain``, ``ofi_seed_intake``, ``ofi_load``, own logic
+     - 1,381, 1,107, 571, 713
+     - 1,385, 1,118, 578, 713
+     - the result ring, the seed merge and the memories' write ports with
+       the credits
+   * - stitch
+     - ``ofi_stitch_rows``
+     - 6,384
+     - 6,383
+     - two node rows of 32 nodes held in 2,048 registers for the upsampling
+   * -
+     - ``ofi_stitch_overlap``
+     - 2,367
+     - 2,366
+     - the addresses and held words of the five overlap memories
+   * -
+     - ``ofi_stitch_upsample``
+     - 2,241
+     - 2,268
+     - the averages of two and four nodes, by adds and shifts
+   * -
+     - ``ofi_stitch_blend``
+     - 2,115
+     - 2,151
+     - two blends in quarter weights, each adding the earlier and the later
+       value in four parts (439 and 426), and their stage registers
+   * -
+     - ``ofi_stitch_pack``, ``ofi_stitch_input``, own logic
+     - 1,319, 440, 13
+     - 1,324, 441, 11
+     - packing four pixels a beat, and the input skid
+   * - top
+     - ``ofi_collect``
+     - 2,030
+     - 2,029
+     - a two-entry skid and a two-entry tile place queue for each slice, and
+       the skid to the stitch
+   * -
+     - ``ofi_dispatch``
+     - 1,399
+     - 1,417
+     - ingress register, credits, tile places and stream recovery
+   * -
+     - egress skid
+     - 790
+     - 794
+     - two entries of 130 bits
+   * -
+     - ``ofi_core_stats``, ``ofi_apb_regs``
+     - 622, 416
+     - 623, 415
+     - four 32-bit counters and the register map
+   * -
+     - ``ofi_cfg_cross``, ``ofi_read_cross``, ``ofi_event_cross``, own logic
+     - 364, 355, 57, 40
+     - 365, 377, 56, 41
+     - the level handshakes between ``clk`` and ``pclk``
+
+The slice is 2,500 cells (10%) over its first plan. That plan had no split by
+unit, so the overrun cannot be charged to one unit against an estimate of its
+own. The fit lane and the sweep hold 87% of the slice. The fit solves
+the weighted affine model exactly in integers (interface specification,
+Fit), with a determinant below 2^53 and numerators below 2^64, so its
+multipliers and divider are wide. Each merge removes duplicates and ranks the
+entries of both lists in one pass, with 64 compares of 16 bits and 64 index
+matches. The slice's cells take 3,954 um2 at synthesis against the 3,400 um2
+of the first outline estimate, because they also average 0.139 um2 a cell
+rather than 0.13 um2.
+
+The stitch is 4,100 cells (22%) under its first plan. Its blend and upsampling
+need no multipliers, because the blend weights are quarters and the
+upsampling averages two or four nodes, so both are adds and shifts. A quarter
+of its cells are registers (3,610 of 14,944, against a sixth in the slice),
+most of them the two node rows, and its cells average 0.144 um2. The first
+plan's 19,000 cells and its 2,500 um2 of stitch cells (`Outline estimates`_)
+agree at 0.13 um2 a cell. The stitch synthesized to 2,148 um2, 14% under that
+area, and its count falls further because its cells are larger.
+
+The top's own logic is 2,900 cells (33%) under its first plan. No buffer in
+it is deeper than two entries. The ingress register drives the slices'
+memories directly (design review, R4), and ``tready`` stays low until the
+slice that takes a tile can accept it, so the streams need no queue at the
+pins. The collection holds at most two results and two tile places for each
+slice. Registers are 1,690 of its 6,117 cells.
+
+The corrected sizes move no outline, budget or pin count. The outlines were
+frozen from the first full pass's routed area (see `RTL freeze`_), the
+budgets from flat timing, and the slice's 221 pins follow from its port list.
+At 28,500 cells Rent's rule would give about 1,650 terminals, and the slice
+stays in region II (see `Pins and channels`_).
 
 Verification
 ------------
