@@ -343,8 +343,8 @@ HANDOFF_SOURCES := \
   --stamp $(ofi_stitch_VIEWS) build/ofi_stitch/views/ofi_stitch.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_stitch/views/ofi_stitch_$(corner).lib) \
   --stamp $(ofi_top_FINAL) $(addprefix build/ofi_top/final.,gds v spef) $(addprefix $(call results,ofi_top)/,6_final.odb 6_final.spef 1_2_yosys.sdc)
 
-# the top's views from a folder with its 6_final database and parasitics and
-# its layout constraints; the flow's own by default
+# the top's views from a folder that holds its 6_final database, parasitics and
+# layout constraints (the flow's own by default)
 HANDOFF_TOP_FROM ?= $(CURDIR)/$(call results,ofi_top)
 HANDOFF_TOP_TO ?= $(CURDIR)/$(HANDOFF)/ofi_top
 HANDOFF_TOP_WORK ?= $(CURDIR)/$(HANDOFF_WORK)/ofi_top
@@ -386,8 +386,8 @@ handoff-top-views:
 	done
 	python3 scripts/handoff.py views --design ofi_top --dir $(HANDOFF_TOP_TO) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner))
 
-# The budget script's verdict is recorded, not judged: its report is taken as
-# it stands, and only its absence stops the hand-off.
+# The budget report is taken with its verdict, which MANIFEST records, and only
+# its absence stops the hand-off.
 handoff:
 	@echo "== hand-off of $$(git rev-parse --short HEAD)"
 	sub="$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE)"

@@ -63,8 +63,8 @@ def check(arguments):
     return 0
 
 
-# clock-to-output at the first table point of every rising-edge arc; the
-# groups with an sdf_cond hold the early times
+# clock-to-output at the first table point of every rising-edge arc, where
+# the groups with an sdf_cond hold the early times
 def clock_to_output(path):
     text = path.read_text()
     name = re.search(r"^library \((\S+)\)", text, re.M)
