@@ -725,6 +725,9 @@ The stitch takes the place of every tile with its data, because geometry
 changes at a frame boundary while tiles of the previous frame are still in
 flight.
 
+``st_frame_done`` is high in the cycle after the edge at which the last beat of
+a frame's last block is taken at ``fo_``, and low in every other cycle.
+
 Scan
 ----
 

@@ -23,6 +23,12 @@ model = ["tb/macros/fakeram7_256x34.v"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.v"]
 
+# the stitch's own ports, which the top bench sees only through the top
+[[extra_bench]]
+top = "ofi_stitch_tb"
+files = ["tb/ofi_stitch_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +gap=20 +stall=40"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofi_stitch.func.sdc"]
