@@ -82,6 +82,16 @@ foreach item $::memory_clocks {
 global_connect
 utl::info FLW 962 "[llength $::memory_clocks] memory clock pins on the register tree"
 
+# partitions clocked later than the tree left them: one buffer before each
+# clock pin named, with the buffer's cell
+if { [info exists ::env(PARTITION_CLOCK_DELAY)] } {
+  foreach { pin_name cell } $::env(PARTITION_CLOCK_DELAY) {
+    set name [string map {/ _} $pin_name]_delay
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -buffer_name $name -net_name $name
+  }
+  utl::info FLW 963 "clock delay before [expr { [llength $::env(PARTITION_CLOCK_DELAY)] / 2 }] partition pins"
+}
+
 # the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

@@ -4,6 +4,7 @@ LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../common/config.mk
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/cts.mk
 
 # the routed partitions' views and streams
 PARTITIONS = ofi_slice ofi_stitch
