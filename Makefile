@@ -82,7 +82,7 @@ define level_rules
 $(1)_SDC := $$(call level_sdc,$(1))
 $(1)_SYNTH_HASH := $$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk,$$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
 $(1)_SYNTH := build/$(1)/stamps/synth-$$($(1)_SYNTH_HASH)
-$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOORPLAN_FILES) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $(THREADS) $$($(1)_FLOORPLAN_INPUTS))
+$(1)_FLOORPLAN_HASH := $$(call content_hash,$(FLOORPLAN_FILES) flow/$(1)/config.mk flow/$(1)/floorplan.mk $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc) $$($(1)_SDC),$$($(1)_SYNTH_HASH) $(LAYOUT_DONT_USE) $(THREADS) $$($(1)_FLOORPLAN_INPUTS))
 $(1)_FLOORPLAN := build/$(1)/stamps/floorplan-$$($(1)_FLOORPLAN_HASH)
 $(1)_SCAN_HASH := $$(call content_hash,$(SCAN_FILES),$$($(1)_FLOORPLAN_HASH))
 $(1)_SCAN := build/$(1)/stamps/scan-$$($(1)_SCAN_HASH)
@@ -129,14 +129,15 @@ $$($(1)_SYNTH):
 	rm -f build/$(1)/stamps/synth-* && mkdir -p build/$(1)/stamps && touch $$@
 
 # floorplan: outline, pins, scan flops, memories, taps and grid
-# the layout reads the constraints with scan_en free (flow/common/scan_free.sdc)
+# the layout reads the constraints with scan_en free (flow/common/scan_free.sdc),
+# and with a level's own corrections for the router's timer (flow/<level>/flow.sdc)
 $$($(1)_FLOORPLAN): $$($(1)_SYNTH) $$($(1)_FLOORPLAN_DEPENDS)
 	@echo "== floorplan of $(1)"
 	start=$$$$(date +%s)
 	rm -rf build/$(1)/pnr
 	mkdir -p $$(call results,$(1))
 	cp build/$(1)/synth.v $$(call results,$(1))/1_2_yosys.v
-	{ sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC); cat flow/common/scan_free.sdc; } > $$(call results,$(1))/1_2_yosys.sdc
+	{ sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC); cat flow/common/scan_free.sdc $$(wildcard flow/$(1)/flow.sdc); } > $$(call results,$(1))/1_2_yosys.sdc
 	$$(call ORFS,$(1)) do-1_synth > build/$(1)/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan.log; exit 1; }
 	$$(call layout_log_check,$$(call logs,$(1))/1_synth.log)
 	$$(call ORFS,$(1)) do-floorplan >> build/$(1)/floorplan.log 2>&1 || { tail -30 build/$(1)/floorplan.log; exit 1; }
