@@ -16,7 +16,7 @@ from pathlib import Path
 KINDS = [
     ("taps and end caps", re.compile(r"^(TAP_|PHY_EDGE_)")),
     ("ties", re.compile(r"^(tie|TIE)")),
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|cts_|delaybuf_)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|cts_|delaybuf_|\w+_clk_delay\d*$)")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan buffers", re.compile(r"^scan_buffer_")),
     ("design repair", re.compile(r"^(load_slew|wire|max_length|max_cap|fanout)\d+$")),
@@ -81,6 +81,7 @@ def main():
     parser.add_argument("netlist", help="the routed netlist of the level")
     parser.add_argument("--synth", required=True, help="the synthesized netlist, for the count before layout")
     parser.add_argument("--partition", action="append", default=[], help="a partition's module name")
+    parser.add_argument("--def", dest="layout", type=Path, help="the routed DEF, for the taps and end caps that the netlist leaves out")
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
     partitions = set(arguments.partition)
@@ -108,13 +109,16 @@ def main():
             continue
         served[kind].update(endpoints(name, drivers, sinks, instances, partitions_of, outputs))
 
+    if arguments.layout:
+        components = arguments.layout.read_text().split("\nCOMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
+        counts["taps and end caps"] = len(re.findall(r"^\s*-\s+(?:TAP_|PHY_EDGE_)\S*\s", components, re.M))
     if unknown:
         print(f"FAIL added cells: {len(unknown)} cells of no known kind and not in the synthesized netlist, "
               f"such as {', '.join(sorted(unknown)[:5])}")
         return 1
 
-    lines = [f"synthesized cells kept {own}, added {sum(count for kind, count in counts.items() if kind != 'taps and end caps')} "
-             f"besides {counts['taps and end caps']} taps and end caps"]
+    added = sum(count for kind, count in counts.items() if kind != "taps and end caps")
+    lines = [f"synthesized cells kept {own}, added {added}, and {counts['taps and end caps']} taps and end caps"]
     lines.append(f"  {'kind':<20} {'cells':>6}  served (sinks at the end of each cell's output)")
     for kind, _ in KINDS:
         if not counts[kind]:
@@ -145,7 +149,7 @@ def endpoints(name, drivers, sinks, instances, partitions_of, outputs):
         if net in seen:
             continue
         seen.add(net)
-        if net in outputs:
+        if re.sub(r"\[\d+\]$", "", net) in outputs:
             found.add(f"port {port_group(net)}")
         for instance, pin in sinks.get(net, []):
             if instance in partitions_of:
