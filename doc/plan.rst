@@ -444,19 +444,26 @@ Routing layers and power
 Partitions route on M1 to M6 and carry their grid up to M6, with power pins on
 M6. The top routes signals up to M7 and carries power on M8 and M9, joined to
 the partitions' M6 pins through M7. Static IR drop is shared 2.0% at the top
-and 1.0% in each partition, 3% in all, with SRAM estimates of 2.5 mW
-(256x128), 1.2 mW (256x32, 256x34) and 1.0 mW (128x64). The top's M8 straps
-drop to the partitions' M6 pins at every crossing, and each partition's own
-drop is computed with its supply fed only at those contact points, so that the
-drop along its M6 is counted at its level. The partitions' M5 straps stand
-every 2.7 um, so that each memory's M4 rails meet three straps of each net or
-more and no row's rails end more than 2.7 um from a strap: at a pitch of
-5.4 um a single strap carried each small memory's current (run IR1).
+and 1.0% in each partition, 3% in all, with SRAM estimates of 2.5 mW (256x128),
+1.2 mW (256x32, 256x34) and 1.0 mW (128x64). The top's M7 straps stand every
+10.8 um, and its M8 and M9 straps, which carry no signals, every 10.8 um too,
+so that a strap of each rail lies within 5.4 um of any point. The sign-off drop
+solver feeds a hardened partition's current in at the middle of its supply
+pins, and with M8 and M9 at 21.6 um the VSS straps stood 10.8 um either side of
+the west slices' centres, which gave the top 1.97% of its 2.0% (run F2). The
+top's M7 straps drop to the partitions' M6 pins at every crossing, and each
+partition's own drop is computed with its supply fed only at those contact
+points, so that the drop along its M6 is counted at its level. The partitions'
+M5 straps stand every 2.7 um, so that each memory's M4 rails meet three straps
+of each net or more and no row's rails end more than 2.7 um from a strap: at a
+pitch of 5.4 um a single strap carried each small memory's current (run IR1).
 
 The ``clk`` tree of the top runs from the west edge along the top strip to the
 five partition clock pins and the top's registers, and balances the
-partitions' insertion delay from their views. ``pclk`` has its own small tree
-near the west edge.
+partitions' insertion delay from their views. The lower slices' clock pins
+then get one buffer each, since the tree left the dispatch's link registers
+clocked 22 ps after those slices' registers (run F2), which the ``dl_`` budget
+counts to the top. ``pclk`` has its own small tree near the west edge.
 
 RTL freeze
 ----------
