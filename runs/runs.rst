@@ -200,3 +200,53 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,426
      - F1-clean-signoff.rst
+   * - C1
+     - top
+     - routed; sign-off timing group
+     - +72.1
+     - 0
+     - +14.0
+     - 0
+     - not run
+     - not recorded
+     - C1-top-closure.rst
+   * - C2
+     - top
+     - routed
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - C1-top-closure.rst
+   * - C3
+     - top
+     - routed; sign-off timing group
+     - +135.2
+     - 0
+     - +14.4
+     - 0
+     - not run
+     - not recorded
+     - C1-top-closure.rst
+   * - C4
+     - top
+     - routed; sign-off timing group
+     - +58.8
+     - 0
+     - +13.1
+     - 0
+     - not run
+     - not recorded
+     - C1-top-closure.rst
+   * - C5
+     - top
+     - routed; sign-off timing, layout and decks groups
+     - +63.6
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 1,425
+     - C1-top-closure.rst
