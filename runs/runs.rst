@@ -250,3 +250,33 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,425
      - C1-top-closure.rst
+   * - M1
+     - slice
+     - mutant check, 27 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - M1-mutants.rst
+   * - M1
+     - stitch
+     - mutant check, 30 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - M1-mutants.rst
+   * - M1
+     - top
+     - mutant check, 29 of 30 and 16 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - M1-mutants.rst
