@@ -239,7 +239,18 @@ M9, which carry no signals, now run at 10.8 um instead of 21.6 um. C1 also
 halved the M7 pitch, which gave 0.93%, but its straps took M7 from the links
 and the tree builder's trunks (180 clock buffers against 93), and C3 put M7
 back at 10.8 um. C3 to C5 each read 1.21% on VSS (7.63 mV, ``u_slice2``) and 1.04%
-on VDD. The partitions keep their contacts with the top's grid (375 VDD and
+on VDD. Sign-off's own run on the same layout (run F3) read::
+
+  drop/VSS 1.2173 % (at most 2), 7.67 mV at u_slice2 (80.664, 70.303)
+  drop/VDD 1.0492 % (at most 2), 6.61 mV at u_slice0 (80.646, 217.687)
+
+so 0.78% of the 2.0% share is left in hand. The map of F3, on the same
+scale:
+
+.. image:: images/drop_F3.png
+   :width: 407
+
+The partitions keep their contacts with the top's grid (375 VDD and
 390 VSS points a slice, 300 and 300 for the stitch), so their feed points are
 unchanged.
 
