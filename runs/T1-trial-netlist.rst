@@ -41,8 +41,9 @@ Cell counts
 
 One lane gives 28,511 cells a slice, 2,511 over the planned 26,000, and two
 lanes give 40,528, 14,528 over, so ``FIT_LANES`` stays 1. The block holds
-4 x 28,511 + 14,879 + 6,073 = 128,996 cells before scan and repair, against
-about 132,000 planned, with 29 SRAMs. The stitch is 4,100 cells under its plan
+4 x 28,511 + 14,879 + 6,073 = 134,996 cells before scan and repair (first
+written here as 128,996, a slip in the sum), against about 132,000 planned,
+with 29 SRAMs. The stitch is 4,100 cells under its plan
 because the blend and upsampling need no multipliers. Nothing was added to
 reach a size.
 
