@@ -7,7 +7,7 @@ each taken from the floorplan to the routed database in the working tree
 ``make check-flat``, ``make check-targets`` and the sign-off command's timing
 group (``--only timing``, its own ``--out``). The drop figures of this record
 come from the sign-off command's solver script, run on each routed layout with
-run F2's power figures; the closing run gives the sign-off figures. The RTL,
+run F2's power figures. The closing run gives the sign-off figures. The RTL,
 the partitions and their budgets did not change.
 
 .. list-table::
@@ -26,8 +26,8 @@ the partitions and their budgets did not change.
      - 10,786
      - 1.96% VSS, 1.84% VDD
    * - C1
-     - M7 at 5.4 um, M8 and M9 at 10.8 um; a buffer before the lower slices'
-       clock pins
+     - M7 at 5.4 um, M8 and M9 at 10.8 um, and a buffer before the lower
+       slices' clock pins
      - passes, worst +9.3 ps
      - +72.1 / +14.0
      - 11,592
@@ -45,7 +45,7 @@ the partitions and their budgets did not change.
      - 10,770
      - 1.21%, 1.04%
    * - C4
-     - C3 and the dl_ link bounds
+     - C3 and the ``dl_`` link bounds
      - passes, worst +11.4 ps
      - +58.8 / +13.1
      - 10,852
@@ -57,7 +57,7 @@ the partitions and their budgets did not change.
      - 10,856
      - as C3
 
-C5 is the revision's layout; it was rebuilt from the committed files and gave
+C5 is the revision's layout. It was rebuilt from the committed files and gave
 the same netlist as before the commit.
 
 The dispatch links to the lower slices
@@ -87,14 +87,15 @@ output to the slice pin, for about 250 um of wire that crosses the upper slice
 on M7.
 
 Both were fixed in the top's layout. After the tree, each lower slice's clock
-pin gets one buffer (``flow/ofi_top/cts.mk``), which moved those slices'
-mean arrival from 473.5 ps to 506.8 ps in C5 (SS, the mean of early and late),
+pin gets one buffer (``flow/ofi_top/cts.mk``), which moved those slices' mean
+arrival from 473.5 ps to 506.8 ps in C5 (SS, the mean of early and late),
 against 461.9 and 468.0 ps for the upper pair. The layout also bounds each
 link's data delay at its budget less 60 ps by ``set_max_delay
--ignore_clock_latency`` to the slices' ``dl_`` pins (``flow/ofi_top/flow.sdc``,
-read by the layout alone; sign-off keeps the committed constraints), so the
-repair now sizes the far links. The dispatch's far path to ``u_slice3``'s seed
-memory fell from 814.2 ps to 717.4 ps (``make check-targets``).
+-ignore_clock_latency`` to the slices' ``dl_`` pins
+(``flow/ofi_top/flow.sdc``, read by the layout alone, while sign-off keeps the
+committed constraints), so the repair now sizes the far links. The dispatch's
+far path to ``u_slice3``'s seed memory fell from 814.2 ps to 717.4 ps (``make
+check-targets``).
 
 The per-instance budget report (``make check-budgets``) on C5, worst slack of
 each side against the frozen budgets, in ps:
@@ -194,19 +195,20 @@ take about 500 cells.
   ``m_flow_tdata`` ports, sign-off at +78.2 ps or more against the layout's
   +47.8 ps), since the two count the reference register's arrival differently.
   The layout now relaxes those outputs' ``-min`` by 10 ps
-  (``flow/ofi_top/flow.sdc``); in C5 no hold buffer serves an output, and
+  (``flow/ofi_top/flow.sdc``). In C5 no hold buffer serves an output, and
   sign-off reads them at +46.2 ps or more. Flat timing, whose reference register
   is picked from every level's registers, still reads the worst hold of the
   block there (+6.5 ps, ``m_flow_tdata``), so the other 20 ps are kept.
 * Input hold, open. The stream inputs to the dispatch take 587 hold buffers in
-  C5 (426 in F2), nearly all behind the stream inputs. The ingress registers are clocked late in the top's tree and
-  the inputs' budget is ``-min 0``, so the padding is placed at the clock tree
-  stage on estimated parasitics. After routing the same ports read +28.2 ps
-  and more at FF in the layout (median +53.8 ps) and +25.6 ps and more in
-  sign-off, so part of it exceeds the 20 ps margin. Taking it back would need a hold recovery step on
-  the routed database, which was not written.
+  C5 (426 in F2), nearly all behind the stream inputs. The ingress registers
+  are clocked late in the top's tree and the inputs' budget is ``-min 0``, so
+  the padding is placed at the clock tree stage on estimated parasitics. After
+  routing the same ports read +28.2 ps and more at FF in the layout (median
+  +53.8 ps) and +25.6 ps and more in sign-off, so part of it exceeds the 20 ps
+  margin. Taking it back would need a hold recovery step on the routed
+  database, which was not written.
 * Scan links, kept. The 278 hold buffers on scan links join neighbouring flip
-  flops that sit on different clock leaves; sign-off reads the tightest of
+  flops that sit on different clock leaves. Sign-off reads the tightest of
   them at +13 to +16 ps (FF). The top's worst hold in C5 is +15.4 ps, on
   ``apb_pwdata`` into the APB registers.
 
@@ -228,7 +230,7 @@ mA between them. From there it runs on M8 to the M9 straps, which on VSS stood
 10.8 um either side of the west slices' centre. With M6 set to no resistance
 the drop fell to 1.65 mV, with M7 or M8 so set to 9.3 mV. The drop map of F2
 is drawn from the solver's voltage files by ``scripts/drop_map.py`` (``--die
-406.512 309.69``, every partition as ``--block``, ``--scale-mv 12.4``); red is
+406.512 309.69``, every partition as ``--block``, ``--scale-mv 12.4``). Red is
 12.4 mV, and each partition is the square at its centre:
 
 .. image:: images/drop_F2.png
@@ -238,8 +240,8 @@ The partitions' M6 pins are theirs, so the top was changed above them: M8 and
 M9, which carry no signals, now run at 10.8 um instead of 21.6 um. C1 also
 halved the M7 pitch, which gave 0.93%, but its straps took M7 from the links
 and the tree builder's trunks (180 clock buffers against 93), and C3 put M7
-back at 10.8 um. C3 to C5 each read 1.21% on VSS (7.63 mV, ``u_slice2``) and 1.04%
-on VDD. Sign-off's own run on the same layout (run F3) read::
+back at 10.8 um. C3 to C5 each read 1.21% on VSS (7.63 mV, ``u_slice2``) and
+1.04% on VDD. Sign-off's own run on the same layout (run F3) read::
 
   drop/VSS 1.2173 % (at most 2), 7.67 mV at u_slice2 (80.664, 70.303)
   drop/VDD 1.0492 % (at most 2), 6.61 mV at u_slice0 (80.646, 217.687)

@@ -1,5 +1,5 @@
 Run M1: the mutants that survived run F2
-=======================================
+========================================
 
 Run F2's mutant check left 14 survivors: 3 and 3 of the slice, 1 and 2 of
 the stitch and 1 and 4 of the top, in the plain and control draws. Each was

@@ -280,3 +280,33 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - M1-mutants.rst
+   * - F3
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,608
+     - F3-release.rst
+   * - F3
+     - stitch
+     - sign-off, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,598
+     - F3-release.rst
+   * - F3
+     - top
+     - sign-off, SIGNOFF PASS
+     - +63.6
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 1,425
+     - F3-release.rst
