@@ -10,9 +10,8 @@ and the supply enters on M9. The behaviour at the ports is defined in the
 interface specification, and the derivation of the sizes and budgets in the
 implementation plan.
 
-Figures below come from run F2, the sign-off from a clean checkout of the
-frozen revision, unless another run is named. Later runs will replace some of
-them, the top's IR drop among them.
+Figures below come from run F4, the release run from a clean checkout,
+unless another run is named.
 
 Pins
 ----
@@ -23,7 +22,7 @@ North edge
 The three streams stand on the north edge in the DMA's order, each on M5 and
 each bus from its lowest bit at the west end. The order is frozen with the
 RTL (implementation plan, RTL freeze). Positions are pin centres from the
-west die edge in run F2's routed layout. Each pin shape is 0.024 um wide and
+west die edge in run F4's routed layout. Each pin shape is 0.024 um wide and
 reaches 0.5 um into the die from its north edge. The LEF holds every pin.
 
 .. list-table::
@@ -181,26 +180,26 @@ straps. Its M7 straps meet the partitions' M6 supply pins at every crossing.
    * - M9
      - north to south, from 1.071 to 308.619 um up
      - 1.6
-     - 21.6
-     - 19 VSS at x = 5.08 to 393.88, 19 VDD at x = 8.28 to 397.08
+     - 10.8
+     - 38 VSS at x = 5.08 to 404.68, 37 VDD at x = 8.28 to 397.08
    * - M8
      - west to east, across the core
      - 1.6
-     - 21.6
-     - 15 VSS at y = 5.08 to 307.48, 14 VDD at y = 8.28 to 289.08
+     - 10.8
+     - 29 VSS at y = 5.08 to 307.48, 28 VDD at y = 8.28 to 299.88
    * - M7
      - north to south, across the core
      - 0.544
      - 10.8
      - 38 of each net
 
-The 38 M9 straps are the block's supply pins, each over its whole length. The
+The 75 M9 straps are the block's supply pins, each over its whole length. The
 SoC's grid connects to every one of them. They stop 1.071 um inside the north
 and south die edges, so a SoC strap that continues one of them must reach over
 that margin.
 
 The static drop is shared inside the block, 2.0% of the supply for the top's
-grid and 1.0% for each partition, 3% in all. The figures of run F2 at SS
+grid and 1.0% for each partition, 3% in all. The figures of run F4 at SS
 (0.63 V):
 
 .. list-table::
@@ -211,7 +210,7 @@ grid and 1.0% for each partition, 3% in all. The figures of run F2 at SS
      - Share
      - Fed at
    * - ``ofi_top``
-     - 1.97%
+     - 1.22%
      - 2.0%
      - every M9 strap, over its whole length
    * - ``ofi_slice``
@@ -231,7 +230,7 @@ supply. Whatever drop the SoC's grid has up to those straps adds to the
 block's own, and must be budgeted by the SoC outside the block's 3%. A feed at
 fewer points than the straps' full length was not analysed.
 
-The block draws 170.1 mW at SS on the bench's workload (run F2), about 270 mA
+The block draws 170.2 mW at SS on the bench's workload (run F4), about 270 mA
 at 0.63 V. Each slice takes 34.9 mW of that and the stitch 28.2 mW. The
 memories' share rests on the plan's estimates (see `Known limitations`_).
 
@@ -265,7 +264,7 @@ handshakes, so the SoC can treat the clocks as unrelated.
 The ``clk`` tree runs from its pin along the top strip to the five partition
 clock pins and the top's registers. ``pclk`` has a small tree of its own near
 the west edge. The insertion delay from each pin to the register clock pins,
-the partitions' own trees included, as run F2's routed clock report gives it
+the partitions' own trees included, as run F4's routed clock report gives it
 with the early and late derates:
 
 .. list-table::
@@ -277,28 +276,31 @@ with the early and late derates:
      - Skew (ps)
    * - SS
      - ``clk``
-     - 411.5 to 512.9
-     - 101.4
+     - 400.3 to 548.6
+     - 148.3
    * - SS
      - ``pclk``
-     - 109.8 to 134.1
-     - 24.3
+     - 109.5 to 133.7
+     - 24.2
    * - FF
      - ``clk``
-     - 227.3 to 293.9
-     - 66.6
+     - 218.2 to 309.4
+     - 91.3
    * - FF
      - ``pclk``
-     - 60.8 to 74.7
-     - 13.9
+     - 60.5 to 74.4
+     - 14.0
 
 The report covers SS and FF only. No clock figure was made at the typical
-corner.
+corner. The latest ``clk`` figure is the lower slices' registers, whose clock
+pins carry one buffer after the top's tree so that they are clocked with the
+dispatch's link registers that feed them.
 
 The block's port budgets count from the mean clock arrival at its registers,
-not from the clock pin. In flat timing of run F2's layouts (record of run B1,
-last section) the top's ``clk`` registers have a mean arrival of 461.3 ps at
-SS and 259.7 ps at FF, and its ``pclk`` registers 122.3 ps and 68.0 ps. The
+not from the clock pin. In flat timing of run F4's layouts (the budget report
+of ``make checks``) the top's ``clk`` registers have a mean arrival of
+451.7 ps at SS and 249.6 ps at FF, and its ``pclk`` registers 121.6 ps and
+67.6 ps. The
 SoC's clock tree must balance the block's ``clk`` and ``pclk`` pins as sinks
 with that insertion delay, so that the SoC's stream and APB registers see the
 clock when the block's registers do.
@@ -356,7 +358,7 @@ pins accept it, so the block holds no input queue. ``m_flow_tvalid`` stays high 
 does not change while it waits.
 
 The SoC side of each port must meet the budgets of the top's constraints,
-which run F2's sign-off met on the block's side. A ``-max`` figure is the
+which run F4's sign-off met on the block's side. A ``-max`` figure is the
 SoC's share of the cycle, from its register's clock to the block's pin for a
 block input and from the block's pin to its register's setup for a block
 output. Both count from the mean clock arrival of `Clocks`_. The ``-min``
@@ -483,10 +485,10 @@ own registers, to ``scan_out[k]``. Chain 8 runs on ``pclk`` through the top's
      - top only
      - 180 (even)
 
-The lengths and inversions are traced from run F2's final netlist. The kit's
+The lengths and inversions are traced from run F4's final netlist. The kit's
 scan flop has only an inverted output, so a chain with an odd count gives at
 ``scan_out`` the complement of the bits shifted in. The project's scan check
-shifted through every chain of every level on run F2's layouts.
+shifted through every chain of every level on run F4's layouts.
 
 Shift mode holds ``scan_en`` at 1 and runs both clocks at 100 MHz. The
 longest chain takes 2,989 shift cycles, 29.9 us a load. The scan ports have
@@ -567,7 +569,7 @@ Routing over the block
      - only its own connection to those straps
 
 The block's signals stay on M2 to M7, which sign-off's routing check held in
-run F2. The block's views and parasitics assume nothing above it but its own
+run F4. The block's views and parasitics assume nothing above it but its own
 grid, so the SoC should route no signals over it.
 
 Known limitations
@@ -576,19 +578,16 @@ Known limitations
 * Every memory figure (timing, power, drop) rests on the memories'
   typical-only views and the plan's power estimates, so the memories carry
   twice the cells' derate.
-* The top's hold margin of +6.5 ps at FF (run F2) is thin against the 4 to
-  6 ps that flat timing can lose inside a block. Flat timing itself reads
-  +9.7 ps.
+* Flat timing reads the block's worst hold at +6.5 ps (FF, ``m_flow_tdata``),
+  where the top's own sign-off reads +46.2 ps, since the flat run picks its
+  reference register from every level's registers (run F4).
 * For 320 of 14,760 compare points of the slice (the fit's divider and product
   registers) sign-off's RTL check rests on 20,000 random cycles rather than a
-  proof (run F2).
-* 14 drawn mutants survive (3 and 3 of the slice, 1 and 2 of the stitch, 1 and
-  4 of the top, in the plain and control draws). Those traced in the RTL
-  change nothing at the ports under the inputs that the specification allows,
-  by reasoning only. No proof of that was made.
+  proof (run F4).
+* 13 drawn mutants survive (3 and 3 of the slice, 2 of the stitch, 1 and 4 of
+  the top). Eight were proved to change nothing at the ports of their units,
+  and five have neither a test nor a proof (run M1).
 * The port budgets rest on one set of layouts (runs S2 and S3). The scan
   ports' functional ``-max`` and every shift-mode ``-max`` stay at 60% of the
-  period. On run F2's layouts the top's share of the slice's ``dl_data``
-  budget is 691.9 ps against 685 ps, absorbed by the slice's inside, which
-  needs at most 352.4 ps of the 403 ps it is given. No path fails (record of
-  run B1, last section).
+  period. Every side of every context meets its frozen budget in run F4,
+  the narrowest by 13 to 17 ps.
