@@ -310,3 +310,33 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,425
      - F3-release.rst
+   * - F4
+     - slice
+     - release sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,608
+     - F3-release.rst
+   * - F4
+     - stitch
+     - release sign-off, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,598
+     - F3-release.rst
+   * - F4
+     - top
+     - release sign-off, SIGNOFF PASS
+     - +63.6
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 1,425
+     - F3-release.rst
