@@ -231,6 +231,28 @@ $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 $(eval $(call level_rules,ofi_top))
 
+# release 1.1: a functional ECO on the routed top of release 1.0. The RTL,
+# model and bench changes are patches in eco/, applied here to a copy.
+ECO := ofi_top_eco
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/irq_status_rtl.patch
+ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.v tb/*/*.sv model/*.py))
+ECO_SOURCES := $(ECO_BUILD)/stamps/sources-$(call content_hash,$(ECO_COPIED) $(wildcard $(ECO_PATCHES)),$(ECO_PATCHES))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): $(ECO_COPIED) $(wildcard $(ECO_PATCHES))
+	@echo "== sources of $(ECO)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch
+	done
+	rm -f $(ECO_BUILD)/stamps/sources-* && mkdir -p $(ECO_BUILD)/stamps && touch $@
+
 # equivalence of the placed netlist with the RTL, scan held off
 define equivalence_rules
 $(1)_EQUIVALENCE := build/$(1)/stamps/equivalence-$$(call content_hash,tools/equivalence.sh,$$($(1)_PLACE_HASH))

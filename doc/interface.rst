@@ -321,6 +321,11 @@ Registers
      - RW
      - 0
      - bits 4:0, one for each EVENTS bit
+   * - 0x01C
+     - IRQ_STATUS
+     - RO
+     - 0
+     - bits 4:0 EVENTS AND IRQ_ENABLE, bit for bit (release 1.1)
    * - 0x020
      - ZERO_NODES
      - RO, core
@@ -346,6 +351,13 @@ Unused bits read 0 and are not written. Writes to read-only registers and all
 accesses to unmapped offsets complete with no effect, read 0 and give no
 error. The four core counters are 32 bits wide, wrap, count in the core
 domain and are cleared by a core reset only.
+
+IRQ_STATUS holds no state of its own. A read returns EVENTS AND IRQ_ENABLE as
+both stand at the ``pclk`` edge that ends the read's setup phase, the edge at
+which a read of EVENTS samples EVENTS. ``irq`` is registered at that same edge,
+so in the read's access phase ``irq`` equals the OR of bits 4:0 of
+``apb_prdata``. Release 1.0 has no IRQ_STATUS, and there offset 0x01C is
+unmapped and reads 0.
 
 CORE_RESET is 1 while the APB domain sees the core in reset, through its
 synchroniser. CONFIG_PENDING is 1 from a write of FIT_THRESH, FRAME_SIZE or
