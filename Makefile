@@ -236,7 +236,7 @@ $(eval $(call level_rules,ofi_top))
 ECO := ofi_top_eco
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/irq_status_rtl.patch
+ECO_PATCHES := eco/irq_status_rtl.patch eco/irq_status_model.patch eco/irq_status_bench.patch
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.v tb/*/*.sv model/*.py))
 ECO_SOURCES := $(ECO_BUILD)/stamps/sources-$(call content_hash,$(ECO_COPIED) $(wildcard $(ECO_PATCHES)),$(ECO_PATCHES))
 
@@ -252,6 +252,85 @@ $(ECO_SOURCES): $(ECO_COPIED) $(wildcard $(ECO_PATCHES))
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch
 	done
 	rm -f $(ECO_BUILD)/stamps/sources-* && mkdir -p $(ECO_BUILD)/stamps && touch $@
+
+# the patched top, synthesised as the release's top was
+ECO_RTL = $(call json_list,designs/$(ECO).json,["files"])
+ECO_SYNTH := $(ECO_BUILD)/stamps/synth-$(call content_hash,$(ofi_top_SDC) tools/synth.tcl tools/tools.mk,$(ECO_SOURCES) $(ofi_top_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_SOURCES)
+	@echo "== synthesis of $(ECO)"
+	export SYNTH_TOP=ofi_top SYNTH_FILES="$(ECO_RTL)" SYNTH_BLACKBOXES="$(ofi_top_BLACKBOXES)" \
+	  SYNTH_LIBS="$(SS_LIBS) $(MEMORY_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_SDC=$(ofi_top_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_EFFORT=high SYNTH_RESETS=rst_n SYNTH_PARAMETERS= SYNTH_UNITS=0
+	$(call synth_run,$(ECO_BUILD)/synth,$(ECO_BUILD)/synth.log)
+	cp $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/synth.v
+	rm -f $(ECO_BUILD)/stamps/synth-* && touch $@
+
+# the changed registers and their new cones, from both synthesised netlists
+ECO_CONES := $(ECO_BUILD)/stamps/cones-$(call content_hash,eco/cones.py,$(ECO_SYNTH) $(ofi_top_SYNTH) $(SS_LIBS))
+
+.PHONY: cones-eco
+cones-eco: $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_SYNTH) $(ofi_top_SYNTH)
+	@echo "== cones of $(ECO)"
+	mkdir -p $(ECO_BUILD)/eco
+	python3 eco/cones.py --released build/ofi_top/synth.v --patched $(ECO_BUILD)/synth.v \
+	  $(addprefix --liberty ,$(SS_LIBS)) --edits $(ECO_BUILD)/eco/edits.tcl --report $(ECO_BUILD)/eco/cones.txt \
+	  > $(ECO_BUILD)/cones.log 2>&1 || { tail -20 $(ECO_BUILD)/cones.log; exit 1; }
+	rm -f $(ECO_BUILD)/stamps/cones-* && touch $@
+
+# the ECO on the release's routed top, then its final database, parasitics and
+# GDS as the flow writes them; the partitions' views and GDS are the release's
+ECO_RESULTS := $(ECO_BUILD)/pnr/results/asap7/ofi_top/base
+ECO_REPORTS := $(ECO_BUILD)/pnr/reports/asap7/ofi_top/base
+ECO_ORFS = $(call ORFS,ofi_top) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/pnr
+ECO_FINAL := $(ECO_BUILD)/stamps/final-$(call content_hash,eco/eco.tcl $(FINAL_FILES),$(ECO_CONES) $(ofi_top_FINAL_HASH))
+
+.PHONY: final-eco
+final-eco: $(ECO_FINAL)
+
+$(ECO_FINAL): $(ECO_CONES) $(ofi_top_FINAL)
+	@echo "== layout of $(ECO)"
+	start=$$(date +%s)
+	rm -rf $(ECO_BUILD)/pnr
+	mkdir -p $(ECO_RESULTS)
+	cp $(call results,ofi_top)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(call results,ofi_top)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(addprefix $(call results,ofi_top)/,1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.sdc) $(ECO_RESULTS)/
+	ECO_EDITS=$(CURDIR)/$(ECO_BUILD)/eco/edits.tcl ECO_REPORT=$(CURDIR)/$(ECO_BUILD)/eco/eco_report.txt \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	$(ECO_ORFS) do-6_final.sdc do-6_report > $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
+	$(ECO_ORFS) do-gds >> $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
+	for kind in def v spef gds; do
+	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_BUILD)/final.$$kind
+	done
+	cp $(ECO_REPORTS)/scan_chains.txt $(ECO_REPORTS)/clock_tree.txt $(ECO_REPORTS)/partition_contacts.txt $(ECO_BUILD)/
+	$(call draw,ofi_top,$(ECO_BUILD)/final.def,$(ECO_BUILD)/routed.png,1)
+	$(call record,$(ECO),eco,$$(tail -1 $(ECO_BUILD)/eco/eco_report.txt | cut -d' ' -f2-) $$(grep -h '^summary' $(ECO_REPORTS)/final_summary.txt | cut -d' ' -f2-) $$(( $$(date +%s) - start )) s)
+	rm -f $(ECO_BUILD)/stamps/final-* && touch $@
+
+# the patched top's views, written as the release's are
+.PHONY: views-eco
+views-eco: $(ECO_FINAL)
+	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(ECO_RESULTS) \
+	  HANDOFF_TOP_TO=$(CURDIR)/$(ECO_BUILD)/views HANDOFF_TOP_WORK=$(CURDIR)/$(ECO_BUILD)/views_work
+
+# the project's own checks on the ECO's top, with the release's partitions
+ECO_CHECKS_FROM := $(ECO_BUILD)/levels
+
+.PHONY: checks-eco
+checks-eco: $(ECO_FINAL)
+	@rm -rf $(ECO_CHECKS_FROM)
+	mkdir -p $(ECO_CHECKS_FROM)
+	ln -s ../../ofi_slice ../../ofi_stitch $(ECO_CHECKS_FROM)/
+	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
+	$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks
 
 # equivalence of the placed netlist with the RTL, scan held off
 define equivalence_rules

@@ -13,6 +13,28 @@ start = "build/ofi_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 changes the APB read data of one register; the partitions, pins, outline and clock tree of the routed top stay as released"
 
+# the released gates of the five apb_prdata cones that drive nothing once the
+# registers take their new cones, removed by the ECO's sweep (eco/README.rst)
+except = [
+  "_06343_", "_06349_", "_06351_", "_06352_", "_06354_",
+  "_06356_", "_06364_", "_06366_", "_06367_", "_06368_",
+  "_06369_", "_06379_", "_06380_", "_06381_", "_06388_",
+  "_06389_", "_06390_", "_06397_", "_06398_", "_06399_",
+]
+
+# bounds derived in eco/README.rst from the patch's synthesised cones before the run
+[[goal]]
+figure = "cells_added"
+max = 107
+
+[[goal]]
+figure = "cells_removed"
+max = 98
+
+[[goal]]
+figure = "nets_rerouted"
+max = 261
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
