@@ -2,6 +2,7 @@
 # equivalence of a gate netlist with the RTL
 #
 # usage: TOP=.. NETLIST=.. HINTS=.. LIBS=".." RTL=".." PARAMETERS=".." equivalence.sh FOLDER
+# optional: BLACKBOXES="module.." CLOCKS="clk.." REMOVE_PORTS="port.." THREADS=n
 # eqcheck refuses inputs in its own folder and paths through links, so it runs
 # in the real folder with the reference and the netlist one folder below.
 set -euo pipefail
@@ -39,8 +40,12 @@ removed=()
 for port in ${REMOVE_PORTS:-}; do
   removed+=(--remove-port "$port")
 done
+boxes=()
+for box in ${BLACKBOXES:-}; do
+  boxes+=(--blackbox "$box")
+done
 
-gatesyn ref --top "$TOP" "${libraries[@]}" "${parameters[@]}" "${removed[@]}" --ignore-assertions \
+gatesyn ref --top "$TOP" "${libraries[@]}" "${parameters[@]}" "${removed[@]}" "${boxes[@]}" --ignore-assertions \
   -o "$folder/reference/reference.v" --findings "$folder/reference/findings.txt" $RTL
 
 # x in the reference (undriven bits, reads past an end) may take any value
@@ -50,6 +55,16 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$folder/reference/finding
 fi
 
 lib_list=$(printf "'%s', " $LIBS)
+clocks=(${CLOCKS:-clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
+
+# with several clocks the control rule ends in no answer (control-hazard), so
+# it is off and glitches and crossings between the clocks go unchecked here
+clock_rule=
+if (( ${#clocks[@]} > 1 )); then
+  clock_rule=$'\ncontrol_rule: off'
+fi
+
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['reference/reference.v', 'reference/reference.v.boxes']
@@ -60,7 +75,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]$clock_rule
 constants: {scan_en: 0}
 hints: ['hints']
 report_json: 'report.json'
