@@ -321,6 +321,20 @@ views-eco: $(ECO_FINAL)
 	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(ECO_RESULTS) \
 	  HANDOFF_TOP_TO=$(CURDIR)/$(ECO_BUILD)/views HANDOFF_TOP_WORK=$(CURDIR)/$(ECO_BUILD)/views_work
 
+# the ECO's routed netlist against the patched RTL, partitions as black boxes
+ECO_EQUIVALENCE := $(ECO_BUILD)/stamps/equivalence-$(call content_hash,tools/equivalence.sh,$(ECO_FINAL))
+
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_EQUIVALENCE)
+
+$(ECO_EQUIVALENCE): export BLACKBOXES := $(ofi_top_BLACKBOXES)
+$(ECO_EQUIVALENCE): export CLOCKS := clk pclk
+$(ECO_EQUIVALENCE): $(ECO_FINAL)
+	@echo "== equivalence of $(ECO)"
+	$(call equivalence_run,$(ECO_BUILD)/equivalence,ofi_top,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/hints,$(SS_LIBS) $(MEMORY_LIBS),$(ECO_RTL),,$(ECO_BUILD)/equivalence.log)
+	$(call record,$(ECO),equivalence,$$(grep -ho 'Verdict: [A-Z-]*' $(ECO_BUILD)/equivalence.log))
+	rm -f $(ECO_BUILD)/stamps/equivalence-* && touch $@
+
 # the project's own checks on the ECO's top, with the release's partitions
 ECO_CHECKS_FROM := $(ECO_BUILD)/levels
 
@@ -397,6 +411,10 @@ ci:
 	step early-ofi_slice signoff run signoff/ofi_slice.toml --early $(SIGNOFF_EARLY_ofi_slice) --out build/signoff/ci_early_ofi_slice
 	step early-ofi_stitch signoff run signoff/ofi_stitch.toml --early $(SIGNOFF_EARLY_ofi_stitch) --out build/signoff/ci_early_ofi_stitch
 	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top) --out build/signoff/ci_early_ofi_top
+	step synth-$(ECO) $(MAKE) --no-print-directory synth-eco
+	step design-$(ECO) signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(ECO)
+	step early-$(ECO) signoff run signoff/$(ECO).toml --early $(ECO_BUILD)/synth.v --out build/signoff/ci_early_$(ECO)
 	step floorplan-ofi_slice python3 scripts/check_floorplan.py build/ofi_slice/placed.def \
 	  --settings flow/ofi_slice/config.mk --stage place
 	echo "$$passed passed, $$failed failed"
@@ -409,7 +427,7 @@ ci:
 # The partitions' drop is fed at the top's grid contacts, so their feed points
 # are written again from the top's layout first; a change to them is shown.
 SIGNOFF_FULL_JOBS ?= 12
-signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top
+signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top final-eco
 	@failed=0
 	$(MAKE) --no-print-directory sources
 	git diff --quiet -- signoff/ofi_slice.sources.toml signoff/ofi_stitch.sources.toml \
@@ -419,6 +437,10 @@ signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$$level || failed=$$((failed + 1))
 	done
 	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
+	echo "== sign-off of $(ECO)"
+	$(MAKE) --no-print-directory views-eco equivalence-eco || failed=$$((failed + 1))
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$(ECO) || failed=$$((failed + 1))
+	$(MAKE) --no-print-directory checks-eco || failed=$$((failed + 1))
 	test $$failed -eq 0
 
 # the partitions' IR feed points, from the top's grid contacts
