@@ -344,7 +344,17 @@ checks-eco: $(ECO_FINAL)
 	mkdir -p $(ECO_CHECKS_FROM)
 	ln -s ../../ofi_slice ../../ofi_stitch $(ECO_CHECKS_FROM)/
 	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
-	$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks
+	failed=0
+	$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks || failed=1
+	$(MAKE) --no-print-directory cones-eco-negative || failed=1
+	test $$failed -eq 0
+
+# the cone search on two equal netlists must find nothing to patch, and fail
+.PHONY: cones-eco-negative
+cones-eco-negative: $(ofi_top_SYNTH)
+	@python3 scripts/negative.py tests/cases/eco_cones_same.json --log $(ECO_BUILD)/negative/eco_cones_same.log -- \
+	  python3 eco/cones.py --released build/ofi_top/synth.v --patched build/ofi_top/synth.v \
+	  $(addprefix --liberty ,$(SS_LIBS)) --edits $(ECO_BUILD)/negative/edits.tcl --report $(ECO_BUILD)/negative/cones.txt
 
 # equivalence of the placed netlist with the RTL, scan held off
 define equivalence_rules
