@@ -349,6 +349,17 @@ checks-eco: $(ECO_FINAL)
 	$(MAKE) --no-print-directory cones-eco-negative || failed=1
 	test $$failed -eq 0
 
+# release 1.1's hand-off kit: the ECO's top with the release's partitions
+.PHONY: handoff-eco
+handoff-eco: $(ECO_FINAL)
+	@rm -rf $(ECO_CHECKS_FROM)
+	mkdir -p $(ECO_CHECKS_FROM)
+	ln -s ../../ofi_slice ../../ofi_stitch $(ECO_CHECKS_FROM)/
+	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_TOP_BUILD=$(ECO_BUILD) \
+	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_STAMP=$(ECO_FINAL) HANDOFF_CHECKS_FROM=$(ECO_CHECKS_FROM) \
+	  HANDOFF_NOTE="Release 1.1: the top is the ECO of release 1.0's routed top that adds IRQ_STATUS; the partitions are release 1.0's."
+
 # the cone search on two equal netlists must find nothing to patch, and fail
 .PHONY: cones-eco-negative
 cones-eco-negative: $(ofi_top_SYNTH)
@@ -468,14 +479,21 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 HANDOFF_FLAT_REPORTS := flat_summary.txt $(foreach mode,func shift,$(foreach corner,SS FF,flat_$(mode)_$(corner).rpt))
 
+# the top's layout: release 1.0's by default, the ECO's for make handoff-eco
+HANDOFF_TOP_BUILD ?= build/ofi_top
+HANDOFF_TOP_RESULTS ?= $(call results,ofi_top)
+HANDOFF_TOP_STAMP ?= $(ofi_top_FINAL)
+HANDOFF_CHECKS_FROM ?= build
+HANDOFF_NOTE ?=
+
 # each stamp with the outputs that it covers
-HANDOFF_STAMPS := $(ofi_slice_FINAL) $(ofi_slice_VIEWS) $(ofi_stitch_FINAL) $(ofi_stitch_VIEWS) $(ofi_top_FINAL)
+HANDOFF_STAMPS := $(ofi_slice_FINAL) $(ofi_slice_VIEWS) $(ofi_stitch_FINAL) $(ofi_stitch_VIEWS) $(HANDOFF_TOP_STAMP)
 HANDOFF_SOURCES := \
   --stamp $(ofi_slice_FINAL) $(addprefix build/ofi_slice/final.,gds v spef) \
   --stamp $(ofi_slice_VIEWS) build/ofi_slice/views/ofi_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_slice/views/ofi_slice_$(corner).lib) \
   --stamp $(ofi_stitch_FINAL) $(addprefix build/ofi_stitch/final.,gds v spef) \
   --stamp $(ofi_stitch_VIEWS) build/ofi_stitch/views/ofi_stitch.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_stitch/views/ofi_stitch_$(corner).lib) \
-  --stamp $(ofi_top_FINAL) $(addprefix build/ofi_top/final.,gds v spef) $(addprefix $(call results,ofi_top)/,6_final.odb 6_final.spef 1_2_yosys.sdc)
+  --stamp $(HANDOFF_TOP_STAMP) $(addprefix $(HANDOFF_TOP_BUILD)/final.,gds v spef) $(addprefix $(HANDOFF_TOP_RESULTS)/,6_final.odb 6_final.spef 1_2_yosys.sdc)
 
 # the top's views from a folder that holds its 6_final database, parasitics and
 # layout constraints (the flow's own by default)
@@ -529,16 +547,18 @@ handoff:
 	revision=$$(git rev-parse HEAD)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
-	$$sub handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(call results,ofi_top) HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top \
+	$$sub handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(HANDOFF_TOP_RESULTS) HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top \
 	  HANDOFF_TOP_WORK=$(CURDIR)/$(HANDOFF_WORK)/ofi_top HANDOFF_PARTITION_BUILD=
 	$$sub handoff-negative HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top
 
 	echo "== views, netlists, parasitics and constraints"
 	for level in $(LEVELS); do
 	  mkdir -p $(HANDOFF)/$$level
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v
-	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef
+	  from=build/$$level
+	  if [ $$level = ofi_top ]; then from=$(HANDOFF_TOP_BUILD); fi
+	  cp $$from/final.gds $(HANDOFF)/$$level/$$level.gds
+	  cp $$from/final.v $(HANDOFF)/$$level/$$level.v
+	  cp $$from/final.spef $(HANDOFF)/$$level/$$level.spef
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/
 	done
 	for level in $(PARTITIONS); do
@@ -547,12 +567,12 @@ handoff:
 
 	echo "== flat timing and port budgets"
 	mkdir -p $(HANDOFF)/timing
-	$$sub check-flat CHECKS_OUT=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check-flat.log 2>&1 \
+	$$sub check-flat CHECKS_FROM=$(HANDOFF_CHECKS_FROM) CHECKS_OUT=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check-flat.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/check-flat.log; echo "FAIL handoff: flat timing failed or could not run (log $(HANDOFF_WORK)/check-flat.log)"; exit 1; }
 	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/check-flat.log | tail -1
 	cp $(addprefix $(HANDOFF_WORK)/checks/,$(HANDOFF_FLAT_REPORTS)) $(HANDOFF)/timing/
 	budgets=0
-	$$sub check-budgets CHECKS_OUT=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check-budgets.log 2>&1 || budgets=$$?
+	$$sub check-budgets CHECKS_FROM=$(HANDOFF_CHECKS_FROM) CHECKS_OUT=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check-budgets.log 2>&1 || budgets=$$?
 	test -s $(HANDOFF_WORK)/checks/budget_report.txt \
 	  || { tail -5 $(HANDOFF_WORK)/check-budgets.log; echo "FAIL handoff: make check-budgets wrote no budget_report.txt (log $(HANDOFF_WORK)/check-budgets.log)"; exit 1; }
 	cp $(HANDOFF_WORK)/checks/budget_report.txt $(HANDOFF)/timing/
@@ -561,7 +581,7 @@ handoff:
 	echo "== file list"
 	$$sub handoff-check
 	python3 scripts/handoff.py manifest --dir $(HANDOFF) --exclude work --revision $$revision --run "$(HANDOFF_RUN)" \
-	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) \
+	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) $(if $(HANDOFF_NOTE),--note "$(HANDOFF_NOTE)") \
 	  --note "Each level's SPEF is the one extraction of its layout. The kit has a single set of extraction rules, without corner names, so the one SPEF serves every timing corner." \
 	  --note "ofi_top.v instantiates ofi_slice (u_slice0 to u_slice3) and ofi_stitch (u_stitch), whose netlists, views and parasitics are in their own folders." \
 	  --note "The top's Liberty leaves out the exceptions that end on pins, among them the resets' maximum delay and cut hold paths into their synchronisers, so it times rst_n and presetn as plain inputs." \
