@@ -544,6 +544,49 @@ The views leave out the following:
 * Flat timing covers SS and FF. No flat run was made at the typical corner.
 * The extraction saw no SoC wires above the block.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 differs from release 1.0 only in the APB register IRQ_STATUS at
+0x01C. Its pins, pin shapes, outline, supply grid, partitions and clock tree
+are those of release 1.0, so the block's place in the chip's floorplan stays
+as it is. The top's GDS, netlist, SPEF, LEF and Liberty are new: ``make
+handoff-eco`` writes them into ``build/handoff_eco`` with the release's
+partitions, in the same layout as ``make handoff``. The constraints are
+unchanged. Figures of release 1.1 come from run E1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (F4)
+     - Release 1.1 (E1)
+   * - setup, func SS
+     - +63.6 ps
+     - +63.6 ps
+   * - hold, func FF
+     - +15.4 ps
+     - +15.3 ps
+   * - setup, shift SS
+     - +650.7 ps
+     - +645.4 ps
+   * - drop
+     - 1.22%
+     - 1.22%
+   * - power, workload at SS
+     - 170.2 mW
+     - 170.2 mW
+   * - cells in the top, taps and fill left out
+     - 10,856
+     - 10,933
+
+The two slacks that fell are on paths that the ECO left in place
+(``apb_pwdata[27]`` into FIT_THRESH, and ``read_select`` into the counter
+crossing). Neither path's nets were rerouted and their pins are unchanged,
+so the rise of up to 0.5 fF on them is in their extracted wire capacitance,
+most likely coupling to new wires beside them. Which wires lie beside them
+was not checked.
+
 Routing over the block
 ----------------------
 

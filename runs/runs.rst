@@ -340,3 +340,43 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,425
      - F3-release.rst
+   * - E1
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,608
+     - E1-irq-status-eco.rst
+   * - E1
+     - stitch
+     - sign-off, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,598
+     - E1-irq-status-eco.rst
+   * - E1
+     - top
+     - sign-off, SIGNOFF PASS
+     - +63.6
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 1,425
+     - E1-irq-status-eco.rst
+   * - E1
+     - top, release 1.1 (ECO)
+     - sign-off, SIGNOFF PASS
+     - +63.6
+     - 0
+     - +15.3
+     - not reported
+     - 0
+     - 1,430
+     - E1-irq-status-eco.rst
