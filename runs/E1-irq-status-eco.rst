@@ -108,7 +108,9 @@ The ECO's lines from its report:
 
 The flow's equivalence step proved 941 points of the ECO's routed netlist
 (168 outputs and 773 partition pins) equal to the patched RTL. Run against the
-release's RTL it fails at ``apb_prdata[0]``. The mutant draw on the patched
+release's RTL it fails at ``apb_prdata[0]``. Sign-off's equiv and rtl checks
+proved every point of the ECO's top, none on random cycles; the slice's 320
+points on random cycles stand as in release 1.0. The mutant draw on the patched
 top caught 29 of 30 and 16 of 20, as release 1.0's did, with the same
 survivors. Coverage was 100% of lines and 99.4% of branches.
 
