@@ -338,25 +338,23 @@ $(ECO_EQUIVALENCE): $(ECO_FINAL)
 # the project's own checks on the ECO's top, with the release's partitions
 ECO_CHECKS_FROM := $(ECO_BUILD)/levels
 
-.PHONY: checks-eco
-checks-eco: $(ECO_FINAL)
+.PHONY: eco-levels checks-eco
+eco-levels: $(ECO_FINAL)
 	@rm -rf $(ECO_CHECKS_FROM)
 	mkdir -p $(ECO_CHECKS_FROM)
 	ln -s ../../ofi_slice ../../ofi_stitch $(ECO_CHECKS_FROM)/
 	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
-	failed=0
+
+checks-eco: eco-levels
+	@failed=0
 	$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks || failed=1
 	$(MAKE) --no-print-directory cones-eco-negative || failed=1
 	test $$failed -eq 0
 
 # release 1.1's hand-off kit: the ECO's top with the release's partitions
 .PHONY: handoff-eco
-handoff-eco: $(ECO_FINAL)
-	@rm -rf $(ECO_CHECKS_FROM)
-	mkdir -p $(ECO_CHECKS_FROM)
-	ln -s ../../ofi_slice ../../ofi_stitch $(ECO_CHECKS_FROM)/
-	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
-	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_TOP_BUILD=$(ECO_BUILD) \
+handoff-eco: eco-levels
+	@$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_TOP_BUILD=$(ECO_BUILD) \
 	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_STAMP=$(ECO_FINAL) HANDOFF_CHECKS_FROM=$(ECO_CHECKS_FROM) \
 	  HANDOFF_NOTE="Release 1.1: the top is the ECO of release 1.0's routed top that adds IRQ_STATUS; the partitions are release 1.0's."
 
