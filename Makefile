@@ -14,6 +14,8 @@ KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 SIGNOFF_SDC_DIR := /opt/signoff
 
+comma := ,
+
 # sources: the design description's list, else the level's folders
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1) 2>/dev/null)
 ofi_slice_RTL := $(or $(call json_list,designs/ofi_slice.json,["files"]),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)))
@@ -231,19 +233,21 @@ $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 $(eval $(call level_rules,ofi_top))
 
-# release 1.1: a functional ECO on the routed top of release 1.0. The RTL,
-# model and bench changes are patches in eco/, applied here to a copy.
+# A functional ECO on the routed top: RTL, model and bench changes are
+# patches in eco/, applied here to a copy, and the ECO has its own design
+# description and sign-off configuration. With no patch in eco/ no ECO is built.
 ECO := ofi_top_eco
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/irq_status_rtl.patch eco/irq_status_model.patch eco/irq_status_bench.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.v tb/*/*.sv model/*.py))
-ECO_SOURCES := $(ECO_BUILD)/stamps/sources-$(call content_hash,$(ECO_COPIED) $(wildcard $(ECO_PATCHES)),$(ECO_PATCHES))
+ECO_SOURCES := $(ECO_BUILD)/stamps/sources-$(call content_hash,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_PATCHES))
 
+ifneq ($(ECO_PATCHES),)
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)
 
-$(ECO_SOURCES): $(ECO_COPIED) $(wildcard $(ECO_PATCHES))
+$(ECO_SOURCES): $(ECO_COPIED) $(ECO_PATCHES)
 	@echo "== sources of $(ECO)"
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -346,17 +350,16 @@ eco-levels: $(ECO_FINAL)
 	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
 
 checks-eco: eco-levels
-	@failed=0
-	$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks || failed=1
-	$(MAKE) --no-print-directory cones-eco-negative || failed=1
-	test $$failed -eq 0
+	@$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks
 
-# release 1.1's hand-off kit: the ECO's top with the release's partitions
+# the ECO's hand-off kit: its top with the flow's partitions
 .PHONY: handoff-eco
 handoff-eco: eco-levels
 	@$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_TOP_BUILD=$(ECO_BUILD) \
 	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_STAMP=$(ECO_FINAL) HANDOFF_CHECKS_FROM=$(ECO_CHECKS_FROM) \
-	  HANDOFF_NOTE="Release 1.1: the top is the ECO of release 1.0's routed top that adds IRQ_STATUS; the partitions are release 1.0's."
+	  HANDOFF_NOTE="The top is an ECO of the flow's routed top, as eco/README.rst describes; the partitions are the flow's."
+
+endif
 
 # the cone search on two equal netlists must find nothing to patch, and fail
 .PHONY: cones-eco-negative
@@ -430,10 +433,10 @@ ci:
 	step early-ofi_slice signoff run signoff/ofi_slice.toml --early $(SIGNOFF_EARLY_ofi_slice) --out build/signoff/ci_early_ofi_slice
 	step early-ofi_stitch signoff run signoff/ofi_stitch.toml --early $(SIGNOFF_EARLY_ofi_stitch) --out build/signoff/ci_early_ofi_stitch
 	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top) --out build/signoff/ci_early_ofi_top
-	step synth-$(ECO) $(MAKE) --no-print-directory synth-eco
-	step design-$(ECO) signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(ECO)
-	step early-$(ECO) signoff run signoff/$(ECO).toml --early $(ECO_BUILD)/synth.v --out build/signoff/ci_early_$(ECO)
+	$(if $(ECO_PATCHES),step synth-$(ECO) $(MAKE) --no-print-directory synth-eco)
+	$(if $(ECO_PATCHES),step design-$(ECO) signoff run signoff/$(ECO).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(ECO))
+	$(if $(ECO_PATCHES),step early-$(ECO) signoff run signoff/$(ECO).toml --early $(ECO_BUILD)/synth.v --out build/signoff/ci_early_$(ECO))
 	step floorplan-ofi_slice python3 scripts/check_floorplan.py build/ofi_slice/placed.def \
 	  --settings flow/ofi_slice/config.mk --stage place
 	echo "$$passed passed, $$failed failed"
@@ -446,7 +449,7 @@ ci:
 # The partitions' drop is fed at the top's grid contacts, so their feed points
 # are written again from the top's layout first; a change to them is shown.
 SIGNOFF_FULL_JOBS ?= 12
-signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top final-eco
+signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top $(if $(ECO_PATCHES),final-eco)
 	@failed=0
 	$(MAKE) --no-print-directory sources
 	git diff --quiet -- signoff/ofi_slice.sources.toml signoff/ofi_stitch.sources.toml \
@@ -456,10 +459,13 @@ signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$$level || failed=$$((failed + 1))
 	done
 	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
+	$(MAKE) --no-print-directory cones-eco-negative || failed=$$((failed + 1))
+ifneq ($(ECO_PATCHES),)
 	echo "== sign-off of $(ECO)"
 	$(MAKE) --no-print-directory views-eco equivalence-eco || failed=$$((failed + 1))
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$(ECO) || failed=$$((failed + 1))
 	$(MAKE) --no-print-directory checks-eco || failed=$$((failed + 1))
+endif
 	test $$failed -eq 0
 
 # the partitions' IR feed points, from the top's grid contacts
@@ -477,7 +483,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 HANDOFF_FLAT_REPORTS := flat_summary.txt $(foreach mode,func shift,$(foreach corner,SS FF,flat_$(mode)_$(corner).rpt))
 
-# the top's layout: release 1.0's by default, the ECO's for make handoff-eco
+# the top's layout: the flow's by default, the ECO's for make handoff-eco
 HANDOFF_TOP_BUILD ?= build/ofi_top
 HANDOFF_TOP_RESULTS ?= $(call results,ofi_top)
 HANDOFF_TOP_STAMP ?= $(ofi_top_FINAL)

@@ -84,11 +84,11 @@
       "+test=apb_reset +seed=5",
       "+test=mismatch +seed=6",
       "+test=registers +seed=7",
+      "+test=irq_status +seed=8",
       "+test=min_reset +seed=1",
       "+test=min_reset +seed=2",
       "+test=min_reset +seed=3",
-      "+test=min_reset +seed=4",
-      "+test=min_reset +seed=5"
+      "+test=min_reset +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
