@@ -548,7 +548,8 @@ Release 1.1
 ~~~~~~~~~~~
 
 Release 1.1 differs from release 1.0 only in the APB register IRQ_STATUS at
-0x01C. Its pins, pin shapes, outline, supply grid, partitions and clock tree
+0x01C, which was added as a functional ECO on the routed top and is now part
+of the sources. Its pins, pin shapes, outline, supply grid, partitions and clock tree
 are those of release 1.0, so the block's place in the chip's floorplan stays
 as it is. The top's GDS, netlist, SPEF, LEF and Liberty are new: ``make
 handoff-eco`` writes them into ``build/handoff_eco`` with the release's
@@ -586,6 +587,12 @@ crossing). Neither path's nets were rerouted and their pins are unchanged,
 so the rise of up to 0.5 fF on them is in their extracted wire capacitance,
 most likely coupling to new wires beside them. Which wires lie beside them
 was not checked.
+
+Spare cells
+~~~~~~~~~~~
+
+No level carries spare cells. Every change after a release, an ECO included,
+adds or moves cells and so changes the base layers as well as the metal.
 
 Routing over the block
 ----------------------
