@@ -401,6 +401,56 @@ sim:
 	  echo "$$run: $$(grep -h 'BENCH PASS\|FIGURE' build/sim/$$run.log | tr '\n' ' ')"
 	done
 
+# Register and SRAM activity over the bench's workload run. A second top dumps
+# the registers of the synthesized netlists, and the trace goes through a pipe
+# to the report, so it never lands on disk.
+ACTIVITY := build/activity
+ACTIVITY_NETLISTS := $(foreach level,$(LEVELS),--netlist $(level)=build/$(level)/synth.v)
+ACTIVITY_SCOPE := $(firstword $(SIM_TOP)).dut
+ACTIVITY_RUN := $(subst $(comma), ,$(filter +test=workload%,$(SIM_RUNS))) +period_ns=1.122
+ACTIVITY_CASES := activity_garbled activity_sram_missing activity_no_clock
+
+# its simulator call stays out of tools.mk, which every synthesis stamp hashes
+include tools/activity.mk
+
+.PHONY: activity activity-negative gating gating-negative
+activity: $(ofi_slice_SYNTH) $(ofi_stitch_SYNTH) $(ofi_top_SYNTH)
+	@mkdir -p $(ACTIVITY)
+	python3 scripts/activity.py dump $(ACTIVITY_NETLISTS) --scope $(ACTIVITY_SCOPE) --out $(ACTIVITY)/ofi_dump.sv
+	printf '%s\n' $(SIM_FILES) $(ACTIVITY)/ofi_dump.sv > $(ACTIVITY)/files.f
+	rm -f $(ACTIVITY)/trace.vcd
+	mkfifo $(ACTIVITY)/trace.vcd
+	python3 scripts/activity.py report --trace $(ACTIVITY)/trace.vcd $(ACTIVITY_NETLISTS) --scope $(ACTIVITY_SCOPE) --out $(ACTIVITY) &
+	reader=$$!
+	# the report waits on the pipe until the simulator opens it, so it is ended if the simulator fails
+	trap 'kill $$reader 2> /dev/null || true' EXIT
+	$(call activity_run,$(ACTIVITY)/files.f,$(SIM_TOP) ofi_dump,1,$(ACTIVITY_RUN) +dump=$(ACTIVITY)/trace.vcd,$(ACTIVITY)/sim.log)
+	wait $$reader
+	rm -f $(ACTIVITY)/trace.vcd
+
+# the report on broken traces: each must fail and say why
+activity-negative:
+	@failed=0
+	for case in $(ACTIVITY_CASES); do
+	  python3 scripts/negative.py tests/cases/$$case.json --log $(ACTIVITY)/negative/$$case.log -- \
+	    python3 scripts/activity.py report --trace tests/cases/$$case.vcd $(ACTIVITY_NETLISTS) \
+	    --scope $(ACTIVITY_SCOPE) --out $(ACTIVITY)/negative/$$case || failed=$$((failed + 1))
+	done
+	test $$failed -eq 0
+
+# flip-flops behind a clock gate, per unit and level, in the synthesized
+# netlists (GATING_STAGE=final for the routed ones), optionally against a list
+# of units and registers that must be gated
+GATING_STAGE ?= synth
+GATING_EXPECT ?=
+gating: $(if $(filter synth,$(GATING_STAGE)),$(ofi_slice_SYNTH) $(ofi_stitch_SYNTH) $(ofi_top_SYNTH))
+	@python3 scripts/gating_share.py $(foreach level,$(LEVELS),build/$(level)/$(GATING_STAGE).v) \
+	  $(if $(GATING_EXPECT),--expect $(GATING_EXPECT)) --out build/gating/$(GATING_STAGE).tsv
+
+gating-negative:
+	@python3 scripts/negative.py tests/cases/gating_untraced.json --log build/gating/negative/gating_untraced.log -- \
+	  python3 scripts/gating_share.py tests/cases/gating_untraced.v
+
 # the CI sequence: every step runs, and the last line counts them
 SIGNOFF_JOBS ?= 6
 SIGNOFF_EARLY_ofi_slice = build/ofi_slice/placed.def

@@ -105,16 +105,31 @@ def range_of(tokens, index):
     return None, None, index
 
 
-def parse(text):
-    modules = {}
+class ParseError(ValueError):
+    pass
+
+
+def line_of(text, offset):
+    return text.count("\n", 0, offset) + 1
+
+
+def parse(text, strict=False):
+    """Modules of a netlist. With strict, text that is no known statement is an error."""
+    modules, last = {}, 0
     for match in re.finditer(r"\bmodule\b(.*?)\bendmodule\b", text, re.S):
+        if strict and tokens_of(text[last:match.start()]):
+            raise ParseError(f"line {line_of(text, last)}: text outside a module")
+        last = match.end()
         body_start = match.start(1)
         module = None
+        statement_end = 0
         for statement in re.finditer(r"[^;]*;", match[1], re.S):
+            statement_end = statement.end()
             words = tokens_of(statement[0])
             if not words:
                 continue
             span = (body_start + statement.start(), body_start + statement.end())
+            first = span[0] + len(statement[0]) - len(statement[0].lstrip())
             head = words[0]
             if module is None:
                 module = Module(plain(words[0]))
@@ -153,15 +168,24 @@ def parse(text):
                     index = end + 1
                     if index < len(words) and words[index] == ",":
                         index += 1
+                if strict and words[index:] != [")", ";"]:
+                    raise ParseError(f"line {line_of(text, first)}: cannot read the pins of {plain(words[1])}")
                 module.instances[plain(words[1])] = Instance(words[0], plain(words[1]), pins, span)
+                continue
+            if strict:
+                raise ParseError(f"line {line_of(text, first)}: cannot parse '{' '.join(words[:6])}'")
+        if strict and tokens_of(match[1][statement_end:]):
+            raise ParseError(f"line {line_of(text, body_start + statement_end)}: unterminated statement")
+    if strict and tokens_of(text[last:]):
+        raise ParseError(f"line {line_of(text, last)}: text outside a module")
     return modules
 
 
-def read(paths):
+def read(paths, strict=False):
     modules, texts = {}, {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
-        for name, module in parse(text).items():
+        for name, module in parse(text, strict).items():
             module.path = str(path)
             modules[name] = module
         texts[str(path)] = text
