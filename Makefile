@@ -451,6 +451,35 @@ gating-negative:
 	@python3 scripts/negative.py tests/cases/gating_untraced.json --log build/gating/negative/gating_untraced.log -- \
 	  python3 scripts/gating_share.py tests/cases/gating_untraced.v
 
+# The working tree's RTL against a reference revision's, port by port at every
+# rising clock edge of every unit below the bench's DUT, over every bench run.
+# It stands in where the equivalence checker leaves a unit undecided. The
+# default reference is the RTL of release 1.1, folded into the sources.
+COMPARE_REFERENCE := aa1e49aab48f2ccb4237321e116182a3af6f2d0d
+REFERENCE ?= $(COMPARE_REFERENCE)
+COMPARE := build/compare
+COMPARE_JOBS ?= 3
+COMPARE_OPTIONS ?=
+compare_ports = python3 scripts/compare_ports.py --design designs/ofi_top.json --models $(sort $(wildcard tb/macros/*.v)) \
+  --plusarg +period_ns=1.122 --simulator "$(COMPARE_SIMULATOR)" --jobs $(COMPARE_JOBS) $(COMPARE_OPTIONS)
+
+.PHONY: compare-ports compare-ports-negative
+compare-ports:
+	@rm -rf $(COMPARE)/reference $(COMPARE)/result
+	mkdir -p $(COMPARE)/reference
+	git archive $(REFERENCE) rtl designs | tar -x -C $(COMPARE)/reference
+	$(compare_ports) --reference $(COMPARE)/reference --reference-name $(REFERENCE) --working . --out $(COMPARE)/result
+
+# a copy of the working tree's RTL with one reset value changed must differ
+compare-ports-negative:
+	@rm -rf $(COMPARE)/patched $(COMPARE)/negative
+	mkdir -p $(COMPARE)/patched
+	cp --parents $(ofi_top_RTL) designs/ofi_top.json $(COMPARE)/patched/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(COMPARE)/patched < tests/cases/compare_skid_reset.patch
+	python3 scripts/negative.py tests/cases/compare_skid_reset.json --log $(COMPARE)/negative/compare.log -- \
+	  $(compare_ports) --reference . --reference-name "working tree" --working $(COMPARE)/patched \
+	  --working-name "patched copy" --out $(COMPARE)/negative
+
 # the CI sequence: every step runs, and the last line counts them
 SIGNOFF_JOBS ?= 6
 SIGNOFF_EARLY_ofi_slice = build/ofi_slice/placed.def
