@@ -35,7 +35,7 @@ run: vectors bench
 
 four_state: vectors
 	cd $(ROOT)
-	$(call simulation_run,tb/unit/fit/files.f,tb_fit,1,$(BUILD)/four_state.log)
+	$(call simulation_run,tb/unit/fit/files.f,tb_fit,1,+vectors=$(VECTORS),$(BUILD)/four_state.log)
 	grep -E 'latency|passed' $(BUILD)/four_state.log
 
 clean:
