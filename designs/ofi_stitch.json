@@ -1,6 +1,7 @@
 {
   "top": "ofi_stitch",
   "files": [
+    "rtl/common/ofi_icg.sv",
     "rtl/common/ofi_ram_128x64.sv",
     "rtl/common/ofi_ram_256x128.sv",
     "rtl/stitch/ofi_stitch.sv",
@@ -28,7 +29,6 @@
   "bench": {
     "top": "ofi_tb",
     "files": [
-      "rtl/common/ofi_icg.sv",
       "rtl/common/ofi_ram_256x32.sv",
       "rtl/common/ofi_ram_256x34.sv",
       "rtl/common/ofi_rst_sync.sv",

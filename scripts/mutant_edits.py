@@ -12,7 +12,8 @@ SLICE_UNIT = ["rtl/common/ofi_icg.sv", "tb/cells/ICGx2_ASAP7_75t_R.v", "rtl/comm
     SLICE + name for name in ("ofi_div_flow.sv", "ofi_drain.sv", "ofi_fit.sv", "ofi_fit_queue.sv", "ofi_fit_solve.sv",
                               "ofi_fit_sums.sv", "ofi_lanes.sv", "ofi_load.sv", "ofi_merge.sv", "ofi_merge_bound.sv",
                               "ofi_slice.sv")]
-STITCH_UNIT = ["rtl/common/ofi_ram_128x64.sv", "rtl/common/ofi_ram_256x128.sv", STITCH + "ofi_stitch_blend.sv",
+STITCH_UNIT = ["rtl/common/ofi_icg.sv", "tb/cells/ICGx2_ASAP7_75t_R.v", "rtl/common/ofi_ram_128x64.sv",
+               "rtl/common/ofi_ram_256x128.sv", STITCH + "ofi_stitch_blend.sv",
                STITCH + "ofi_stitch_input.sv", STITCH + "ofi_stitch_mix.sv", STITCH + "ofi_stitch_pack.sv",
                STITCH + "ofi_stitch_upsample.sv", STITCH + "ofi_stitch.sv"]
 

@@ -1,5 +1,6 @@
 module ofi_ram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,8 +8,19 @@ module ofi_ram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  logic gated_clk;
+
+  // the gate follows ce alone, because the macro has no reset and ce is low in reset
+  ofi_icg u_gate (
     .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -249,12 +249,13 @@ module ofi_slice #(
     end
 
     ofi_ram_256x128 u_list_ram (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata[bank]),
-      .rdata (bank_rdata[128*bank +: 128])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (bank_wdata[bank]),
+      .rdata   (bank_rdata[128*bank +: 128])
     );
 
     // checks start once the reset synchroniser gives a known value
@@ -270,12 +271,13 @@ module ofi_slice #(
   assign edge_addr = edge_rd ? edge_rd_addr : edge_load_addr;
 
   ofi_ram_256x32 u_edge_ram (
-    .clk   (clk),
-    .ce    (edge_ce),
-    .we    (edge_load_we),
-    .addr  (edge_addr),
-    .wdata (edge_load_wdata),
-    .rdata (edge_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (edge_ce),
+    .we      (edge_load_we),
+    .addr    (edge_addr),
+    .wdata   (edge_load_wdata),
+    .rdata   (edge_rdata)
   );
 
   property edge_port_free;
@@ -300,12 +302,13 @@ module ofi_slice #(
     end
 
     ofi_ram_256x34 u_seed_ram (
-      .clk   (clk),
-      .ce    (seed_ce),
-      .we    (seed_load_we),
-      .addr  (seed_addr),
-      .wdata (seed_load_wdata),
-      .rdata (lane_seed_rdata[34*lane +: 34])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (seed_ce),
+      .we      (seed_load_we),
+      .addr    (seed_addr),
+      .wdata   (seed_load_wdata),
+      .rdata   (lane_seed_rdata[34*lane +: 34])
     );
 
     property seed_port_free;

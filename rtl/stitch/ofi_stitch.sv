@@ -62,6 +62,7 @@ module ofi_stitch (
   ofi_stitch_overlap u_overlap (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .node_take      (node_take),
     .node_data      (node_data),
     .node_last      (node_last),

@@ -1,6 +1,7 @@
 module ofi_stitch_overlap (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // node entering the blend
   input  logic         node_take,
@@ -96,12 +97,13 @@ module ofi_stitch_overlap (
   end
 
   ofi_ram_128x64 u_left (
-    .clk   (clk),
-    .ce    (left_ce),
-    .we    (left_we),
-    .addr  (left_addr),
-    .wdata (left_wdata),
-    .rdata (left_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (left_ce),
+    .we      (left_we),
+    .addr    (left_addr),
+    .wdata   (left_wdata),
+    .rdata   (left_rdata)
   );
 
   // bottom overlap memories, bank r for overlap row r
@@ -168,12 +170,13 @@ module ofi_stitch_overlap (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_top
     ofi_ram_256x128 u_top (
-      .clk   (clk),
-      .ce    (top_ce[bank]),
-      .we    (top_we[bank]),
-      .addr  (top_addr[bank]),
-      .wdata (top_wdata),
-      .rdata (top_rdata[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (top_ce[bank]),
+      .we      (top_we[bank]),
+      .addr    (top_addr[bank]),
+      .wdata   (top_wdata),
+      .rdata   (top_rdata[bank])
     );
   end
 

@@ -71,12 +71,13 @@ module tb_fit;
 
   // seeds are written by the bench between groups
   ofi_ram_256x34 u_seeds (
-    .clk   (clk),
-    .ce    (load | seed_rd),
-    .we    (load),
-    .addr  (load ? load_addr : seed_addr),
-    .wdata (load_data),
-    .rdata (seed_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (load | seed_rd),
+    .we      (load),
+    .addr    (load ? load_addr : seed_addr),
+    .wdata   (load_data),
+    .rdata   (seed_rdata)
   );
 
   initial begin

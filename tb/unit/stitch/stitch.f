@@ -1,3 +1,5 @@
+tb/cells/ICGx2_ASAP7_75t_R.v
+rtl/common/ofi_icg.sv
 rtl/common/ofi_ram_256x128.sv
 rtl/common/ofi_ram_128x64.sv
 tb/macros/fakeram_256x128.v
