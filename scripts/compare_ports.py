@@ -35,7 +35,12 @@ def run_name(plusargs):
 
 
 def bits(value, width):
-    return value[1:] if value.startswith("b") else bin(int(value, 16))[2:].zfill(width)
+    """A traced value, b and binary where a bit is unknown, h and hex where all are known."""
+    if value.startswith("b"):
+        return value[1:]
+    if value.startswith("h"):
+        return bin(int(value[1:], 16))[2:].zfill(width)
+    raise CannotRun(f"unreadable traced value '{value}'")
 
 
 def show(value, width):
@@ -271,7 +276,7 @@ def dump_module(bench_top, dut, sampled):
             lines += [f"    if ({signal} !== {last}) begin",
                       f"      {last} = {signal};",
                       f'      {domain}_put({number}, $isunknown({last}) ? $sformatf("b%b", {last}) '
-                      f': $sformatf("%h", {last}));',
+                      f': $sformatf("h%h", {last}));',
                       "    end"]
         lines.append("  end")
     lines += ["", "  final begin"]
@@ -321,14 +326,13 @@ def block(part):
     return int(cycle), moment, text
 
 
-def refines(reference, working):
+def refines(reference, working, width):
     """An unknown bit of the reference matches any value, as an SRAM's read data after a cycle without a read,
     which a gated SRAM holds instead; every other bit, an unknown of the working tree's included, must be equal."""
     if reference == working:
         return True
-    if len(reference) != len(working):
-        return False
-    return all(one == other or one == "x" for one, other in zip(reference[1:], working[1:]))
+    pairs = zip(bits(reference, width), bits(working, width))
+    return all(one == other or one == "x" for one, other in pairs)
 
 
 def compare_domain(paths, widths, limit):
@@ -358,7 +362,7 @@ def compare_domain(paths, widths, limit):
         for number in touched - set(first):
             unknown = "b" + "x" * widths[int(number)]
             values = [current[side].get(number, unknown) for side in (0, 1)]
-            if not refines(values[0], values[1]):
+            if not refines(values[0], values[1], widths[int(number)]):
                 first[number] = (cycle, float(moment), values[0], values[1])
     return {int(number): found for number, found in first.items()}
 
