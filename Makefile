@@ -528,6 +528,8 @@ ci:
 # The partitions' drop is fed at the top's grid contacts, so their feed points
 # are written again from the top's layout first; a change to them is shown.
 SIGNOFF_FULL_JOBS ?= 12
+# a release run gives SIGNOFF_MODE="--release --record"
+SIGNOFF_MODE ?= --record
 signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top $(if $(ECO_PATCHES),final-eco)
 	@failed=0
 	$(MAKE) --no-print-directory sources
@@ -535,14 +537,14 @@ signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final
 	  || echo "NOTE the partitions' feed points differ from the committed ones; sign-off reads the new ones"
 	for level in $(LEVELS); do
 	  echo "== sign-off of $$level"
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$$level || failed=$$((failed + 1))
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_MODE) --out build/signoff/$$level || failed=$$((failed + 1))
 	done
 	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
 	$(MAKE) --no-print-directory cones-eco-negative || failed=$$((failed + 1))
 ifneq ($(ECO_PATCHES),)
 	echo "== sign-off of $(ECO)"
 	$(MAKE) --no-print-directory views-eco equivalence-eco || failed=$$((failed + 1))
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_FULL_JOBS) --record --out build/signoff/$(ECO) || failed=$$((failed + 1))
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_MODE) --out build/signoff/$(ECO) || failed=$$((failed + 1))
 	$(MAKE) --no-print-directory checks-eco || failed=$$((failed + 1))
 endif
 	test $$failed -eq 0
