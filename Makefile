@@ -480,6 +480,25 @@ compare-ports-negative:
 	  $(compare_ports) --reference . --reference-name "working tree" --working $(COMPARE)/patched \
 	  --working-name "patched copy" --out $(COMPARE)/negative
 
+# Power of each level by SRAM, clock tree, register clock pins, other
+# sequential and combinational cells, from the sign-off's workload power run,
+# and of the whole block. POWER_LEVELS can name fewer levels, a partition
+# ahead of the top.
+SIGNOFF_DIR ?= build/signoff
+POWER_LEVELS ?= $(LEVELS)
+POWER_OUT ?= build/power
+POWER_TIMER ?= openroad -no_splash -no_init -threads $(THREADS) -exit
+
+.PHONY: power-breakdown power-breakdown-negative
+power-breakdown:
+	@python3 scripts/power_breakdown.py --signoff-dir $(SIGNOFF_DIR) --levels $(POWER_LEVELS) \
+	  $(addprefix --liberty ,$(SS_LIBS)) --timer '$(POWER_TIMER)' --out $(POWER_OUT)
+
+power-breakdown-negative:
+	@python3 scripts/negative.py tests/cases/power_truncated.json --log $(POWER_OUT)/negative/power_truncated.log -- \
+	  python3 scripts/power_breakdown.py --signoff-dir tests/cases/power_truncated --levels ofi_slice \
+	  $(addprefix --liberty ,$(SS_LIBS)) --out $(POWER_OUT)/negative/power_truncated
+
 # the CI sequence: every step runs, and the last line counts them
 SIGNOFF_JOBS ?= 6
 SIGNOFF_EARLY_ofi_slice = build/ofi_slice/placed.def
