@@ -380,3 +380,33 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,430
      - E1-irq-status-eco.rst
+   * - P1
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,608
+     - P1-power-baseline.rst
+   * - P1
+     - stitch
+     - sign-off, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,598
+     - P1-power-baseline.rst
+   * - P1
+     - top
+     - sign-off, SIGNOFF PASS; frozen budgets missed on two ``cl_`` sides
+     - +35.7
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 1,423
+     - P1-power-baseline.rst
