@@ -207,6 +207,235 @@ enable on ``scan_en``. The scan ports stand in the RTL with their outputs tied
 low until the flow stitches the chains. The reset synchronisers are forced
 released while ``scan_en`` is high, so that shifting never clears a chain.
 
+Power
+-----
+
+Release 1.2 cuts the block's power on the bench workload from the 170.1 mW
+that run P1 measured at SS, with the specification's SRAM estimates, to at
+most 135 mW. Run P1 is release 1.1 folded into the sources and built through
+the unchanged flow; its breakdown is in ``runs/P1-power-baseline.rst``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at SS
+     - Slice
+     - Stitch
+     - Top, own cells
+     - Block
+   * - SRAMs, Liberty (clock pins 69.5)
+     - 15.4
+     - 12.6
+     - 0
+     - 74.2
+   * - SRAMs, fixed estimates
+     - 12.4
+     - 11.0
+     - 0
+     - 60.6
+   * - clock tree and clock nets
+     - 1.6
+     - 1.3
+     - 0.7
+     - 8.6
+   * - register clock pins
+     - 3.0
+     - 2.9
+     - 1.3
+     - 16.3
+   * - other sequential and combinational
+     - 2.5
+     - 0.3
+     - 0.2
+     - 10.5
+   * - total
+     - 34.9
+     - 28.2
+     - 2.2
+     - 170.2
+
+Leakage is 1.5 mW of the logic's 35.4 mW, two thirds of it in SLVT cells.
+
+The SRAMs' Liberty views charge 1.345 pJ on each clock edge, rising and
+falling, whatever ``ce_in`` holds, which is 2.397 mW a macro at 891 MHz and
+69.5 mW over the 29 macros. No SRAM clock was gated, and only the fit's
+registers stood behind clock gates.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through its own ``ofi_icg``, enabled by the
+macro's ``ce`` and opened by ``scan_en``. The macro is then clocked only in the
+cycles in which it is accessed, and its Liberty charge falls with its share of
+such cycles, which the bench workload gives (``make activity``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Count
+     - Cycles with ``ce_in`` high
+     - Saving
+   * - slice list banks (256x128)
+     - 16
+     - 20.4% to 20.9%
+     - 30.4 mW
+   * - slice edge costs (256x32)
+     - 4
+     - 28.4%
+     - 6.9 mW
+   * - slice seeds (256x34)
+     - 4
+     - 23.4% to 33.2%
+     - 6.7 mW
+   * - stitch bottom overlap (256x128)
+     - 4
+     - 0.2%
+     - 9.6 mW
+   * - stitch right overlap (128x64)
+     - 1
+     - 2.2%
+     - 2.3 mW
+   * - all
+     - 29
+     -
+     - 55.9 mW
+
+The saving of a macro is 2.397 mW times the share of cycles without an
+access. A gate's own clock pin costs 0.4 to 1.1 uW, closed or open, too little to
+show in the table.
+
+The gate follows ``ce`` alone and is not opened by reset, unlike the gates in
+front of registers. A macro has no reset to see, and every SRAM's ``ce`` is low
+while the core is in reset, so an open gate would only clock idle macros. In
+``shift`` mode ``scan_en`` opens the gate, as it opens every other gate, so
+that the gated clock toggles in every shift cycle whatever the enable's
+registers hold while they shift. The macros are not part of any chain, and
+their contents are not kept across a scan test.
+
+The gate's enable is the macro's ``ce``, which must also meet the gate's setup.
+The gate stands next to the macro's clock pin and is clocked from the nearest
+leaf of the register tree, as the macro was before, so the macro's clock comes
+one gate delay after its registers' clock. The enables of the edge-cost and
+seed macros come from the ``dl_`` inputs in the same cycle; their slack is
+given in the run records.
+
+The simulation models return X after an edge without ``ce``. A gated macro
+gets no such edge and holds its last read data, so the bench no longer sees a
+stray use of read data as X. The RTL still never uses read data from a cycle
+without a read.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every register group that loads in under half of its clock's cycles on the
+bench workload stands behind an ``ofi_icg``, with three exceptions given below.
+A group is one RTL register of one instance. Its load share is measured as
+the share of clock edges, out of reset, at which any of its bits takes a new
+value (``make activity``), which is the least that a gate's enable must cover.
+
+Registers that load under the same condition share one gate, and the gate's
+enable is exactly the condition under which the register loads, so that each
+unit's ports are unchanged in every cycle. The gate is held open during reset,
+so a gated register with a reset still sees it, and ``scan_en`` opens it in
+``shift`` mode so that every chain shifts on every clock edge.
+
+In run P1 a flip-flop's clock pin drew 0.68 uW on average and its share of the
+leaf nets 0.19 uW, 0.87 uW in all. A gate draws 0.4 uW while closed and about
+1.1 uW while open, and saves its registers' 0.87 uW each in the cycles in which
+it is closed. With a load share of one half, three flip-flops save 1.3 uW
+against the gate's 1.1 uW, so a gate pays for itself from three flip-flops and
+smaller groups are left ungated.
+
+The exceptions are:
+
+* groups of one or two flip-flops;
+* the synchronisers of the clock-domain crossings and of the resets, which
+  must sample every edge;
+* groups whose load condition is itself the end of a long path and would
+  leave the gate's enable no time in the cycle; each such group is listed
+  in the run record of the release run with its enable's slack.
+
+In run P1, 18,092 of the block's 24,072 flip-flops were in groups of three or
+more that load in under half of the cycles and stood behind no gate: 1,589 in
+the top, 3,231 in each slice and 3,579 in the stitch. At 0.87 uW each they drew
+15.7 mW, and gates that stand open in a fifth of the cycles save about 12.6 mW
+of it (12.8 mW with the stitch's own 1.02 uW a flip-flop). ``scripts/gating_share.py`` reports, per unit
+and level, the share of flip-flops behind a gate in a netlist (``make
+gating``).
+
+Top level, Vt and size
+~~~~~~~~~~~~~~~~~~~~~~
+
+Layout added 5,178 cells to the top's 5,695 in run P1, taps and end caps
+aside, against a goal of at most 3,600. Three causes account for most of them.
+
+* The four ``dl_`` links took 2,243 buffers from design and setup repair,
+  about 17 a bit. Each bit leaves one dispatch register and reaches four slice
+  pins, the lower two across the upper slices on M7. The links get a repeater
+  plan of their own, sized from M7's resistance and capacitance, the four
+  sinks and the link budget, placed by the flow by query and kept out of the
+  repairs.
+* The dispatch's stream inputs took 515 hold buffers at the clock tree stage,
+  yet sign-off read their hold at +25.6 ps and more after routing. They are
+  mended at their cause, the ingress registers' clock arrival against the
+  flow's timer, and a hold recovery step on the routed database takes out
+  the buffers that the 20 ps layout margin does not need.
+* The scan links took about 280 hold buffers, because neighbouring
+  flip-flops of a chain sat on different clock leaves. The chains are ordered
+  by clock leaf after the clock tree.
+
+After routing, a recovery stage on every level swaps cells to a higher
+threshold voltage and a smaller size wherever setup keeps its guard band, and
+hold its layout margin. Leakage was 1.5 mW in run P1, so this stage saves
+little power, but it keeps every level's SLVT share at or below release 1.1's
+(11.7% slice, 1.9% stitch, 4.7% top).
+
+The ``cl_`` links, which the top's layout did not bound, went over their
+frozen budget on two sides in run P1 (``u_slice3/cl_data[24]`` by 52.6 ps).
+The top's layout constraints bound them as they bound the ``dl_`` links, at
+the budget less the 60 ps that the collection register's clock may stand
+from a slice's mean arrival.
+
+Goals
+~~~~~
+
+The goals below stand in the sign-off configurations as ``[[goal]] figure =
+"power_mw"``. Each partition's is its P1 power less the savings above, with
+about 15% to spare for the gates' enable logic and for hold buffers at the
+later SRAM clocks. The top's is the release target, against an expected 102 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - P1
+     - SRAM gates
+     - Register gates
+     - Expected
+     - Goal
+   * - slice
+     - 34.9 mW
+     - 11.0 mW
+     - 2.2 mW
+     - 21.7 mW
+     - 25 mW
+   * - stitch
+     - 28.2 mW
+     - 11.9 mW
+     - 2.9 mW
+     - 13.4 mW
+     - 16 mW
+   * - top, with the partitions
+     - 170.2 mW
+     - 55.9 mW
+     - 12.8 mW
+     - 101.5 mW
+     - 135 mW
+
 Timing budgets
 --------------
 

@@ -218,3 +218,8 @@ reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan 
 
 [power]
 workload = "test=workload"
+
+# the slice's P1 power less its SRAM and register gates' savings, with about 15% to spare (doc/plan.rst, Power)
+[[goal]]
+figure = "power_mw"
+max = 25

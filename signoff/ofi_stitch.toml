@@ -215,6 +215,11 @@ reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan 
 [power]
 workload = "test=workload"
 
+# the stitch's P1 power less its SRAM and register gates' savings, with about 15% to spare (doc/plan.rst, Power)
+[[goal]]
+figure = "power_mw"
+max = 16
+
 [[allow]]
 what = "unread_input"
 names = ["sx_tile[11]", "sx_tile[16]"]

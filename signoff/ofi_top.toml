@@ -109,6 +109,11 @@ reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan 
 [power]
 workload = "test=workload"
 
+# the block on the bench workload with the specification's SRAM estimates, release 1.2's target (doc/plan.rst, Power)
+[[goal]]
+figure = "power_mw"
+max = 135
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
