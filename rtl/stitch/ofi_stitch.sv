@@ -34,6 +34,7 @@ module ofi_stitch (
   ofi_stitch_input u_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .sx_data    (sx_data),
     .sx_valid   (sx_valid),
     .sx_last    (sx_last),
@@ -128,6 +129,7 @@ module ofi_stitch (
   ofi_stitch_rows u_rows (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .final_valid (final_valid),
     .final_take  (final_take),
     .final_data  (final_data),
@@ -154,6 +156,7 @@ module ofi_stitch (
   ofi_stitch_upsample u_upsample (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .copy_pair  (copy_pair),
     .pair_done  (pair_done),
     .previous_row   (previous_row),
@@ -173,6 +176,7 @@ module ofi_stitch (
   ofi_stitch_pack u_pack (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_sums     (beat_sums),

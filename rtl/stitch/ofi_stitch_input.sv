@@ -1,6 +1,7 @@
 module ofi_stitch_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] sx_data,
   input  logic        sx_valid,
@@ -26,6 +27,9 @@ module ofi_stitch_input (
   logic [55:0] skid_word;
   logic        skid_next;
   logic [55:0] in_word;
+  logic        skid_clk;
+  logic        node_x_clk;
+  logic        node_y_clk;
 
   assign in_word = {sx_last, sx_tile, sx_data};
   assign accept = sx_valid & ready;
@@ -63,26 +67,55 @@ module ofi_stitch_input (
         main_word <= in_word;
       end
     end
-    if (!main_free && accept) begin
-      skid_word <= in_word;
-    end
+  end
+
+  // the skid entry has no reset, so its gate stays shut in reset
+  ofi_icg u_gate_skid (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (!main_free && accept),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= in_word;
   end
 
   // position of the waiting node, back to 0 after the last
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_node_x (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (node_take),
+    .test_en (scan_en),
+    .gclk    (node_x_clk)
+  );
+
+  ofi_icg u_gate_node_y (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (node_take && (node_last || node_x == 5'd31)),
+    .test_en (scan_en),
+    .gclk    (node_y_clk)
+  );
+
+  always_ff @(posedge node_x_clk) begin
     if (!rst_n) begin
       node_x <= 5'd0;
+    end else if (node_last) begin
+      node_x <= 5'd0;
+    end else begin
+      node_x <= node_x + 5'd1;
+    end
+  end
+
+  always_ff @(posedge node_y_clk) begin
+    if (!rst_n) begin
       node_y <= 5'd0;
-    end else if (node_take) begin
-      if (node_last) begin
-        node_x <= 5'd0;
-        node_y <= 5'd0;
-      end else begin
-        node_x <= node_x + 5'd1;
-        if (node_x == 5'd31) begin
-          node_y <= node_y + 5'd1;
-        end
-      end
+    end else if (node_last) begin
+      node_y <= 5'd0;
+    end else begin
+      node_y <= node_y + 5'd1;
     end
   end
 

@@ -53,6 +53,13 @@ module ofi_stitch_overlap (
   logic         left_capture_word;
   logic         left_pending;
   logic         left_pending_word;
+  logic         left_hold_clk;
+  logic         left_addr_clk;
+  logic         left_wdata_clk;
+  logic         left_low_clk;
+  logic         left_high_clk;
+  logic [63:0]  left_low;
+  logic [63:0]  left_high;
 
   assign left_read = node_take & ~first_col & (node_x[4:1] == 4'd0);
   assign left_write = node_take & ~last_col & (node_x[4:2] == 3'd7) & node_x[0];
@@ -74,27 +81,78 @@ module ofi_stitch_overlap (
   end
 
   always_ff @(posedge clk) begin
-    if (node_take && node_x[4:2] == 3'd7 && !node_x[0]) begin
-      left_hold <= node_data;
-    end
-    if (left_read) begin
-      left_we <= 1'b0;
-      left_addr <= {~left_half, node_y, node_x[0]};
-    end else if (left_write) begin
-      left_we <= 1'b1;
-      left_addr <= {left_half, node_y, node_x[1]};
-      left_wdata <= {node_data, left_hold};
-    end
     left_pending_word <= node_x[0];
     left_capture_word <= left_pending_word;
-    if (left_capture) begin
-      if (left_capture_word) begin
-        left_side[127:64] <= left_rdata;
-      end else begin
-        left_side[63:0] <= left_rdata;
-      end
+  end
+
+  // none of these registers has a reset, and reset does not open their gates
+  ofi_icg u_gate_left_hold (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (node_take && node_x[4:2] == 3'd7 && !node_x[0]),
+    .test_en (scan_en),
+    .gclk    (left_hold_clk)
+  );
+
+  ofi_icg u_gate_left_addr (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (left_read || left_write),
+    .test_en (scan_en),
+    .gclk    (left_addr_clk)
+  );
+
+  // a read and a write are never in the same cycle
+  ofi_icg u_gate_left_wdata (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (left_write),
+    .test_en (scan_en),
+    .gclk    (left_wdata_clk)
+  );
+
+  ofi_icg u_gate_left_low (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (left_capture && !left_capture_word),
+    .test_en (scan_en),
+    .gclk    (left_low_clk)
+  );
+
+  ofi_icg u_gate_left_high (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (left_capture && left_capture_word),
+    .test_en (scan_en),
+    .gclk    (left_high_clk)
+  );
+
+  always_ff @(posedge left_hold_clk) begin
+    left_hold <= node_data;
+  end
+
+  always_ff @(posedge left_addr_clk) begin
+    left_we <= !left_read;
+    if (left_read) begin
+      left_addr <= {~left_half, node_y, node_x[0]};
+    end else begin
+      left_addr <= {left_half, node_y, node_x[1]};
     end
   end
+
+  always_ff @(posedge left_wdata_clk) begin
+    left_wdata <= {node_data, left_hold};
+  end
+
+  always_ff @(posedge left_low_clk) begin
+    left_low <= left_rdata;
+  end
+
+  always_ff @(posedge left_high_clk) begin
+    left_high <= left_rdata;
+  end
+
+  assign left_side = {left_high, left_low};
 
   ofi_ram_128x64 u_left (
     .clk     (clk),
@@ -120,6 +178,9 @@ module ofi_stitch_overlap (
   logic         top_capture;
   logic [1:0]   top_capture_bank;
   logic         top_capture_slot;
+  logic [3:0]   top_addr_clk;
+  logic [3:0]   top_wdata_clk;
+  logic [1:0]   top_side_clk;
 
   assign top_read = node_take & ~first_row & (node_y[4:2] == 3'd0) & (node_x[1:0] == 2'd0);
   // word 7 still holds the row above for the next tile of this row, which has yet to read it
@@ -143,29 +204,70 @@ module ofi_stitch_overlap (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (top_read && node_y[1:0] == 2'(bank)) begin
-        top_addr[bank] <= node_word;
-      end else if (top_write && blend_y[1:0] == 2'(bank)) begin
-        top_addr[bank] <= blend_word;
-      end
-    end
-    for (int bank = 0; bank < 4; bank++) begin
       top_we[bank] <= top_write & (blend_y[1:0] == 2'(bank));
-    end
-    for (int slot = 0; slot < 4; slot++) begin
-      if (blend_take && blend_y[4:2] == 3'd7 && blend_x[1:0] == 2'(slot)) begin
-        top_wdata[32 * slot +: 32] <= blend_data;
-      end
     end
     top_pending_bank <= node_y[1:0];
     top_pending_slot <= node_x[2];
     top_capture_bank <= top_pending_bank;
     top_capture_slot <= top_pending_slot;
-    for (int slot = 0; slot < 2; slot++) begin
-      if (top_capture && top_capture_slot == 1'(slot)) begin
-        top_side[128 * slot +: 128] <= top_rdata[top_capture_bank];
-      end
+  end
+
+  // address, write data and capture gates, none opened in reset
+  for (genvar bank = 0; bank < 4; bank++) begin : g_top_addr
+    logic       bank_read;
+    logic [7:0] addr_q;
+
+    assign bank_read = top_read && node_y[1:0] == 2'(bank);
+
+    ofi_icg u_gate_top_addr (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .en      (bank_read || (top_write && blend_y[1:0] == 2'(bank))),
+      .test_en (scan_en),
+      .gclk    (top_addr_clk[bank])
+    );
+
+    always_ff @(posedge top_addr_clk[bank]) begin
+      addr_q <= bank_read ? node_word : blend_word;
     end
+
+    assign top_addr[bank] = addr_q;
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_top_wdata
+    logic [31:0] data_q;
+
+    ofi_icg u_gate_top_wdata (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .en      (blend_take && blend_y[4:2] == 3'd7 && blend_x[1:0] == 2'(slot)),
+      .test_en (scan_en),
+      .gclk    (top_wdata_clk[slot])
+    );
+
+    always_ff @(posedge top_wdata_clk[slot]) begin
+      data_q <= blend_data;
+    end
+
+    assign top_wdata[32 * slot +: 32] = data_q;
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_top_side
+    logic [127:0] side_q;
+
+    ofi_icg u_gate_top_side (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .en      (top_capture && top_capture_slot == 1'(slot)),
+      .test_en (scan_en),
+      .gclk    (top_side_clk[slot])
+    );
+
+    always_ff @(posedge top_side_clk[slot]) begin
+      side_q <= top_rdata[top_capture_bank];
+    end
+
+    assign top_side[128 * slot +: 128] = side_q;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_top

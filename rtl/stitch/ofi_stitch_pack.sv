@@ -1,6 +1,7 @@
 module ofi_stitch_pack (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -52,6 +53,7 @@ module ofi_stitch_pack (
   logic         skid_next;
   logic [130:0] skid_word;
   logic [130:0] in_word;
+  logic         skid_clk;
 
   assign in_word = {beat_final, beat_last, beat_user, pixels};
   assign accept = beat_valid & ready;
@@ -90,9 +92,19 @@ module ofi_stitch_pack (
         {out_final, fo_last, fo_user, fo_data} <= in_word;
       end
     end
-    if (!out_free && accept) begin
-      skid_word <= in_word;
-    end
+  end
+
+  // the skid entry has no reset, so its gate stays shut in reset
+  ofi_icg u_gate_skid (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .en      (!out_free && accept),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= in_word;
   end
 
   assign beat_ready = ready;

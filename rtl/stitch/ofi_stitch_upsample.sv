@@ -1,6 +1,7 @@
 module ofi_stitch_upsample (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // node rows
   input  logic          copy_pair,
@@ -33,6 +34,7 @@ module ofi_stitch_upsample (
   logic       use_cur;
   logic       data_ready;
   logic       issue;
+  logic       beat_clk;
 
   assign width = previous_place[10:5];
   assign height = previous_place[16:11];
@@ -55,21 +57,32 @@ module ofi_stitch_upsample (
     if (!rst_n) begin
       active <= 1'b0;
       odd <= 1'b0;
-      beat <= 4'd0;
     end else if (copy_pair) begin
       active <= 1'b1;
       odd <= 1'b0;
-      beat <= 4'd0;
-    end else if (issue) begin
-      if (beat == last_beat) begin
-        beat <= 4'd0;
-        odd <= 1'b1;
-        if (odd) begin
-          active <= 1'b0;
-        end
-      end else begin
-        beat <= beat + 4'd1;
+    end else if (issue && beat == last_beat) begin
+      odd <= 1'b1;
+      if (odd) begin
+        active <= 1'b0;
       end
+    end
+  end
+
+  ofi_icg u_gate_beat (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (copy_pair || issue),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      beat <= 4'd0;
+    end else if (copy_pair || beat == last_beat) begin
+      beat <= 4'd0;
+    end else begin
+      beat <= beat + 4'd1;
     end
   end
 

@@ -1,6 +1,7 @@
 module ofi_collect (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] cl_data,
   input  logic [3:0]   cl_valid,
@@ -35,6 +36,7 @@ module ofi_collect (
     ) u_link (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (cl_valid[s]),
       .in_ready  (cl_ready[s]),
       .in_data   ({cl_last[s], cl_data[32*s +: 32]}),
@@ -48,6 +50,7 @@ module ofi_collect (
     ) u_place (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (place_push[s]),
       .push_data (place_data),
       .pop       (link_ready[s] && link_valid[s] && link_data[33*s+32]),
@@ -76,6 +79,7 @@ module ofi_collect (
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (pick_valid),
     .in_ready  (out_ready),
     .in_data   ({place_head[23*turn +: 23], pick}),

@@ -127,6 +127,7 @@ module ofi_top (
   ofi_apb_regs u_apb_regs (
     .pclk        (pclk),
     .rst_n       (apb_rst_n),
+    .scan_en     (scan_en),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -159,7 +160,8 @@ module ofi_top (
     .c_rst_n      (core_rst_n),
     .c_apb_reset  (apb_reset_c),
     .c_values     (cfg_values_c),
-    .c_valid      (cfg_valid_c)
+    .c_valid      (cfg_valid_c),
+    .scan_en      (scan_en)
   );
 
   ofi_read_cross u_read_cross (
@@ -173,7 +175,8 @@ module ofi_top (
     .clk          (clk),
     .c_rst_n      (core_rst_n),
     .c_apb_reset  (apb_reset_c),
-    .c_counters   (counters_c)
+    .c_counters   (counters_c),
+    .scan_en      (scan_en)
   );
 
   ofi_event_cross u_event_cross (
@@ -184,7 +187,8 @@ module ofi_top (
     .pclk         (pclk),
     .p_rst_n      (apb_rst_n),
     .p_core_reset (core_reset_p),
-    .p_events     (events_p)
+    .p_events     (events_p),
+    .scan_en      (scan_en)
   );
 
   // core counters and events
@@ -206,6 +210,7 @@ module ofi_top (
   ofi_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid_c),
     .cfg_thresh     (cfg_values_c[54:23]),
     .cfg_width      (cfg_values_c[22:17]),
@@ -321,6 +326,7 @@ module ofi_top (
   ofi_collect u_collect (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .cl_data    (cl_data),
     .cl_valid   (cl_valid),
     .cl_last    (cl_last),
@@ -362,6 +368,7 @@ module ofi_top (
   ) u_egress (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (fo_valid),
     .in_ready  (fo_ready),
     .in_data   ({fo_user, fo_last, fo_data}),

@@ -1,7 +1,7 @@
-tb/cells/ICGx2_ASAP7_75t_R.v
 rtl/common/ofi_icg.sv
 rtl/common/ofi_ram_256x128.sv
 rtl/common/ofi_ram_128x64.sv
+tb/cells/ICGx2_ASAP7_75t_R.v
 tb/macros/fakeram_256x128.v
 tb/macros/fakeram7_128x64.v
 rtl/stitch/ofi_stitch_mix.sv

@@ -100,8 +100,9 @@ module tb_stitch;
     $readmemh({folder, "/flow.hex"}, flow, 0, beat_count - 1);
     $display("stitch bench: %0d nodes, %0d beats, %0d frames, gap %0d%%, stall %0d%%",
              node_count, beat_count, frame_count, input_gap, output_stall);
+    // reset changes on falling edges, which keeps it out of a race with the design's gated clocks
     repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk) rst_n <= 1'b1;
   end
 
   // results in, with random gaps
@@ -182,7 +183,7 @@ module tb_stitch;
     wait (reset_beat >= 0 && frame_count > 1);
     wait (received >= reset_beat);
     @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk) rst_n <= 1'b0;
     repeat (8) @(posedge clk);
     frame = 0;
     while (frame < frame_count - 1 && frame_starts[frame + 1][31:0] <= received) begin
@@ -197,7 +198,7 @@ module tb_stitch;
     final_taken = 1'b0;
     resets = 1;
     $display("reset after beat %0d, resuming at frame %0d", reset_beat, frame + 1);
-    rst_n <= 1'b1;
+    @(negedge clk) rst_n <= 1'b1;
   end
 
   initial begin
