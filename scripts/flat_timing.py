@@ -55,6 +55,7 @@ def main():
                     "TIMING_MEMORY_SDCS": " ".join(arguments.memory_sdc),
                     "TIMING_INSTANCES": " ".join(instance for instance, _ in instances),
                     "TIMING_DISPATCH": arguments.dispatch if mode == "func" else "",
+                    "TIMING_UNANNOTATED": str(arguments.out / f"{name}.unannotated.txt"),
                 }
                 result = timing.run(arguments.timer, settings, arguments.out / f"{name}.rpt", arguments.out / f"{name}.log")
             except (timing.CannotRun, OSError) as error:

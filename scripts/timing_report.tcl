@@ -117,6 +117,14 @@ with_output_to_variable annotation { report_parasitic_annotation }
 line [string trim $annotation]
 line ""
 
+# drivers without parasitics, one a line, for the run records
+if {[info exists ::env(TIMING_UNANNOTATED)]} {
+  with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+  set channel [open $::env(TIMING_UNANNOTATED) w]
+  puts $channel [string trim $unannotated]
+  close $channel
+}
+
 # worst path per group
 foreach group [sta::path_group_names] {
   set setup [slack_of [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1]]
