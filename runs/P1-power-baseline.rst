@@ -192,6 +192,39 @@ the stitch's two row buffers (1,024 flip-flops each, 18.7% and 0.75%), the
 slices' drain rings (256 each, 1.2% to 1.7%) and the dispatch's link register
 (128, 5.2%).
 
+Drivers without parasitics
+--------------------------
+
+Flat timing reported 283 drivers without parasitics, the same in every mode
+and corner. Listed by the flat timing script (``flat_*.unannotated.txt``),
+every one of them is an output that drives no load, so its net has no wire and
+the SPEF no entry for it. They cost no timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs
+     - Cells
+   * - slice, each copy
+     - 50
+     - 35 full adders whose inverted carry (``CON``) is unused, 8 inverters
+       from synthesis and 7 from setup repair (``rebuffer*``) that drive
+       nothing
+   * - stitch
+     - 42
+     - 34 inverters from setup repair and 7 from synthesis that drive
+       nothing, one full adder's ``CON``
+   * - top
+     - 41
+     - 29 buffers from setup repair that drive nothing, 12 full adders'
+       ``CON``
+
+The full adders are whole cells of which synthesis uses the sum alone, and
+stay. The 130 buffers and inverters are dead cells, whose loads the repairs
+moved to other drivers without removing them. Release 1.2's recovery stage
+after routing removes buffers and inverters that drive nothing.
+
 What follows
 ------------
 
