@@ -1,6 +1,7 @@
 module ofi_drain (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   // list banks, four results a word at node 4q
   input  logic [3:0]   banks_busy,
@@ -35,6 +36,7 @@ module ofi_drain (
   logic         pop;
   logic         word_done;
   logic         done;
+  logic         data_clk;
 
   // one word a fetch, in a cycle the sweep leaves its bank alone
   assign node = {words_read[7:0], 2'd0};
@@ -101,11 +103,32 @@ module ofi_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      ring_data[write_slot] <= bank_rdata[128*wait_bank +: 128];
-      ring_last[write_slot] <= wait_last;
+  // the gates are also open in reset, so registers keep their load condition
+  for (genvar slot = 0; slot < 2; slot++) begin : g_ring
+    logic         load;
+    logic         slot_clk;
+    logic [127:0] data_q;
+    logic         last_q;
+
+    assign load = push && write_slot == 1'(slot);
+
+    ofi_icg u_gate_slot (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (load) begin
+        data_q <= bank_rdata[128*wait_bank +: 128];
+        last_q <= wait_last;
+      end
     end
+
+    assign ring_data[slot] = data_q;
+    assign ring_last[slot] = last_q;
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +144,15 @@ module ofi_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_data (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (pop),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (pop) begin
       cl_data <= ring_data[read_slot][32*piece +: 32];
     end

@@ -26,6 +26,9 @@ module ofi_fit (
   logic [2:0]  in_flight;
   logic [4:0]  slot_valid;
   logic [9:0]  node_taken;
+  logic        flight_clk;
+  logic        slot_clk;
+  logic        pos_clk;
 
   logic [83:0]  list_rest;
   logic [95:0]  list_entries;
@@ -75,7 +78,16 @@ module ofi_fit (
   assign accept = node_valid & node_ready;
   assign deliver = res_valid & res_ready;
 
-  always_ff @(posedge clk) begin
+  // the gates are also open in reset, so registers keep their load condition
+  ofi_icg u_gate_flight (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (accept != deliver),
+    .test_en (scan_en),
+    .gclk    (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else if (accept && !deliver) begin
@@ -86,11 +98,25 @@ module ofi_fit (
   end
 
   // node of each slot in flight
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_slot (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (phase == 3'd6),
+    .test_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else if (phase == 3'd6) begin
       slot_valid <= {slot_valid[3:0], accept};
+    end
+  end
+
+  always_ff @(posedge slot_clk) begin
+    if (phase == 3'd6) begin
+      node_taken <= node_index;
     end
   end
 
@@ -113,9 +139,17 @@ module ofi_fit (
     seed_addr <= entry_next[7:0];
     read_exp <= entry_next[10:8];
     data_exp <= read_exp;
-    if (phase == 3'd6) begin
-      node_taken <= node_index;
-    end
+  end
+
+  ofi_icg u_gate_pos (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (phase == 3'd0),
+    .test_en (scan_en),
+    .gclk    (pos_clk)
+  );
+
+  always_ff @(posedge pos_clk) begin
     if (phase == 3'd0) begin
       node_pos <= node_taken;
     end

@@ -24,31 +24,78 @@ module ofi_fit_queue (
   logic [2:0]       count;
   logic [DEPTH-1:0] index_clk;
   logic [DEPTH-1:0] result_clk;
+  logic             take_clk;
+  logic             push_clk;
+  logic             pop_clk;
+  logic             count_clk;
   logic [9:0]       index [DEPTH];
   logic [33:0]      result [DEPTH];
 
   // a node has its place from acceptance, its result comes in order later
-  always_ff @(posedge clk) begin
+  // the gates are also open in reset, so registers keep their load condition
+  ofi_icg u_gate_take (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
     if (!rst_n) begin
       take_at <= DEPTH'(1);
+    end else if (take) begin
+      take_at <= {take_at[DEPTH-2:0], take_at[DEPTH-1]};
+    end
+  end
+
+  ofi_icg u_gate_push (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (push),
+    .test_en (scan_en),
+    .gclk    (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    if (!rst_n) begin
       push_at <= DEPTH'(1);
+    end else if (push) begin
+      push_at <= {push_at[DEPTH-2:0], push_at[DEPTH-1]};
+    end
+  end
+
+  ofi_icg u_gate_pop (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (pop),
+    .test_en (scan_en),
+    .gclk    (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    if (!rst_n) begin
       pop_at <= DEPTH'(1);
+    end else if (pop) begin
+      pop_at <= {pop_at[DEPTH-2:0], pop_at[DEPTH-1]};
+    end
+  end
+
+  ofi_icg u_gate_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (push != pop),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
       count <= '0;
-    end else begin
-      if (take) begin
-        take_at <= {take_at[DEPTH-2:0], take_at[DEPTH-1]};
-      end
-      if (push) begin
-        push_at <= {push_at[DEPTH-2:0], push_at[DEPTH-1]};
-      end
-      if (pop) begin
-        pop_at <= {pop_at[DEPTH-2:0], pop_at[DEPTH-1]};
-      end
-      if (push && !pop) begin
-        count <= count + 3'd1;
-      end else if (!push && pop) begin
-        count <= count - 3'd1;
-      end
+    end else if (push && !pop) begin
+      count <= count + 3'd1;
+    end else if (!push && pop) begin
+      count <= count - 3'd1;
     end
   end
 

@@ -49,8 +49,12 @@ module ofi_lanes #(
   logic         result_fallback;
   logic         store_valid;
   logic [9:0]   store_index;
-  logic [127:0] store_data;
+  logic [31:0]  store_data [4];
   logic         store;
+  logic         node_clk;
+  logic         wait_clk;
+  logic         count_clk;
+  logic         index_clk;
 
   logic [FIT_LANES-1:0]    node_valid;
   logic [FIT_LANES-1:0]    node_ready;
@@ -83,7 +87,7 @@ module ofi_lanes #(
     end
   end
 
-  assign bank_wdata = store_data;
+  assign bank_wdata = {store_data[3], store_data[2], store_data[1], store_data[0]};
 
   // each lane has its own holding register, because the lanes may take
   // nodes in the same cycle
@@ -98,23 +102,47 @@ module ofi_lanes #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_node <= '0;
       fetch_wait <= 1'b0;
       fetch_lane <= 1'b0;
     end else if (start) begin
-      fetch_node <= '0;
       fetch_wait <= 1'b0;
       fetch_lane <= 1'b0;
     end else begin
       fetch_wait <= fetch;
       if (fetch) begin
-        fetch_node <= fetch_node + 11'd1;
         fetch_lane <= FIT_LANES == 2 ? !fetch_lane : 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gates are also open in reset, so registers keep their load condition
+  ofi_icg u_gate_node (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start || fetch),
+    .test_en (scan_en),
+    .gclk    (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    if (!rst_n) begin
+      fetch_node <= '0;
+    end else if (start) begin
+      fetch_node <= '0;
+    end else if (fetch) begin
+      fetch_node <= fetch_node + 11'd1;
+    end
+  end
+
+  ofi_icg u_gate_wait (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (fetch),
+    .test_en (scan_en),
+    .gclk    (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
     if (fetch) begin
       wait_bank <= fetch_bank;
       wait_raster <= fetch_raster;
@@ -125,6 +153,7 @@ module ofi_lanes #(
   // fit lanes, nodes alternating between them
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_lane
     logic fill;
+    logic held_clk;
 
     assign fill = fetch_wait && wait_lane == 1'(lane);
 
@@ -140,7 +169,15 @@ module ofi_lanes #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    ofi_icg u_gate_held (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (fill),
+      .test_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
       if (fill) begin
         held_list[128*lane +: 128] <= bank_rdata[128*wait_bank +: 128];
         held_index[10*lane +: 10] <= wait_raster;
@@ -191,7 +228,6 @@ module ofi_lanes #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_count <= '0;
       result_lane <= 1'b0;
       store_valid <= 1'b0;
       st_zero_node <= 1'b0;
@@ -202,12 +238,10 @@ module ofi_lanes #(
       st_fallback_node <= result_take && result_fallback;
       done <= store && result_count == 11'd1024;
       if (start) begin
-        result_count <= '0;
         result_lane <= 1'b0;
         store_valid <= 1'b0;
       end else begin
         if (result_take) begin
-          result_count <= result_count + 11'd1;
           result_lane <= FIT_LANES == 2 ? !result_lane : 1'b0;
           store_valid <= result_index[1:0] == 2'd0;
         end else if (store) begin
@@ -217,17 +251,62 @@ module ofi_lanes #(
     end
   end
 
+  ofi_icg u_gate_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start || result_take),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      result_count <= '0;
+    end else if (start) begin
+      result_count <= '0;
+    end else if (result_take) begin
+      result_count <= result_count + 11'd1;
+    end
+  end
+
   // four results to a word, node 4q+k in bits 32k+31:32k, written over the
   // list of node 4q once the last of them (node 4q) is out
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_index (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (result_take),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (result_take) begin
       store_index <= result_index;
-      for (int slot = 0; slot < 4; slot++) begin
-        if (result_index[1:0] == 2'(slot)) begin
-          store_data[32*slot +: 32] <= result_data;
-        end
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_store
+    logic        load;
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    assign load = result_take && result_index[1:0] == 2'(slot);
+
+    ofi_icg u_gate_word (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (load) begin
+        word_q <= result_data;
       end
     end
+
+    assign store_data[slot] = word_q;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module ofi_load (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [127:0] dl_data,
   input  logic         dl_valid,
   input  logic [1:0]   dl_kind,
@@ -50,6 +51,8 @@ module ofi_load (
   logic        after_reset;
   logic [31:0] thresh_sample;
   logic        first_beat;
+  logic        beat_clk;
+  logic        thresh_clk;
 
   assign edge_beat = dl_valid && dl_kind == 2'd0;
   assign seed_beat = dl_valid && dl_kind == 2'd1;
@@ -65,12 +68,27 @@ module ofi_load (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= '0;
-      beat <= '0;
     end else if (edge_beat) begin
       staged_valid <= 3'b111;
-      beat <= beat + 6'd1;
     end else begin
       staged_valid <= staged_valid >> 1;
+    end
+  end
+
+  // the gates are also open in reset, so registers keep their load condition
+  ofi_icg u_gate_beat (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (edge_beat),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (edge_beat) begin
+      beat <= beat + 6'd1;
     end
   end
 
@@ -106,12 +124,24 @@ module ofi_load (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_beat <= 1'b0;
-      tile_thresh <= '0;
     end else begin
       first_beat <= edge_beat && beat == 6'd0;
-      if (first_beat) begin
-        tile_thresh <= thresh_sample;
-      end
+    end
+  end
+
+  ofi_icg u_gate_thresh (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (first_beat),
+    .test_en (scan_en),
+    .gclk    (thresh_clk)
+  );
+
+  always_ff @(posedge thresh_clk) begin
+    if (!rst_n) begin
+      tile_thresh <= '0;
+    end else if (first_beat) begin
+      tile_thresh <= thresh_sample;
     end
   end
 

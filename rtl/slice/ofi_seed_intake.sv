@@ -1,6 +1,7 @@
 module ofi_seed_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   // seeds of the tile as the load writes them
   input  logic [8:0]   seed_count,
@@ -46,6 +47,10 @@ module ofi_seed_intake (
   logic        head_here;
   logic        head_next;
   logic        head_stale;
+  logic        gather_write;
+  logic        node_clk;
+  logic        count_clk;
+  logic        list_clk;
 
   // fetch from the memory, or from the write port when the reader has caught up
   always_comb begin
@@ -127,16 +132,14 @@ module ofi_seed_intake (
   assign move = complete && (!list_valid || list_take);
   assign pop = (move && head_next) || (!complete && (head_here || head_stale));
 
+  assign gather_write = head_here && gather_count != 4'd8;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      node <= '0;
-      gather_count <= '0;
       list_valid <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-      node <= '0;
-      gather_count <= '0;
       list_valid <= 1'b0;
     end else begin
       if (list_take) begin
@@ -144,26 +147,91 @@ module ofi_seed_intake (
       end
       if (move) begin
         list_valid <= 1'b1;
-        node <= node + 11'd1;
-        gather_count <= {3'b0, head_next};
         if (node == 11'd1023) begin
           active <= 1'b0;
         end
-      end else if (head_here && gather_count != 4'd8) begin
-        gather_count <= gather_count + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gates are also open in reset, so registers keep their load condition
+  ofi_icg u_gate_node (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start || move),
+    .test_en (scan_en),
+    .gclk    (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    if (!rst_n) begin
+      node <= '0;
+    end else if (start) begin
+      node <= '0;
+    end else if (move) begin
+      node <= node + 11'd1;
+    end
+  end
+
+  ofi_icg u_gate_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start || move || gather_write),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      gather_count <= '0;
+    end else if (start) begin
+      gather_count <= '0;
+    end else if (move) begin
+      gather_count <= {3'b0, head_next};
+    end else if (gather_write) begin
+      gather_count <= gather_count + 4'd1;
+    end
+  end
+
+  ofi_icg u_gate_list (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (move),
+    .test_en (scan_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (move) begin
       for (int k = 0; k < 8; k++) begin
         list_seeds[16*k +: 16] <= 4'(k) < gather_count ? {8'h00, gather[k]} : 16'hffff;
       end
-      gather[0] <= head_index;
-    end else if (head_here && gather_count != 4'd8) begin
-      gather[gather_count[2:0]] <= head_index;
     end
+  end
+
+  // slot 0 also takes the head with a move
+  for (genvar k = 0; k < 8; k++) begin : g_gather
+    logic       load;
+    logic       slot_clk;
+    logic [7:0] index_q;
+
+    assign load = (k == 0 && move) || (!move && gather_write && gather_count[2:0] == 3'(k));
+
+    ofi_icg u_gate_slot (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (load) begin
+        index_q <= head_index;
+      end
+    end
+
+    assign gather[k] = index_q;
   end
 
 endmodule

@@ -43,6 +43,7 @@ module ofi_slice #(
   logic         edges_loaded;
   logic [31:0]  tile_thresh;
   logic [31:0]  fit_thresh;
+  logic         thresh_clk;
   logic         edge_load_we;
   logic [7:0]   edge_load_addr;
   logic [31:0]  edge_load_wdata;
@@ -115,7 +116,16 @@ module ofi_slice #(
   assign tile_start = !working && !drain_pending && edges_loaded;
   assign drain_start = drain_pending && !drain_busy;
 
-  always_ff @(posedge clk) begin
+  // the gate is also open in reset, so the register keeps its load condition
+  ofi_icg u_gate_thresh (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (tile_start),
+    .test_en (scan_en),
+    .gclk    (thresh_clk)
+  );
+
+  always_ff @(posedge thresh_clk) begin
     if (!rst_n) begin
       fit_thresh <= '0;
     end else if (tile_start) begin
@@ -127,6 +137,7 @@ module ofi_slice #(
   ofi_load u_load (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .dl_data             (dl_data),
     .dl_valid            (dl_valid),
     .dl_kind             (dl_kind),
@@ -152,6 +163,7 @@ module ofi_slice #(
   ofi_seed_intake u_seed_intake (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (tile_start),
     .seed_count      (seed_count),
     .seeds_closed    (seeds_closed),
@@ -169,6 +181,7 @@ module ofi_slice #(
   ofi_sweep u_sweep (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (tile_start),
     .seeds_valid    (seeds_valid),
     .seeds_list     (seeds_list),
@@ -219,6 +232,7 @@ module ofi_slice #(
   ofi_drain u_drain (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (drain_start),
     .banks_busy (sweep_ce | fit_ce),
     .bank_ce    (drain_ce),

@@ -1,6 +1,7 @@
 module ofi_sweep (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   // seed lists of the first sweep
   input  logic         seeds_valid,
@@ -48,6 +49,14 @@ module ofi_sweep (
   logic [9:0]  next_raster;
   logic        issue;
   logic        busy;
+  logic        node_clk;
+  logic        read_clk;
+  logic        fetch_clk;
+  logic        pre_clk;
+  logic        cand_clk;
+  logic        loop_clk;
+  logic        list_clk;
+  logic        passed_clk;
 
   // read stage
   logic         read_valid;
@@ -134,21 +143,39 @@ module ofi_sweep (
     if (!rst_n) begin
       active <= 1'b0;
       sweep <= '0;
-      next_node <= '0;
       long_slot <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       sweep <= '0;
-      next_node <= '0;
       long_slot <= 1'b0;
     end else if (done) begin
       active <= 1'b0;
       long_slot <= 1'b0;
     end else if (issue) begin
       if (next_node == 11'd1023 && sweep != 2'd3) begin
-        next_node <= '0;
         sweep <= sweep + 2'd1;
         long_slot <= sweep == 2'd2;
+      end
+    end
+  end
+
+  // the gates are also open in reset, so registers keep their load condition
+  ofi_icg u_gate_node (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start || (!done && issue)),
+    .test_en (scan_en),
+    .gclk    (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    if (!rst_n) begin
+      next_node <= '0;
+    end else if (start) begin
+      next_node <= '0;
+    end else if (!done && issue) begin
+      if (next_node == 11'd1023 && sweep != 2'd3) begin
+        next_node <= '0;
       end else begin
         next_node <= next_node + 11'd1;
       end
@@ -170,7 +197,15 @@ module ofi_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_read (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (issue),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (issue) begin
       read_raster <= next_raster;
       read_up <= forward ? next_raster[9:5] != 5'd0 : next_raster[9:5] != 5'd31;
@@ -242,7 +277,15 @@ module ofi_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_fetch (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_end && read_valid),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (slot_end && read_valid) begin
       fetch_raster <= read_raster;
       fetch_row_start <= read_row_start;
@@ -261,7 +304,15 @@ module ofi_sweep (
     .limit_a   (fetch_limit)
   );
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_pre (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_end && fetch_valid),
+    .test_en (scan_en),
+    .gclk    (pre_clk)
+  );
+
+  always_ff @(posedge pre_clk) begin
     if (slot_end && fetch_valid) begin
       pre_raster <= fetch_raster;
       pre_row_start <= fetch_row_start;
@@ -282,7 +333,15 @@ module ofi_sweep (
     .list_out  (pre_merged)
   );
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_cand (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_end && pre_valid),
+    .test_en (scan_en),
+    .gclk    (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
     if (slot_end && pre_valid) begin
       cand_raster <= pre_raster;
       cand_row_start <= pre_row_start;
@@ -301,7 +360,15 @@ module ofi_sweep (
     .limit_a   (cand_limit)
   );
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_loop (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_end && cand_valid),
+    .test_en (scan_en),
+    .gclk    (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
     if (slot_end && cand_valid) begin
       loop_raster <= cand_raster;
       loop_edge <= cand_edge;
@@ -322,7 +389,15 @@ module ofi_sweep (
     .list_out  (loop_merged)
   );
 
-  always_ff @(posedge clk) begin
+  ofi_icg u_gate_list (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (slot_end && loop_valid),
+    .test_en (scan_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (slot_end && loop_valid) begin
       loop_list <= loop_merged;
     end
@@ -339,7 +414,7 @@ module ofi_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (slot_end && loop_valid) begin
       write_raster <= loop_raster;
     end
@@ -348,22 +423,33 @@ module ofi_sweep (
   // progress of the fourth sweep
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_passed <= '0;
       last_written <= 1'b0;
       edges_released <= 1'b0;
     end else begin
       edges_released <= slot_end && read_valid && read_final;
       if (start) begin
-        last_passed <= '0;
         last_written <= 1'b0;
-      end else begin
-        if (slot_end && read_valid && read_last) begin
-          last_passed <= last_passed + 11'd1;
-        end
-        if (done) begin
-          last_written <= 1'b1;
-        end
+      end else if (done) begin
+        last_written <= 1'b1;
       end
+    end
+  end
+
+  ofi_icg u_gate_passed (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start || (slot_end && read_valid && read_last)),
+    .test_en (scan_en),
+    .gclk    (passed_clk)
+  );
+
+  always_ff @(posedge passed_clk) begin
+    if (!rst_n) begin
+      last_passed <= '0;
+    end else if (start) begin
+      last_passed <= '0;
+    end else if (slot_end && read_valid && read_last) begin
+      last_passed <= last_passed + 11'd1;
     end
   end
 
