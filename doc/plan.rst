@@ -353,8 +353,16 @@ smaller groups are left ungated.
 The exceptions are:
 
 * groups of one or two flip-flops;
+* registers that the RTL loads in every cycle, such as the fit's arithmetic
+  stages and accumulators, the core counters and the stream skids' hold
+  registers, whose values merely repeat; a gate would need an enable computed
+  from the data itself, which is ready no earlier than the data;
 * the synchronisers of the clock-domain crossings and of the resets, which
   must sample every edge;
+* the registers that launch or take a partition's or the top's ports (the
+  slices' ``cl_data``, the collection's link and output skids, the stitch's
+  ``sx_`` skid and the egress), which stay on the free clock whose arrival the
+  frozen port budgets assume;
 * groups whose load condition is itself the end of a long path and would
   leave the gate's enable no time in the cycle; each such group is listed
   in the run record of the release run with its enable's slack.

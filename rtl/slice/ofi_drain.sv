@@ -36,7 +36,6 @@ module ofi_drain (
   logic         pop;
   logic         word_done;
   logic         done;
-  logic         data_clk;
 
   // one word a fetch, in a cycle the sweep leaves its bank alone
   assign node = {words_read[7:0], 2'd0};
@@ -144,15 +143,8 @@ module ofi_drain (
     end
   end
 
-  ofi_icg u_gate_data (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (pop),
-    .test_en (scan_en),
-    .gclk    (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // the port register stays on the free clock, which the cl_ budget assumes
+  always_ff @(posedge clk) begin
     if (pop) begin
       cl_data <= ring_data[read_slot][32*piece +: 32];
     end

@@ -27,7 +27,6 @@ module ofi_stitch_input (
   logic [55:0] skid_word;
   logic        skid_next;
   logic [55:0] in_word;
-  logic        skid_clk;
   logic        node_x_clk;
   logic        node_y_clk;
 
@@ -69,17 +68,12 @@ module ofi_stitch_input (
     end
   end
 
-  // the skid entry has no reset, so its gate stays shut in reset
-  ofi_icg u_gate_skid (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (!main_free && accept),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_word <= in_word;
+  // the skid entry takes the sx_ port, so it stays on the free clock that the
+  // port budget assumes
+  always_ff @(posedge clk) begin
+    if (!main_free && accept) begin
+      skid_word <= in_word;
+    end
   end
 
   // position of the waiting node, back to 0 after the last

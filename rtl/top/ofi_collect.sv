@@ -36,7 +36,6 @@ module ofi_collect (
     ) u_link (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .in_valid  (cl_valid[s]),
       .in_ready  (cl_ready[s]),
       .in_data   ({cl_last[s], cl_data[32*s +: 32]}),
@@ -79,7 +78,6 @@ module ofi_collect (
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (pick_valid),
     .in_ready  (out_ready),
     .in_data   ({place_head[23*turn +: 23], pick}),

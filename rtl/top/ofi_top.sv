@@ -368,7 +368,6 @@ module ofi_top (
   ) u_egress (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .in_valid  (fo_valid),
     .in_ready  (fo_ready),
     .in_data   ({fo_user, fo_last, fo_data}),
