@@ -3,7 +3,8 @@ Ravine-OFI design review
 
 The plan was reviewed against the requirements before design work: concrete
 cases were worked through it and its budgets recomputed. A second review of
-the plan added cases S1 to S3.
+the plan added cases S1 to S3, and a review of release 1.2's power plan
+(clock gates in front of the SRAMs and the register groups) added G1 to G7.
 Each finding below gives the failing case, its severity, the fix made and the
 test or run that covers it. Test names are runs of the top bench
 (``+test=NAME``).
@@ -126,6 +127,62 @@ test or run that covers it. Test names are runs of the top bench
        write, and applies it from the next start of frame. Each slice takes it
        with the first edge beat of a tile.
      - ``apb_reset`` (frame 08 shows which threshold a frame used)
+   * - G1
+     - The power figure counts every SRAM twice: its Liberty power (74.2 mW
+       in run P1) and the specification's fixed estimate (60.6 mW). Counted
+       once, P1 would be 109.6 or 96.0 mW, below the 135 mW target before any
+       change.
+     - high
+     - No change to the measure: the release target is stated on the
+       sign-off figure, which adds the fixed estimates to the Liberty power.
+       The plan says so and gives P1 without the estimates.
+     - run P1 and the release run (``make power-breakdown``)
+   * - G2
+     - At eight seed reads a node and one tile per 21,214 cycles a seed macro
+       is accessed in at least 39.8% of cycles, against the workload's 23.4%
+       to 33.2%, so the seed gates save 5.8 mW rather than 6.7 mW at full
+       load.
+     - medium
+     - The plan gives both figures. The goals keep about 15% to spare.
+     - ``make activity`` (run P1)
+   * - G3
+     - A register loaded in every cycle whose value repeats is picked by the
+       change share, but its gate would never close, and the saving leaves
+       out the gates' own power.
+     - medium
+     - Registers that the RTL loads in every cycle stay ungated. The saving is
+       taken over the flip-flops that stand behind the new gates, less the
+       gates' own clock pins.
+     - ``make gating``, ``make activity`` and the release run's power
+   * - G4
+     - A gated macro holds its last read data instead of returning X, so the
+       bench no longer sees a use of read data from a cycle without a read.
+     - medium
+     - A bench module forces each wrapper's read data to X in the cycles after
+       an edge without a read, in the four-state simulator.
+     - ``make sim`` and ``make sim-negative``
+   * - G5
+     - Gating the registers that launch or take the partition and top ports
+       moves their clock arrival against the frozen port budgets, whose
+       narrowest sides keep 25.6 ps of hold and fail by 6.9 ps of setup.
+     - medium
+     - The port registers stay on the free clock: the slices' ``cl_data``, the
+       top's skids and the stitch's ``sx_`` skid.
+     - ``make checks`` (budgets) on the release run
+   * - G6
+     - At the first edge of a core reset the edge-cost macro's ``ce``, taken
+       from the ``dl_`` inputs, can still be high, against the plan's
+       statement that every ``ce`` is low in reset.
+     - low
+     - The plan states the write at that edge. It completes a beat that the
+       reset discards, and the word is written over before it is read.
+     - ``core_reset``, ``min_reset``
+   * - G7
+     - The plan's register saving was 12.8 mW where its own figures give
+       13.0 mW, and P1's total was given as 170.1, 170.2 and 170.0 mW.
+     - low
+     - The figures were recomputed from the unrounded breakdown.
+     - run P1 (``runs/P1-power-breakdown.rst``)
 
 Smaller points settled in the specification: ports keep accepting for the two
 cycles before the synchronised reset asserts and those beats are discarded,

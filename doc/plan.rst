@@ -210,7 +210,7 @@ released while ``scan_en`` is high, so that shifting never clears a chain.
 Power
 -----
 
-Release 1.2 cuts the block's power on the bench workload from the 170.1 mW
+Release 1.2 cuts the block's power on the bench workload from the 170.2 mW
 that run P1 measured at SS, with the specification's SRAM estimates, to at
 most 135 mW. Run P1 is release 1.1 folded into the sources and built through
 the unchanged flow; its breakdown is in ``runs/P1-power-baseline.rst``.
@@ -226,36 +226,42 @@ Where the power goes
      - Stitch
      - Top, own cells
      - Block
-   * - SRAMs, Liberty (clock pins 69.5)
-     - 15.4
-     - 12.6
+   * - SRAMs, Liberty (clock pins 69.53)
+     - 15.38
+     - 12.64
      - 0
-     - 74.2
+     - 74.17
    * - SRAMs, fixed estimates
-     - 12.4
-     - 11.0
+     - 12.40
+     - 11.00
      - 0
-     - 60.6
+     - 60.60
    * - clock tree and clock nets
-     - 1.6
-     - 1.3
-     - 0.7
-     - 8.6
+     - 1.63
+     - 1.33
+     - 0.74
+     - 8.60
    * - register clock pins
-     - 3.0
-     - 2.9
-     - 1.3
-     - 16.3
+     - 3.05
+     - 2.88
+     - 1.25
+     - 16.32
    * - other sequential and combinational
-     - 2.5
-     - 0.3
-     - 0.2
-     - 10.5
+     - 2.48
+     - 0.34
+     - 0.24
+     - 10.50
    * - total
-     - 34.9
-     - 28.2
-     - 2.2
-     - 170.2
+     - 34.94
+     - 28.18
+     - 2.23
+     - 170.18
+
+The block's column is the top's own cells plus four slices and the stitch.
+Sign-off's ``power_mw`` adds the specification's fixed estimate of each macro
+to the power that the macro's Liberty view gives on the workload, so every
+SRAM is counted in both rows. The release target is stated on that figure,
+and the plan keeps it. Without the fixed estimates, P1 is 109.6 mW.
 
 Leakage is 1.5 mW of the logic's 35.4 mW, two thirds of it in SLVT cells.
 
@@ -305,12 +311,20 @@ such cycles, which the bench workload gives (``make activity``):
      - 55.9 mW
 
 The saving of a macro is 2.397 mW times the share of cycles without an
-access. A gate's own clock pin costs 0.4 to 1.1 uW, closed or open, too little to
-show in the table.
+access. A gate's own clock pin costs 0.4 to 1.1 uW, closed or open, too little
+to show in the table. The shares are the workload's, whose nodes ask fewer
+than eight seed reads on average and whose frames end in idle input. At eight
+seed reads a node and one tile per 21,214 cycles, a seed macro is accessed in
+at least 39.8% of the cycles and saves 5.8 mW rather than 6.7 mW.
 
 The gate follows ``ce`` alone and is not opened by reset, unlike the gates in
-front of registers. A macro has no reset to see, and every SRAM's ``ce`` is low
-while the core is in reset, so an open gate would only clock idle macros. In
+front of registers. A macro has no reset to see, so an open gate would only
+clock idle macros. Every SRAM's ``ce`` comes from registers that reset to 0,
+except that the edge-cost and seed macros take theirs from the ``dl_`` inputs.
+At the first edge of a core reset the dispatch's link register may still hold
+a beat that it accepted before, so that macro may write one word at that edge.
+The reset discards the beat's tile, and the word is written over before it is
+read. In
 ``shift`` mode ``scan_en`` opens the gate, as it opens every other gate, so
 that the gated clock toggles in every shift cycle whatever the enable's
 registers hold while they shift. The macros are not part of any chain, and
@@ -332,7 +346,7 @@ Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 Every register group that loads in under half of its clock's cycles on the
-bench workload stands behind an ``ofi_icg``, with three exceptions given below.
+bench workload stands behind an ``ofi_icg``, with the exceptions below.
 A group is one RTL register of one instance. Its load share is measured as
 the share of clock edges, out of reset, at which any of its bits takes a new
 value (``make activity``), which is the least that a gate's enable must cover.
