@@ -389,17 +389,45 @@ model:
 	python3 model/gen_cases.py
 
 # the top bench on RTL, once for each of its runs
-SIM_FILES := $(ofi_top_RTL) $(call json_list,designs/ofi_top.json,["bench"]["files"]) $(sort $(wildcard tb/macros/*.v))
+SIM_BENCH := $(call json_list,designs/ofi_top.json,["bench"]["files"]) $(sort $(wildcard tb/macros/*.v))
+SIM_FILES := $(ofi_top_RTL) $(SIM_BENCH)
 SIM_TOP := $(or $(call json_list,designs/ofi_top.json,["bench"]["top"].split()),ofi_tb)
 SIM_RUNS := $(shell python3 -c 'import json; [print(run.replace(" ", ",")) for run in json.load(open("designs/ofi_top.json"))["bench"]["plusargs"]]' 2>/dev/null)
+SIM_OUT := build/sim
 
+# Checks that rely on X are bound in by the four-state runs (sim and
+# compare-ports) and stay out of the design description's bench, because the
+# sign-off runs that bench in Verilator, which has two states. The activity
+# run leaves them out too, as it counts the held words that the silicon gives.
+SIM_CHECKS := tb/checks/ofi_sram_reads.sv
+
+.PHONY: sim-negative
 sim:
-	@mkdir -p build/sim
-	printf '%s\n' $(SIM_FILES) > build/sim/files.f
+	@mkdir -p $(SIM_OUT)
+	$(if $(SIM_CHECKS),for ram in $(basename $(notdir $(wildcard rtl/common/ofi_ram_*.sv))); do
+	  grep -q "^bind $$ram " $(SIM_CHECKS) || { echo "FAIL sim: no read check is bound to $$ram"; exit 1; }
+	done)
+	printf '%s\n' $(SIM_FILES) $(SIM_CHECKS) > $(SIM_OUT)/files.f
 	for run in $(SIM_RUNS); do
-	  $(call simulation_run,build/sim/files.f,$(SIM_TOP),1,$$(echo $$run | tr , ' ') +period_ns=1.122,build/sim/$$run.log)
-	  echo "$$run: $$(grep -h 'BENCH PASS\|FIGURE' build/sim/$$run.log | tr '\n' ' ')"
+	  $(call simulation_run,$(SIM_OUT)/files.f,$(SIM_TOP),1,$$(echo $$run | tr , ' ') +period_ns=1.122,$(SIM_OUT)/$$run.log)
+	  echo "$$run: $$(grep -h 'BENCH PASS\|FIGURE' $(SIM_OUT)/$$run.log | tr '\n' ' ')"
 	done
+
+# A copy of the RTL whose stitch takes SRAM read data a cycle late must fail.
+# Its first run without the checks must pass, since the gated SRAM still holds
+# the right word, so that the failure is the checks' own.
+SIM_NEGATIVE := build/sim/negative
+SIM_NEGATIVE_FILES = $(addprefix $(SIM_NEGATIVE)/src/,$(ofi_top_RTL)) $(SIM_BENCH)
+sim-negative:
+	@rm -rf $(SIM_NEGATIVE)
+	mkdir -p $(SIM_NEGATIVE)/src
+	cp --parents $(ofi_top_RTL) $(SIM_NEGATIVE)/src/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SIM_NEGATIVE)/src < tests/cases/sim_stale_read.patch
+	$(MAKE) --no-print-directory sim SIM_OUT=$(SIM_NEGATIVE)/unchecked SIM_FILES="$(SIM_NEGATIVE_FILES)" \
+	  SIM_CHECKS= SIM_RUNS=$(firstword $(SIM_RUNS)) > $(SIM_NEGATIVE)/unchecked.log 2>&1 \
+	  || { tail -5 $(SIM_NEGATIVE)/unchecked.log; echo "FAIL negative sim_stale_read: the copy fails even without the checks"; exit 1; }
+	python3 scripts/negative.py tests/cases/sim_stale_read.json --log $(SIM_NEGATIVE)/sim.log -- \
+	  $(MAKE) --no-print-directory sim SIM_OUT=$(SIM_NEGATIVE) SIM_FILES="$(SIM_NEGATIVE_FILES)"
 
 # Register and SRAM activity over the bench's workload run. A second top dumps
 # the registers of the synthesized netlists, and the trace goes through a pipe
@@ -461,6 +489,7 @@ COMPARE := build/compare
 COMPARE_JOBS ?= 3
 COMPARE_OPTIONS ?=
 compare_ports = python3 scripts/compare_ports.py --design designs/ofi_top.json --models $(sort $(wildcard tb/macros/*.v)) \
+  --checks $(SIM_CHECKS) \
   --plusarg +period_ns=1.122 --simulator "$(COMPARE_SIMULATOR)" --jobs $(COMPARE_JOBS) $(COMPARE_OPTIONS)
 
 .PHONY: compare-ports compare-ports-negative
@@ -524,6 +553,7 @@ ci:
 	  step design-$$level signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out build/signoff/ci_$$level
 	done
+	step sim $(MAKE) --no-print-directory sim sim-negative
 	step place-ofi_slice $(MAKE) --no-print-directory place-ofi_slice
 	step equivalence-ofi_slice $(MAKE) --no-print-directory equivalence-ofi_slice
 	step synth-ofi_stitch $(MAKE) --no-print-directory synth-ofi_stitch

@@ -338,9 +338,18 @@ seed macros come from the ``dl_`` inputs in the same cycle; their slack is
 given in the run records.
 
 The simulation models return X after an edge without ``ce``. A gated macro
-gets no such edge and holds its last read data, so the bench no longer sees a
-stray use of read data as X. The RTL still never uses read data from a cycle
-without a read.
+gets no such edge and holds its last read data, which would hide a stray use
+of read data whenever the held word is right. The four-state bench runs
+(``make sim`` and ``make compare-ports``) therefore bind
+``tb/checks/ofi_sram_reads.sv`` into every SRAM wrapper. It forces the
+wrapper's ``rdata`` to X in every cycle after an edge that was not a read
+(``ce`` high and ``we`` low) and releases it after a read, which is stricter
+than the ungated models, since these gave the old word after a write. The
+sign-off runs the design description's bench in Verilator, which has two
+states, so the check is left out of that bench and the sign-off's bench run
+cannot see such a fault. The activity run leaves it out as well, because it
+counts the toggles of the words that the macros really hold. The RTL never
+uses read data from a cycle without a read.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~

@@ -513,6 +513,8 @@ def main():
     parser.add_argument("--working-name", default="working tree")
     parser.add_argument("--design", default="designs/ofi_top.json", help="design description, in both trees")
     parser.add_argument("--models", nargs="*", default=[], help="leaf models beside the bench's own files")
+    parser.add_argument("--checks", nargs="*", default=[],
+                        help="bench checks compiled into both sides' simulations, and not elaborated")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every run")
     parser.add_argument("--simulator", required=True,
                         help="command that takes a file list, a bench top, a log and plusargs")
@@ -535,7 +537,7 @@ def compare(arguments):
     bench = design["bench"]
     bench_top = bench["top"]
     bench_files = bench["files"] + list(arguments.models)
-    for path in bench_files:
+    for path in bench_files + arguments.checks:
         if not Path(path).exists():
             raise CannotRun(f"bench file {path} is missing")
     bench_file = next((path for path in bench["files"] if bench_top in declared_modules(path)), None)
@@ -596,7 +598,8 @@ def compare(arguments):
     for side in SIDES:
         folder = arguments.out / side
         (folder / "port_dump.sv").write_text(dump_module(bench_top, dut, sampled))
-        files = [(roots[side] / name).resolve() for name in rtl[side]] + [Path(path).resolve() for path in bench_files]
+        files = [(roots[side] / name).resolve() for name in rtl[side]]
+        files += [Path(path).resolve() for path in bench_files + arguments.checks]
         files.append((folder / "port_dump.sv").resolve())
         (folder / "files.f").write_text("".join(f"{path}\n" for path in files))
         file_lists[side] = folder / "files.f"
