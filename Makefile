@@ -58,11 +58,12 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL
 content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum))
 
 FLOORPLAN_FILES := $(addprefix flow/common/,config.mk scan_free.sdc set_rc.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-SCAN_FILES := $(addprefix flow/common/,global_place_after.tcl place_checks.tcl scan_stitch.tcl)
+SCAN_FILES := $(addprefix flow/common/,global_place_after.tcl place_checks.tcl memory_gates.tcl scan_stitch.tcl)
 PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl)
-CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl summary.tcl)
+CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl memory_gates.tcl summary.tcl)
 GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
 ROUTE_FILES := flow/common/route.mk
+RECOVER_FILES := $(addprefix flow/common/,recover.mk recover.tcl recovery.tcl summary.tcl)
 FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl partition_contacts.tcl gds_pins.py image.tcl)
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
@@ -75,7 +76,7 @@ record = printf '%s %-10s %-9s %s\n' "$$(date -u +%FT%TZ)" $(1) $(2) "$(3)" >> b
 draw = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(2) IMAGE_LEFS="$(LEFS) $($(1)_IMAGE_LEFS)" IMAGE_ROUTED=$(4) \
   IMAGE_FILE=$(3) IMAGE_RESOLUTION=$(or $($(1)_IMAGE_RESOLUTION),0.1) openroad -no_init -exit flow/common/image.tcl > build/$(1)/image.log 2>&1
 
-STAGES := synth floorplan scan place cts groute route final
+STAGES := synth floorplan scan place cts groute route recover final
 .PHONY: all model sim ci signoff $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
   $(foreach level,$(PARTITIONS),views-$(level))
 all: $(foreach level,$(LEVELS),final-$(level))
@@ -96,7 +97,9 @@ $(1)_GROUTE_HASH := $$(call content_hash,$(GROUTE_FILES) $$(wildcard flow/$(1)/r
 $(1)_GROUTE := build/$(1)/stamps/groute-$$($(1)_GROUTE_HASH)
 $(1)_ROUTE_HASH := $$(call content_hash,$(ROUTE_FILES),$$($(1)_GROUTE_HASH))
 $(1)_ROUTE := build/$(1)/stamps/route-$$($(1)_ROUTE_HASH)
-$(1)_FINAL_HASH := $$(call content_hash,$(FINAL_FILES),$$($(1)_ROUTE_HASH) $$($(1)_FINAL_INPUTS))
+$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk),$$($(1)_ROUTE_HASH))
+$(1)_RECOVER := build/$(1)/stamps/recover-$$($(1)_RECOVER_HASH)
+$(1)_FINAL_HASH := $$(call content_hash,$(FINAL_FILES),$$($(1)_RECOVER_HASH) $$($(1)_FINAL_INPUTS))
 $(1)_FINAL := build/$(1)/stamps/final-$$($(1)_FINAL_HASH)
 
 synth-$(1): $$($(1)_SYNTH)
@@ -106,6 +109,7 @@ place-$(1): $$($(1)_PLACE)
 cts-$(1): $$($(1)_CTS)
 groute-$(1): $$($(1)_GROUTE)
 route-$(1): $$($(1)_ROUTE)
+recover-$(1): $$($(1)_RECOVER)
 final-$(1): $$($(1)_FINAL)
 
 # synthesis at full size, flat for layout and with units kept for the counts
@@ -191,8 +195,18 @@ $$($(1)_ROUTE): $$($(1)_GROUTE)
 	$$(call record,$(1),route,violations $$$$(grep -c 'violation type' $$(call reports,$(1))/5_route_drc.rpt || true) $$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/route-* && touch $$@
 
+# smaller sizes and higher threshold voltages where timing allows; the
+# router's database stays as it was, and the stage writes 5_route.odb
+$$($(1)_RECOVER): $$($(1)_ROUTE)
+	@echo "== recovery of $(1)"
+	start=$$$$(date +%s)
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/recover.tcl RUN_LOG_NAME_STEM=5_4_recover > build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
+	cp $$(call reports,$(1))/recover.txt build/$(1)/recover.txt
+	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f build/$(1)/stamps/recover-* && touch $$@
+
 # final database, netlist, parasitics, chains, clock report and GDS
-$$($(1)_FINAL): $$($(1)_ROUTE) $$($(1)_FINAL_DEPENDS)
+$$($(1)_FINAL): $$($(1)_RECOVER) $$($(1)_FINAL_DEPENDS)
 	@echo "== final outputs of $(1)"
 	start=$$$$(date +%s)
 	$$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > build/$(1)/final.log 2>&1 || { tail -30 build/$(1)/final.log; exit 1; }

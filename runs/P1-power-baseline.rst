@@ -222,8 +222,9 @@ the SPEF no entry for it. They cost no timing.
 
 The full adders are whole cells of which synthesis uses the sum alone, and
 stay. The 130 buffers and inverters are dead cells, whose loads the repairs
-moved to other drivers without removing them. Release 1.2's recovery stage
-after routing removes buffers and inverters that drive nothing.
+moved to other drivers without removing them. Taking them out of a routed
+database leaves holes in the fill and stubs of wire, so release 1.2 leaves
+them in place and lists them among its open items.
 
 What follows
 ------------

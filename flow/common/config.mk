@@ -24,6 +24,13 @@ MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeram7_128x64
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export MEMORY_MASTERS = $(MACRO_NAMES)
+export MEMORY_CLOCK_PIN = clk
+
+# each memory's clock gate stands within this many um of its clock pin
+export MEMORY_GATE_CLOCK_PIN = CLK
+export MEMORY_GATE_ENABLE_PIN = ENA
+export MEMORY_GATE_REACH = 5
 
 # setup is repaired at the slow corner and hold at both; the memories have a
 # typical view only, which serves every corner
@@ -57,4 +64,5 @@ export SKIP_REPORT_METRICS = 1
 
 include $(COMMON_DIR)/cts.mk
 include $(COMMON_DIR)/route.mk
+include $(COMMON_DIR)/recover.mk
 include $(COMMON_DIR)/final.mk

@@ -44,12 +44,12 @@ proc driver_of { net } {
   return ""
 }
 
-# each memory gets a buffer of its own, a sibling of the nearest leaf buffer,
-# so that it is clocked with the registers around it
+# each memory, or its clock gate, gets a buffer of its own, a sibling of the
+# nearest leaf buffer, so that it is clocked with the registers around it
 foreach item $::memory_clocks {
-  lassign $item inst_name net_name
+  lassign $item inst_name pin_name net_name
   set inst [$block findInst $inst_name]
-  set pin [$inst findITerm $::env(MEMORY_CLOCK_PIN)]
+  set pin [$inst findITerm $pin_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0

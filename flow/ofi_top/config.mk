@@ -5,6 +5,7 @@ include $(LEVEL_DIR)/../common/config.mk
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
 include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/recover.mk
 
 # the routed partitions' views and streams
 PARTITIONS = ofi_slice ofi_stitch
