@@ -97,7 +97,7 @@ $(1)_GROUTE_HASH := $$(call content_hash,$(GROUTE_FILES) $$(wildcard flow/$(1)/r
 $(1)_GROUTE := build/$(1)/stamps/groute-$$($(1)_GROUTE_HASH)
 $(1)_ROUTE_HASH := $$(call content_hash,$(ROUTE_FILES),$$($(1)_GROUTE_HASH))
 $(1)_ROUTE := build/$(1)/stamps/route-$$($(1)_ROUTE_HASH)
-$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk),$$($(1)_ROUTE_HASH))
+$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk flow/$(1)/hold_recovery.tcl),$$($(1)_ROUTE_HASH))
 $(1)_RECOVER := build/$(1)/stamps/recover-$$($(1)_RECOVER_HASH)
 $(1)_FINAL_HASH := $$(call content_hash,$(FINAL_FILES),$$($(1)_RECOVER_HASH) $$($(1)_FINAL_INPUTS))
 $(1)_FINAL := build/$(1)/stamps/final-$$($(1)_FINAL_HASH)
@@ -195,14 +195,19 @@ $$($(1)_ROUTE): $$($(1)_GROUTE)
 	$$(call record,$(1),route,violations $$$$(grep -c 'violation type' $$(call reports,$(1))/5_route_drc.rpt || true) $$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/route-* && touch $$@
 
-# smaller sizes and higher threshold voltages where timing allows; the
-# router's database stays as it was, and the stage writes 5_route.odb
+# recovery on the router's database, copied again to 5_route.odb each time:
+# a level's own hold recovery first, where it has one, then smaller sizes and
+# higher threshold voltages where timing allows
 $$($(1)_RECOVER): $$($(1)_ROUTE)
 	@echo "== recovery of $(1)"
 	start=$$$$(date +%s)
-	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/recover.tcl RUN_LOG_NAME_STEM=5_4_recover > build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
+	$$(call ORFS,$(1)) do-5_route do-5_route.sdc > build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
+	$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold_recovery.tcl \
+	  RUN_LOG_NAME_STEM=5_4_hold_recovery >> build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; })
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/recover.tcl RUN_LOG_NAME_STEM=5_5_recover >> build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
 	cp $$(call reports,$(1))/recover.txt build/$(1)/recover.txt
-	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),cp $$(call reports,$(1))/hold_recovery.txt build/$(1)/hold_recovery.txt)
+	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-)$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(comma) $$$$(grep -h '^hold buffers' build/$(1)/hold_recovery.txt | cut -d';' -f1)) $$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/recover-* && touch $$@
 
 # final database, netlist, parasitics, chains, clock report and GDS

@@ -721,9 +721,229 @@ pitch of 5.4 um a single strap carried each small memory's current (run IR1).
 The ``clk`` tree of the top runs from the west edge along the top strip to the
 five partition clock pins and the top's registers, and balances the
 partitions' insertion delay from their views. The lower slices' clock pins
-then get one buffer each, since the tree left the dispatch's link registers
-clocked 22 ps after those slices' registers (run F2), which the ``dl_`` budget
-counts to the top. ``pclk`` has its own small tree near the west edge.
+had one buffer each after the tree, since the tree left the dispatch's link
+registers clocked 22 ps after those slices' registers (run F2), which the
+``dl_`` budget counts to the top. The links' own repeaters (below) leave that
+budget more than 300 ps, and the buffers are gone. ``pclk`` has its own small
+tree near the west edge.
+
+Top-level repeaters and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout sets the repeaters of the ``dl_`` links itself, clocks the
+stream ingress registers ahead of the rest of the tree, orders the scan
+chains by clock leaf once the tree stands, and takes back hold padding on
+the routed database. The scripts are in ``flow/ofi_top/``:
+``link_repeaters.tcl`` runs before design repair, ``ingress_clock.tcl`` and
+``scan_leaves.tcl`` after the clock tree, ``groute_ports.tcl`` before the
+repair on global routes, and ``hold_recovery.tcl`` is the stage ``make
+recover-ofi_top`` between detailed routing and the final outputs.
+
+Each ``dl_`` bit (128 data, 2 kind and 1 last) leaves one register in
+``u_dispatch`` through the inverter that synthesis put behind its QN, and
+reaches the same pin of all four slices. ``dl_valid[k]`` reaches
+``u_slice<k>`` alone. The pins lie on the slices' north edge, 24.34 to
+91.70 um from the slice's west side, so a bit has a west column at 25.4 to
+92.8 um (``u_slice0`` over ``u_slice2``) and an east column at 239.6 to
+307.0 um (the mirrored ``u_slice1`` over ``u_slice3``), symmetric about the
+channel's middle at 166.19 um. An upper pin sits at the strip's lower edge
+(288.61 um), and the lower pin of the same column 149.7 um further south,
+across the upper slice, which only M7 crosses. The figures used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - M7 resistance and capacitance
+     - 12.53 ohm/um, 0.147 fF/um
+     - the platform's ``setRC.tcl`` (the technology LEF gives M7 a pitch of
+       0.064 um and a width of 0.032 um, and no resistance or capacitance)
+   * - M5
+     - 19.30 ohm/um, 0.172 fF/um
+     - the same
+   * - M4
+     - 20.31 ohm/um, 0.189 fF/um
+     - the same
+   * - wires on a placement
+     - 32.32 ohm/um, 0.173 fF/um on every layer
+     - ``set_wire_rc -signal`` of the same file, which
+       ``flow/common/set_rc.tcl`` reads
+   * - slice ``dl_`` pin
+     - 0.683 fF, 320 ps maximum transition
+     - ``build/ofi_slice/views/ofi_slice_slow.lib``
+   * - drop buffer BUFx8_ASAP7_75t_R
+     - 0.80 fF in, 53.6 ps and a 51 ps edge into 23 fF
+     - the kit's INVBUF RVT SS Liberty, 20 ps input edge
+   * - trunk inverter INVx8_ASAP7_75t_R
+     - 4.27 fF in, 47.9 ps and an 87 ps edge into 46 fF
+     - the same
+   * - trunk buffer BUFx12f_ASAP7_75t_R
+     - 2.18 fF in, 50.3 ps into 46 fF
+     - the same
+   * - data delay each link may take
+     - ``dl_data`` 444 ps, ``dl_kind`` 301 ps, ``dl_valid`` 315 ps,
+       ``dl_last`` 618 ps
+     - the bounds of ``flow/ofi_top/flow.sdc`` (625, 540, 530, 605 ps) less
+       the setup time that the slice's view puts on the pin, worst bit at
+       SS on a placement
+
+A drop carries 149.7 um of M7 and two pins, 23.4 fF and 1.88 kohm, whose own
+Elmore delay is 22 ps (66 ps on the placement's wires, 27.3 fF and
+4.84 kohm). No repeater can stand over a slice, and the wire alone costs
+only 21 ps of any budget, so one drop buffer stands in the strip's lowest
+row above each column and drives both pins. A BUFx8 drives the drop in
+54 ps with a 51 ps edge. Spacing repeaters for least delay on M7 (27 um for
+a BUFx8) would buy time that no link needs. The sizes were chosen on the
+placement's wires, 2.6 times as resistive as M7, so that the repair at
+placement and at the tree finds the links met. With a trunk buffer at the
+middle, trunk and drop buffers of BUFx6f and BUFx4, BUFx8 and BUFx6f, and
+BUFx12f and BUFx8 left the lower ``dl_kind`` links 28 ps short, 4 ps short
+and 5 ps over their bound there.
+
+The trunk runs in the strip from the register's inverter to both column
+tops, on M4 or M6. From the middle, the outer bits' two branches of 141 um
+come to 55 fF on M4 with the two drops, which an INVx8 drives in about
+55 ps. The wire's own edge, 2.2 x 0.5 rcL^2 on the placement's wires, stays
+under half the 320 ps limit for branches up to 161 um. The register's
+inverter is therefore made an INVx8 and drives the trunk where neither
+branch from it is longer than 150 um (``LINK_BRANCH``), and a BUFx12f stands
+at the middle otherwise, 28 bits in the layouts below. An INVx8 driving a
+227 um branch had left a drop's input at a 359 ps edge at SS in sign-off,
+which set the limit. The trunk and drop nets and their drivers are
+``dont_touch``. The cells are named as the flow names its own long-wire
+repeaters (``wire``), so that ``scripts/added_cells.py`` counts them with
+design repair.
+
+A link now takes two drop buffers, one for ``dl_valid``, and in 28 bits a
+trunk buffer: 294 cells, with 131 inverters resized in place. With the 11
+buffers that repair still put between registers and their inverters, the
+trees hold 305 cells against 1,458 before, and 643 against 2,243 summed
+over the slices they serve, as ``scripts/added_cells.py`` reports them. On
+the extracted layout the links keep at least 173 ps (``dl_data``), 124 ps
+(``dl_kind``), 117 ps (``dl_valid``) and 337 ps (``dl_last``) to their
+bounds at SS. Sign-off reads them with at least 390 ps of setup slack and
+65 ps of hold slack through the slices' views. In ``make check-budgets`` the
+outside's share of ``dl_data`` fell from 486 to 549 ps to 327 to 354 ps
+against the frozen 685 ps, and its earliest arrival at FF is 28.8 to
+62.8 ps against the 10 ps ``-min`` budget.
+
+The lower slices' clock pins no longer take a delay buffer
+(``PARTITION_CLOCK_DELAY``). It made up for the link registers being clocked
+after those slices, which the links no longer need, and it clocked the
+slices' registers later than the top's, which flat timing reads at the
+``m_flow_`` outputs against a slice register: their hold at FF was -3.0 ps
+with the buffers and is +14.8 ps without. ``make check-flat`` and ``make
+check-budgets`` pass on the final layout (every one of the 1,104 port sides,
+worst +13.5 ps), where the release flow's layout failed two sides of
+``cl_data``.
+
+The stream inputs have ``-min 0`` against the register nearest the mean
+clock arrival. For a port, hold is read from that register's early arrival
+to the capturing register's late one, and no common clock path is taken
+back, so the derates on about 230 ps of tree at FF fall on the path whole.
+In the release layout ``u_dispatch.dl_data[59]`` was clocked 41.3 ps after
+the reference register's early arrival (sign-off, FF). With 8 ps of
+uncertainty and 6 ps of hold time, an input that reaches its register
+through one input buffer, about 13 ps at FF, fell some 40 ps short of the
+20 ps margin, and the repair put 385 hold buffers behind the stream ports
+(515 served the dispatch's registers in all). The flow's own timer also
+read the ports from another register: the clock tree stage chose it on
+estimated wires and wrote it into the constraints of every later stage,
+while sign-off chooses it again on the extracted layout. Read again after
+routing, the same ports moved by up to 36 ps in one layout, so the layout
+padded inputs or outputs that sign-off did not need, or left some that it
+did.
+
+Three changes remove the cause. ``ingress_clock.tcl`` gives the ingress
+registers leaves of their own two buffers higher in the tree
+(``INGRESS_CLOCK_LEVELS``), in groups of at most 32 along x. A register
+counts as ingress where a stream input reaches it through at most one gate
+besides buffers and inverters (``INGRESS_DEPTH``), and only if every slice
+pin that it drives is a data link (``INGRESS_LINK_PINS``), since an earlier
+launch broke the 25 ps ``-min`` budgets of ``dl_kind`` and ``dl_valid``.
+That takes the 128 ``dl_data`` registers, the ``pin_`` registers and
+``seed_drop``, 142 in all on five leaves, and ``dl_data[59]`` is now
+clocked 10.1 ps after the reference. ``groute_ports.tcl`` reads the
+constraints again on a first global route, so that the repair there chooses
+the reference register on routed wires. The recovery stage extracts the
+routed layout, reads the constraints once more, and takes out each hold
+buffer whose removal keeps the hold slack through it at the 20 ps margin
+at both corners, counting what earlier removals took from the same
+endpoints. It adds nothing. It keeps a buffer where the setup slack through
+its driver is under 150 ps, since a hold buffer can stand in front of a long
+wire whose load then falls on the driver (an input gate went from 38 to
+98 ps so), takes out one buffer a driver, keeps one buffer between every
+port and the logic, and keeps those on paths from or to a partition, whose
+frozen ``-min`` budgets ask more than the margin. The changed nets are
+routed again and the rows filled again.
+
+The scan chains were stitched by location before the tree existed. In the
+release layout 415 of the top segments' 1,681 links joined registers on
+different leaves, and those links took 237 of the 297 hold buffers on scan
+links. ``scan_leaves.tcl`` orders each top segment again after the tree,
+with the same registers: leaves in the order of a walk down the tree that
+takes the later branch first, so that neighbouring leaves share most of
+their path and a link between two of them launches from the later one, each
+leaf's registers by nearest neighbour, and the last leaf walked back from
+the ``scan_out`` port buffer. The partition segments and their order, the
+chains' lengths and inversions, the port buffers and the entry of each top
+segment stay, and no chain ends on a synchroniser's first stage. In the
+final layout 92 links join two leaves (435 before the new order), 25 hold
+buffers serve scan links, and 70 repair buffers that served only the old
+links were taken out. ``make check-scan`` shifts every chain.
+
+The top's layout after each change, from the routed netlists and DEF (added
+cells by ``scripts/added_cells.py`` without taps and end caps, setup at
+SS and hold at FF from ``build/flow_runs.txt``, sign-off from its ``slack``
+group, and the strip's utilization as its standard-cell area over the
+7,663 um2 of rows north of the upper slices, at global route and routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Added, global route / routed
+     - Design, setup, hold repair (routed)
+     - Setup / hold at global route, at final (ps)
+     - Sign-off setup / hold (ps)
+     - Strip utilization
+   * - release flow
+     - 5,178 / 5,178
+     - 1,928, 1,890, 843
+     - 19.8 / 20.0, 30.4 / 15.9
+     - +35.7 / +13.9
+     - 16.5%
+   * - links
+     - 4,018 / 4,018
+     - 1,718, 771, 1,005
+     - 88.4 / 20.0, 110.7 / 11.0
+     - +120.1 / +13.8
+     - 16.3%
+   * - links, stream hold
+     - 4,096 / 3,827
+     - 1,752, 892, 647
+     - 81.9 / 20.0, 99.8 / 15.5
+     - +106.2 / +15.9
+     - 16.3%, 16.0%
+   * - links, stream hold, scan by leaf
+     - 3,361 / 3,263
+     - 1,713, 755, 267
+     - 50.8 / 20.0, 79.1 / 15.0
+     - +71.6 / +13.5
+     - 15.7%, 15.6%
+
+Every row from the second on is without the lower slices' clock delay.
+Hold buffers behind the stream ports fell from 385 to 140, and sign-off's
+worst stream-input hold at FF rose from 16.2 to 21.3 ps. The clock tree
+differs from layout to layout, so the figures of each row move by some
+hundred cells and a few tens of ps of setup from one small change to the
+next, mostly through the hold repair on global routes. Sign-off's worst
+setup path in the last row runs from ``s_seed_tvalid`` into the dispatch
+(in the release flow, ``u_core_stats``'s 28-level counter), and its worst
+hold path from ``apb_pwdata`` into the APB registers, as in the release
+flow.
 
 RTL freeze
 ----------

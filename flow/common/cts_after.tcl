@@ -92,6 +92,13 @@ if { [info exists ::env(PARTITION_CLOCK_DELAY)] } {
   utl::info FLW 963 "clock delay before [expr { [llength $::env(PARTITION_CLOCK_DELAY)] / 2 }] partition pins"
 }
 
+# a level's own edits on the built tree, such as chains ordered by leaf
+if { [info exists ::env(TREE_EDITS)] } {
+  foreach script $::env(TREE_EDITS) {
+    source $script
+  }
+}
+
 # the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

@@ -5,12 +5,12 @@
 # the new wires break take flavour steps up, and if any end is still worse
 # than its bound, or the router left a violation, the whole trial is taken
 # back. Flavours follow on the extracted wires; a flavour has the same
-# footprint and pins, so no wire moves. The router's output
-# (5_3_fillcell.odb) is read and never written, so the stage can run again
-# from it; the result goes to 5_route.odb, which the final stage reads.
+# footprint and pins, so no wire moves. The stage reads 5_route.odb, which
+# make copies again from the router's output before each run and a level's
+# hold recovery may have changed, and writes it back for the final stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file dirname [info script]]/summary.tcl

@@ -6,6 +6,7 @@ include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
 include $(LEVEL_DIR)/cts.mk
 include $(LEVEL_DIR)/recover.mk
+include $(LEVEL_DIR)/route.mk
 
 # the routed partitions' views and streams
 PARTITIONS = ofi_slice ofi_stitch

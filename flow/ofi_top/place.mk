@@ -10,3 +10,10 @@ export PLACE_CHECKS = report
 # fast-corner hold from global routing to the extracted final report, against
 # 10 ps of margin, so it repairs hold with 20 ps
 export HOLD_SLACK_MARGIN = 20
+
+# the dl_ links get their repeaters before design repair: trunk inverter,
+# drop buffer and trunk buffer, and the longest trunk branch (um) that an
+# inverter drives, all derived in doc/plan.rst
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/link_repeaters.tcl
+export LINK_REPEATERS = INVx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export LINK_BRANCH = 150
