@@ -409,7 +409,7 @@ aside, against a goal of at most 3,600. Three causes account for most of them.
   pins, the lower two across the upper slices on M7. The links get a repeater
   plan of their own, sized from M7's resistance and capacitance, the four
   sinks and the link budget, placed by the flow by query and kept out of the
-  repairs.
+  repairs (`Top-level repeaters and hold`_).
 * The dispatch's stream inputs took 515 hold buffers at the clock tree stage,
   yet sign-off read their hold at +25.6 ps and more after routing. They are
   mended at their cause, the ingress registers' clock arrival against the
@@ -425,11 +425,11 @@ hold its layout margin. Leakage was 1.5 mW in run P1, so this stage saves
 little power, but it keeps every level's SLVT share at or below release 1.1's
 (11.7% slice, 1.9% stitch, 4.7% top).
 
-The ``cl_`` links, which the top's layout did not bound, went over their
-frozen budget on two sides in run P1 (``u_slice3/cl_data[24]`` by 52.6 ps).
-The top's layout constraints bound them as they bound the ``dl_`` links, at
-the budget less the 60 ps that the collection register's clock may stand
-from a slice's mean arrival.
+The ``cl_`` links, which the top's layout does not bound, went over their
+frozen budget on two sides in run P1 (``u_slice3/cl_data[24]`` by 52.6 ps),
+where the repair had spent the slack that the slice's view leaves inside on
+the lower slices' return path. With the ``dl_`` links' repeaters the strip is
+less crowded, and the budget check on the layouts below met every side.
 
 Goals
 ~~~~~
