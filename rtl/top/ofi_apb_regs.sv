@@ -1,7 +1,6 @@
 module ofi_apb_regs (
   input  logic        pclk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -38,11 +37,6 @@ module ofi_apb_regs (
   logic [4:0]  tile_rows;
   logic [4:0]  events;
   logic [4:0]  irq_enable;
-  logic        write;
-  logic        thresh_clk;
-  logic        frame_clk;
-  logic        tiles_clk;
-  logic        irq_enable_clk;
 
   assign word = apb_paddr[11:2];
 
@@ -105,78 +99,33 @@ module ofi_apb_regs (
     end
   end
 
-  // registers, one gate a word
-  assign write = finish && apb_pwrite;
-
-  ofi_icg u_gate_thresh (
-    .clk     (pclk),
-    .rst_n   (rst_n),
-    .en      (write && word == 10'h001),
-    .test_en (scan_en),
-    .gclk    (thresh_clk)
-  );
-
-  ofi_icg u_gate_frame (
-    .clk     (pclk),
-    .rst_n   (rst_n),
-    .en      (write && word == 10'h002),
-    .test_en (scan_en),
-    .gclk    (frame_clk)
-  );
-
-  ofi_icg u_gate_tiles (
-    .clk     (pclk),
-    .rst_n   (rst_n),
-    .en      (write && word == 10'h003),
-    .test_en (scan_en),
-    .gclk    (tiles_clk)
-  );
-
-  ofi_icg u_gate_irq_enable (
-    .clk     (pclk),
-    .rst_n   (rst_n),
-    .en      (write && word == 10'h006),
-    .test_en (scan_en),
-    .gclk    (irq_enable_clk)
-  );
-
-  always_ff @(posedge thresh_clk) begin
+  // registers
+  always_ff @(posedge pclk) begin
     if (!rst_n) begin
       fit_thresh <= 32'h0000_1000;
-    end else begin
-      fit_thresh <= apb_pwdata;
-    end
-  end
-
-  always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
       frame_width <= 10'd960;
       frame_height <= 10'd540;
-    end else begin
-      frame_width <= apb_pwdata[9:0];
-      frame_height <= apb_pwdata[25:16];
-    end
-  end
-
-  always_ff @(posedge tiles_clk) begin
-    if (!rst_n) begin
       tile_cols <= 6'd35;
       tile_rows <= 5'd20;
-    end else begin
-      tile_cols <= apb_pwdata[5:0];
-      tile_rows <= apb_pwdata[12:8];
-    end
-  end
-
-  always_ff @(posedge irq_enable_clk) begin
-    if (!rst_n) begin
       irq_enable <= 5'd0;
-    end else begin
-      irq_enable <= apb_pwdata[4:0];
+    end else if (finish && apb_pwrite) begin
+      case (word)
+        10'h001: fit_thresh <= apb_pwdata;
+        10'h002: begin
+          frame_width <= apb_pwdata[9:0];
+          frame_height <= apb_pwdata[25:16];
+        end
+        10'h003: begin
+          tile_cols <= apb_pwdata[5:0];
+          tile_rows <= apb_pwdata[12:8];
+        end
+        10'h006: irq_enable <= apb_pwdata[4:0];
+        default: ;
+      endcase
     end
   end
 
-  assign cfg_write = write && word >= 10'h001 && word <= 10'h003;
+  assign cfg_write = finish && apb_pwrite && word >= 10'h001 && word <= 10'h003;
   // the core needs only the low bits of the frame size
   assign cfg_values = {fit_thresh, frame_width[5:0], frame_height[5:0], tile_cols, tile_rows};
 
@@ -186,7 +135,7 @@ module ofi_apb_regs (
       events <= 5'd0;
       irq <= 1'b0;
     end else begin
-      if (write && word == 10'h005) begin
+      if (finish && apb_pwrite && word == 10'h005) begin
         events <= (events & ~apb_pwdata[4:0]) | event_in;
       end else begin
         events <= events | event_in;

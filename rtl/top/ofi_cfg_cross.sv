@@ -10,9 +10,7 @@ module ofi_cfg_cross (
   input  logic        c_rst_n,
   input  logic        c_apb_reset,
   output logic [54:0] c_values,
-  output logic        c_valid,
-
-  input  logic        scan_en
+  output logic        c_valid
 );
 
   localparam logic [54:0] RESET_VALUES = {32'h0000_1000, 6'(960), 6'(540), 6'd35, 5'd20};
@@ -24,8 +22,6 @@ module ofi_cfg_cross (
   logic        ack_seen;
   logic        start;
   logic [54:0] hold;
-  logic        hold_clk;
-  logic        values_clk;
 
   // apb side
   ofi_sync u_ack_sync (
@@ -59,17 +55,10 @@ module ofi_cfg_cross (
   end
 
   // held from the request until the next one, which keeps it still while the core samples it
-  // (no reset, and reset does not open its gate)
-  ofi_icg u_gate_hold (
-    .clk     (pclk),
-    .rst_n   (1'b1),
-    .en      (p_rst_n && start),
-    .test_en (scan_en),
-    .gclk    (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold <= p_values;
+  always_ff @(posedge pclk) begin
+    if (p_rst_n && start) begin
+      hold <= p_values;
+    end
   end
 
   // reads 0 while the core is held in reset, and 1 from its release until the transfer ends
@@ -86,30 +75,16 @@ module ofi_cfg_cross (
   always_ff @(posedge clk) begin
     if (!c_rst_n) begin
       ack <= 1'b0;
+      c_valid <= 1'b0;
+      c_values <= RESET_VALUES;
     end else if (c_apb_reset) begin
       ack <= 1'b0;
     end else if (req_seen && !ack) begin
       ack <= 1'b1;
-    end else if (!req_seen) begin
-      ack <= 1'b0;
-    end
-  end
-
-  ofi_icg u_gate_values (
-    .clk     (clk),
-    .rst_n   (c_rst_n),
-    .en      (!c_apb_reset && req_seen && !ack),
-    .test_en (scan_en),
-    .gclk    (values_clk)
-  );
-
-  always_ff @(posedge values_clk) begin
-    if (!c_rst_n) begin
-      c_valid <= 1'b0;
-      c_values <= RESET_VALUES;
-    end else begin
       c_valid <= 1'b1;
       c_values <= hold;
+    end else if (!req_seen) begin
+      ack <= 1'b0;
     end
   end
 

@@ -1,7 +1,6 @@
 module ofi_collect (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic [127:0] cl_data,
   input  logic [3:0]   cl_valid,
@@ -49,7 +48,6 @@ module ofi_collect (
     ) u_place (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .push      (place_push[s]),
       .push_data (place_data),
       .pop       (link_ready[s] && link_valid[s] && link_data[33*s+32]),

@@ -1,7 +1,6 @@
 module ofi_dispatch (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic         cfg_valid,
   input  logic [31:0]  cfg_thresh,
@@ -127,20 +126,6 @@ module ofi_dispatch (
   logic        framing_place;
   logic        framing_seed;
 
-  logic        tile_sent;
-  logic        frame_clk;
-  logic        beat_clk;
-  logic        gap_clk;
-  logic        start1_clk;
-  logic        tile_clk;
-  logic        tile_row_clk;
-  logic        start2_clk;
-  logic        place_clk;
-  logic [3:0]  expect_clk;
-  logic        seed_clk;
-  logic        credit_clk;
-  logic        ahead_clk;
-
   assign edge_take = s_edge_tvalid && s_edge_tready;
   assign seed_take = s_seed_tvalid && s_seed_tready;
 
@@ -262,22 +247,14 @@ module ofi_dispatch (
   end
 
   // frame settings, taken with the first beat of a frame
-  ofi_icg u_gate_frame (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (edge_take && synced && edge_beat == 6'd0 && s_edge_tuser[0]),
-    .test_en (scan_en),
-    .gclk    (frame_clk)
-  );
-
-  always_ff @(posedge frame_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_thresh <= 32'h0000_1000;
       frame_width <= 6'(960);
       frame_height <= 6'(540);
       frame_cols <= 6'd35;
       frame_rows <= 5'd20;
-    end else begin
+    end else if (edge_take && synced && edge_beat == 6'd0 && s_edge_tuser[0]) begin
       frame_thresh <= cfg_thresh;
       frame_width <= cfg_width;
       frame_height <= cfg_height;
@@ -289,70 +266,37 @@ module ofi_dispatch (
   assign cfg_fit_thresh = frame_thresh;
 
   // edge beat count
-  assign tile_sent = pin_edge_sent && edge_beat == 6'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      edge_beat <= 6'd0;
       edge_slice <= 2'd0;
+      edge_gap <= 10'd1023;
       start1 <= 1'b0;
       framing_edge <= 1'b0;
     end else begin
-      start1 <= tile_sent;
+      start1 <= pin_edge_sent && edge_beat == 6'd0;
       framing_edge <= pin_edge_sent && ((pin_edge_last != (edge_beat == 6'd63)) || (pin_edge_user[0] && edge_beat != 6'd0));
-      if (pin_edge_sent && edge_beat == 6'd63) begin
-        edge_slice <= edge_slice + 2'd1;
+      if (pin_edge_sent) begin
+        edge_beat <= edge_beat + 6'd1;
+        if (edge_beat == 6'd63) begin
+          edge_slice <= edge_slice + 2'd1;
+        end
+      end
+      // two cycles have passed since the pins took the first beat
+      if (pin_edge_sent && edge_beat == 6'd0) begin
+        edge_gap <= 10'd2;
+      end else if (edge_gap != 10'd1023) begin
+        edge_gap <= edge_gap + 10'd1;
       end
     end
   end
 
-  ofi_icg u_gate_beat (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (pin_edge_sent),
-    .test_en (scan_en),
-    .gclk    (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    if (!rst_n) begin
-      edge_beat <= 6'd0;
-    end else begin
-      edge_beat <= edge_beat + 6'd1;
+  always_ff @(posedge clk) begin
+    if (pin_edge_sent && edge_beat == 6'd0) begin
+      start1_sof <= pin_edge_user[0];
+      start1_frame <= pin_edge_user[4:1];
+      start1_slice <= edge_slice;
     end
-  end
-
-  // two cycles have passed since the pins took the first beat
-  ofi_icg u_gate_gap (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (tile_sent || edge_gap != 10'd1023),
-    .test_en (scan_en),
-    .gclk    (gap_clk)
-  );
-
-  always_ff @(posedge gap_clk) begin
-    if (!rst_n) begin
-      edge_gap <= 10'd1023;
-    end else if (tile_sent) begin
-      edge_gap <= 10'd2;
-    end else begin
-      edge_gap <= edge_gap + 10'd1;
-    end
-  end
-
-  // the start1_, start2_, place and expect registers have no reset, and reset does not open their gates
-  ofi_icg u_gate_start1 (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (tile_sent),
-    .test_en (scan_en),
-    .gclk    (start1_clk)
-  );
-
-  always_ff @(posedge start1_clk) begin
-    start1_sof <= pin_edge_user[0];
-    start1_frame <= pin_edge_user[4:1];
-    start1_slice <= edge_slice;
   end
 
   // tile place
@@ -360,75 +304,43 @@ module ofi_dispatch (
     if (!rst_n) begin
       start2 <= 1'b0;
       framing_place <= 1'b0;
+      tile_col <= 6'd0;
+      tile_row <= 5'd0;
+      tile_x0 <= 10'd0;
+      tile_y0 <= 10'd0;
+      tile_index <= 10'd0;
     end else begin
       start2 <= start1;
       framing_place <= start1 && (start1_sof ? in_frame && !frame_complete : frame_complete);
-    end
-  end
-
-  ofi_icg u_gate_tile (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (start1),
-    .test_en (scan_en),
-    .gclk    (tile_clk)
-  );
-
-  // the row and y0 change only at the end of a row or with a new frame
-  ofi_icg u_gate_tile_row (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (start1 && (start1_sof || frame_complete || last_col)),
-    .test_en (scan_en),
-    .gclk    (tile_row_clk)
-  );
-
-  always_ff @(posedge tile_clk) begin
-    if (!rst_n) begin
-      tile_col <= 6'd0;
-      tile_x0 <= 10'd0;
-      tile_index <= 10'd0;
-    end else if (start1_sof || frame_complete) begin
-      tile_col <= 6'd0;
-      tile_x0 <= 10'd0;
-      tile_index <= 10'd0;
-    end else if (last_col) begin
-      tile_col <= 6'd0;
-      tile_x0 <= 10'd0;
-      tile_index <= tile_index + 10'd1;
-    end else begin
-      tile_col <= tile_col + 6'd1;
-      tile_x0 <= tile_x0 + 10'd28;
-      tile_index <= tile_index + 10'd1;
-    end
-  end
-
-  always_ff @(posedge tile_row_clk) begin
-    if (!rst_n) begin
-      tile_row <= 5'd0;
-      tile_y0 <= 10'd0;
-    end else if (start1_sof || frame_complete) begin
-      tile_row <= 5'd0;
-      tile_y0 <= 10'd0;
-    end else begin
-      tile_row <= tile_row + 5'd1;
-      tile_y0 <= tile_y0 + 10'd28;
+      if (start1) begin
+        if (start1_sof || frame_complete) begin
+          tile_col <= 6'd0;
+          tile_row <= 5'd0;
+          tile_x0 <= 10'd0;
+          tile_y0 <= 10'd0;
+          tile_index <= 10'd0;
+        end else if (last_col) begin
+          tile_col <= 6'd0;
+          tile_row <= tile_row + 5'd1;
+          tile_x0 <= 10'd0;
+          tile_y0 <= tile_y0 + 10'd28;
+          tile_index <= tile_index + 10'd1;
+        end else begin
+          tile_col <= tile_col + 6'd1;
+          tile_x0 <= tile_x0 + 10'd28;
+          tile_index <= tile_index + 10'd1;
+        end
+      end
     end
   end
 
   // a tile past the end of the grid starts a frame of its own
-  ofi_icg u_gate_start2 (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (start1),
-    .test_en (scan_en),
-    .gclk    (start2_clk)
-  );
-
-  always_ff @(posedge start2_clk) begin
-    start2_sof <= start1_sof || frame_complete;
-    start2_frame <= start1_frame;
-    start2_slice <= start1_slice;
+  always_ff @(posedge clk) begin
+    if (start1) begin
+      start2_sof <= start1_sof || frame_complete;
+      start2_frame <= start1_frame;
+      start2_slice <= start1_slice;
+    end
   end
 
   assign last_col = tile_col == frame_cols - 6'd1;
@@ -453,76 +365,37 @@ module ofi_dispatch (
     end
   end
 
-  ofi_icg u_gate_place (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (start2),
-    .test_en (scan_en),
-    .gclk    (place_clk)
-  );
-
-  always_ff @(posedge place_clk) begin
-    place_data[0] <= start2_sof;
-    place_data[1] <= tile_row == 5'd0;
-    place_data[2] <= tile_col == 6'd0;
-    place_data[3] <= last_row;
-    place_data[4] <= last_col;
-    place_data[10:5] <= tile_col;
-    place_data[16:11] <= last_col ? cols_left : 6'd28;
-    place_data[22:17] <= last_row ? rows_left : 6'd28;
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_expect
-    logic [9:0] index_q;
-    logic [3:0] frame_q;
-
-    ofi_icg u_gate_expect (
-      .clk     (clk),
-      .rst_n   (1'b1),
-      .en      (start2 && start2_slice == 2'(s)),
-      .test_en (scan_en),
-      .gclk    (expect_clk[s])
-    );
-
-    always_ff @(posedge expect_clk[s]) begin
-      index_q <= tile_index;
-      frame_q <= start2_frame;
+  always_ff @(posedge clk) begin
+    if (start2) begin
+      place_data[0] <= start2_sof;
+      place_data[1] <= tile_row == 5'd0;
+      place_data[2] <= tile_col == 6'd0;
+      place_data[3] <= last_row;
+      place_data[4] <= last_col;
+      place_data[10:5] <= tile_col;
+      place_data[16:11] <= last_col ? cols_left : 6'd28;
+      place_data[22:17] <= last_row ? rows_left : 6'd28;
+      expect_index[start2_slice] <= tile_index;
+      expect_frame[start2_slice] <= start2_frame;
     end
-
-    assign expect_index[s] = index_q;
-    assign expect_frame[s] = frame_q;
   end
 
   // seed tiles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      seed_first <= 1'b1;
       seed_drop <= 1'b0;
+      seed_count <= 8'd0;
       seed_slice <= 2'd0;
     end else if (seed_take && synced) begin
+      seed_first <= s_seed_tlast;
+      seed_count <= seed_first ? 8'd1 : seed_count + 8'd1;
       if (s_seed_tlast) begin
         seed_drop <= 1'b0;
         seed_slice <= seed_slice + 2'd1;
       end else if (seed_cut) begin
         seed_drop <= 1'b1;
       end
-    end
-  end
-
-  ofi_icg u_gate_seed (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (seed_take && synced),
-    .test_en (scan_en),
-    .gclk    (seed_clk)
-  );
-
-  always_ff @(posedge seed_clk) begin
-    if (!rst_n) begin
-      seed_first <= 1'b1;
-      seed_count <= 8'd0;
-    end else begin
-      seed_first <= s_seed_tlast;
-      seed_count <= seed_first ? 8'd1 : seed_count + 8'd1;
     end
   end
 
@@ -563,29 +436,13 @@ module ofi_dispatch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 4'd0;
-    end else begin
-      credit_in <= dl_credit;
-    end
-  end
-
-  // one gate for the credits of all slices, open on any credit event, which
-  // covers the load condition of every counter
-  ofi_icg u_gate_credit (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (credit_in != 4'd0 || start1 || (seed_take && synced && seed_first)),
-    .test_en (scan_en),
-    .gclk    (credit_clk)
-  );
-
-  always_ff @(posedge credit_clk) begin
-    if (!rst_n) begin
       credit_kind <= 4'd0;
       for (int s = 0; s < 4; s++) begin
         credit_edge[s] <= 2'd0;
         credit_seed[s] <= 2'd0;
       end
     end else begin
+      credit_in <= dl_credit;
       for (int s = 0; s < 4; s++) begin
         if (credit_in[s]) begin
           credit_kind[s] <= !credit_kind[s];
@@ -612,20 +469,12 @@ module ofi_dispatch (
   assign ahead_up = start2;
   assign ahead_down = seed_take && synced && seed_first;
 
-  ofi_icg u_gate_ahead (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (ahead_up != ahead_down),
-    .test_en (scan_en),
-    .gclk    (ahead_clk)
-  );
-
-  always_ff @(posedge ahead_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead <= 3'd0;
-    end else if (ahead_up) begin
+    end else if (ahead_up && !ahead_down) begin
       ahead <= ahead + 3'd1;
-    end else begin
+    end else if (ahead_down && !ahead_up) begin
       ahead <= ahead - 3'd1;
     end
   end

@@ -7,9 +7,7 @@ module ofi_event_cross (
   input  logic       pclk,
   input  logic       p_rst_n,
   input  logic       p_core_reset,
-  output logic [4:0] p_events,
-
-  input  logic       scan_en
+  output logic [4:0] p_events
 );
 
   logic [4:0] gathered;
@@ -19,7 +17,6 @@ module ofi_event_cross (
   logic       ack;
   logic       ack_seen;
   logic       send;
-  logic       carried_clk;
 
   // core side
   ofi_sync u_ack_sync (
@@ -47,17 +44,10 @@ module ofi_event_cross (
     end
   end
 
-  // no reset, and reset does not open the gate
-  ofi_icg u_gate_carried (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (c_rst_n && send),
-    .test_en (scan_en),
-    .gclk    (carried_clk)
-  );
-
-  always_ff @(posedge carried_clk) begin
-    carried <= gathered;
+  always_ff @(posedge clk) begin
+    if (c_rst_n && send) begin
+      carried <= gathered;
+    end
   end
 
   // apb side

@@ -10,9 +10,7 @@ module ofi_read_cross (
   input  logic         clk,
   input  logic         c_rst_n,
   input  logic         c_apb_reset,
-  input  logic [127:0] c_counters,
-
-  input  logic         scan_en
+  input  logic [127:0] c_counters
 );
 
   logic        req;
@@ -20,7 +18,6 @@ module ofi_read_cross (
   logic        ack;
   logic        ack_seen;
   logic [31:0] value;
-  logic        value_clk;
 
   // apb side
   ofi_sync u_ack_sync (
@@ -65,18 +62,11 @@ module ofi_read_cross (
     end
   end
 
-  // no reset: a value in flight must stay put while the core resets, so
-  // reset must not open the gate either
-  ofi_icg u_gate_value (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (c_rst_n && !c_apb_reset && req_seen && !ack),
-    .test_en (scan_en),
-    .gclk    (value_clk)
-  );
-
-  always_ff @(posedge value_clk) begin
-    value <= c_counters[32*p_select +: 32];
+  // no reset: a value in flight must stay put while the core resets
+  always_ff @(posedge clk) begin
+    if (c_rst_n && !c_apb_reset && req_seen && !ack) begin
+      value <= c_counters[32*p_select +: 32];
+    end
   end
 
 endmodule

@@ -3,7 +3,6 @@ module ofi_tile_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -14,9 +13,6 @@ module ofi_tile_fifo #(
 
   logic [1:0]       count;
   logic [WIDTH-1:0] second;
-  logic             push_head;
-  logic             head_clk;
-  logic             second_clk;
 
   assign not_empty = count != 2'd0;
   assign full = count == 2'd2;
@@ -32,35 +28,15 @@ module ofi_tile_fifo #(
   end
 
   // two entries, the head in front
-  assign push_head = push && (count == 2'd0 || (pop && count == 2'd1));
-
-  // neither entry has a reset, and reset does not open their gates
-  ofi_icg u_gate_head (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (push_head || pop),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  ofi_icg u_gate_second (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .en      (push && !push_head),
-    .test_en (scan_en),
-    .gclk    (second_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (push_head) begin
+  always_ff @(posedge clk) begin
+    if (push && (count == 2'd0 || (pop && count == 2'd1))) begin
       head <= push_data;
-    end else begin
+    end else if (pop) begin
       head <= second;
     end
-  end
-
-  always_ff @(posedge second_clk) begin
-    second <= push_data;
+    if (push && !(count == 2'd0 || (pop && count == 2'd1))) begin
+      second <= push_data;
+    end
   end
 
 endmodule

@@ -127,7 +127,6 @@ module ofi_top (
   ofi_apb_regs u_apb_regs (
     .pclk        (pclk),
     .rst_n       (apb_rst_n),
-    .scan_en     (scan_en),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -160,8 +159,7 @@ module ofi_top (
     .c_rst_n      (core_rst_n),
     .c_apb_reset  (apb_reset_c),
     .c_values     (cfg_values_c),
-    .c_valid      (cfg_valid_c),
-    .scan_en      (scan_en)
+    .c_valid      (cfg_valid_c)
   );
 
   ofi_read_cross u_read_cross (
@@ -175,8 +173,7 @@ module ofi_top (
     .clk          (clk),
     .c_rst_n      (core_rst_n),
     .c_apb_reset  (apb_reset_c),
-    .c_counters   (counters_c),
-    .scan_en      (scan_en)
+    .c_counters   (counters_c)
   );
 
   ofi_event_cross u_event_cross (
@@ -187,8 +184,7 @@ module ofi_top (
     .pclk         (pclk),
     .p_rst_n      (apb_rst_n),
     .p_core_reset (core_reset_p),
-    .p_events     (events_p),
-    .scan_en      (scan_en)
+    .p_events     (events_p)
   );
 
   // core counters and events
@@ -210,7 +206,6 @@ module ofi_top (
   ofi_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid_c),
     .cfg_thresh     (cfg_values_c[54:23]),
     .cfg_width      (cfg_values_c[22:17]),
@@ -326,7 +321,6 @@ module ofi_top (
   ofi_collect u_collect (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
     .cl_data    (cl_data),
     .cl_valid   (cl_valid),
     .cl_last    (cl_last),
