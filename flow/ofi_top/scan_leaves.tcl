@@ -84,7 +84,16 @@ proc top_segment { chain } {
         if { [llength $registers] == 0 || [string equal $via $object] } {
           utl::error FLW 982 "chain $chain has no top segment ending on a port buffer"
         }
-        return [list $entry $registers $via]
+        # The chain is taken up again at the port buffer itself: a repeater
+        # between it and the last register can also drive that register's
+        # functional loads, which must stay on their register.
+        set exit $via
+        foreach iterm [[$object getNet] getITerms] {
+          if { [$iterm isOutputSignal] && [is_repeater [$iterm getInst]] } {
+            set exit [[$iterm getInst] findITerm A]
+          }
+        }
+        return [list $entry $registers $exit]
       }
       partition {
         set net [[[$object getInst] findITerm "scan_out\[$chain\]"] getNet]
