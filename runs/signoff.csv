@@ -26,19 +26,19 @@ ofi_stitch,synth_cells,10563
 ofi_stitch,timed_endpoints,16088
 ofi_stitch,wire_length_um,120509
 ofi_top,bench_tile_cycles,14813
-ofi_top,cell_area_um2,1315.28
+ofi_top,cell_area_um2,1333.57
 ofi_top,core_area_um2,124350
 ofi_top,die_area_um2,125893
 ofi_top,excepted_endpoints,532
 ofi_top,exceptions,26
-ofi_top,hold_slack_ns,0.014855
+ofi_top,hold_slack_ns,0.011459
 ofi_top,max_delays_ns,1.122
 ofi_top,period_ns,1.122
-ofi_top,power_mw,170.18
-ofi_top,setup_slack_ns,0.036223
+ofi_top,power_mw,101.542
+ofi_top,setup_slack_ns,0.039098
 ofi_top,synth_cells,5755
 ofi_top,timed_endpoints,8629
-ofi_top,wire_length_um,184731
+ofi_top,wire_length_um,184709
 ofi_top_eco,bench_tile_cycles,14813
 ofi_top_eco,cell_area_um2,1429.69
 ofi_top_eco,core_area_um2,124350
