@@ -498,6 +498,19 @@ gating-negative:
 	@python3 scripts/negative.py tests/cases/gating_untraced.json --log build/gating/negative/gating_untraced.log -- \
 	  python3 scripts/gating_share.py tests/cases/gating_untraced.v
 
+# the top strip's utilization: standard cells over the rows north of the
+# upper slices, taps, fill and decap left out
+STRIP_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ofi_top_IMAGE_LEFS)
+STRIP_DEF ?= build/ofi_top/final.def
+
+.PHONY: strip strip-negative
+strip:
+	@python3 scripts/strip_utilization.py $(STRIP_DEF) $(addprefix --lef ,$(STRIP_LEFS))
+
+strip-negative:
+	@python3 scripts/negative.py tests/cases/strip_no_slices.json --log build/strip/negative/strip_no_slices.log -- \
+	  python3 scripts/strip_utilization.py tests/cases/floorplan_slice.def $(addprefix --lef ,$(filter $(KIT)/%,$(STRIP_LEFS)))
+
 # The working tree's RTL against a reference revision's, port by port at every
 # rising clock edge of every unit below the bench's DUT, over every bench run.
 # It stands in where the equivalence checker leaves a unit undecided. The
