@@ -392,8 +392,8 @@ The exceptions are:
 * the top's own registers. Gated, they took 1,365 hold buffers in a trial
   layout, mostly behind the dispatch and the egress, and layout added 4,288
   cells to the top against the release's 3,600; ungated, 617 and 3,512. Their
-  1,589 flip-flops in low-activity groups draw about 1.1 mW, of which gates
-  would save about 0.9 mW.
+  1,589 flip-flops in low-activity groups draw about 1.4 mW, of which gates
+  would save about 1.1 mW.
 
 In run P1, 18,092 of the block's 24,072 flip-flops were in groups of three or
 more that load in under half of the cycles and stood behind no gate: 1,589 in
