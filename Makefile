@@ -511,6 +511,23 @@ strip-negative:
 	@python3 scripts/negative.py tests/cases/strip_no_slices.json --log build/strip/negative/strip_no_slices.log -- \
 	  python3 scripts/strip_utilization.py tests/cases/floorplan_slice.def $(addprefix --lef ,$(filter $(KIT)/%,$(STRIP_LEFS)))
 
+# the routed top with its link repeaters (red) and hold buffers (blue), the
+# partitions' views taken from the build folder that holds the DEF
+PYTHON_EXE ?= python3
+BUFFER_PICTURE_DEF ?= build/ofi_top/final.def
+BUFFER_PICTURE_PNG ?= build/ofi_top/buffers.png
+buffer_picture_build = $(patsubst %/ofi_top/,%,$(dir $(BUFFER_PICTURE_DEF)))
+BUFFER_PICTURE_LEFS ?= $(LEFS) $(foreach partition,$(PARTITIONS),$(buffer_picture_build)/$(partition)/views/$(partition).lef)
+buffer_picture = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/buffer_picture.py
+
+.PHONY: buffer-picture buffer-picture-negative
+buffer-picture:
+	@$(buffer_picture) $(BUFFER_PICTURE_DEF) $(addprefix --lef ,$(BUFFER_PICTURE_LEFS)) --png $(BUFFER_PICTURE_PNG)
+
+buffer-picture-negative:
+	@python3 scripts/negative.py tests/cases/buffer_picture_slice.json --log build/buffer_picture/negative/buffer_picture_slice.log -- \
+	  env $(buffer_picture) tests/cases/floorplan_slice.def $(addprefix --lef ,$(LEFS)) --png build/buffer_picture/negative/slice.png
+
 # The working tree's RTL against a reference revision's, port by port at every
 # rising clock edge of every unit below the bench's DUT, over every bench run.
 # It stands in where the equivalence checker leaves a unit undecided. The
