@@ -410,3 +410,43 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,423
      - P1-power-baseline.rst
+   * - R1
+     - slice
+     - sign-off, SIGNOFF PASS (release bars)
+     - +30.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 4,840
+     - R1-power-release.rst
+   * - R1
+     - stitch
+     - sign-off, SIGNOFF PASS (release bars)
+     - +29.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,337
+     - R1-power-release.rst
+   * - R1
+     - top
+     - sign-off, SIGNOFF FAIL: equivalence broken by the scan chain order
+     - +36.2
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 1,315
+     - R1-power-release.rst
+   * - R2
+     - top
+     - sign-off, SIGNOFF PASS, 30 checks
+     - +39.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,334
+     - R1-power-release.rst
