@@ -230,8 +230,9 @@ supply. Whatever drop the SoC's grid has up to those straps adds to the
 block's own, and must be budgeted by the SoC outside the block's 3%. A feed at
 fewer points than the straps' full length was not analysed.
 
-The block draws 170.2 mW at SS on the bench's workload (run F4), about 270 mA
-at 0.63 V. Each slice takes 34.9 mW of that and the stitch 28.2 mW. The
+Release 1.0 drew 170.2 mW at SS on the bench's workload (run F4), about 270 mA
+at 0.63 V, of which each slice took 34.9 mW and the stitch 28.2 mW. Release
+1.2's figures are under `Release 1.2`_. The
 memories' share rests on the plan's estimates (see `Known limitations`_).
 
 Clocks
@@ -292,9 +293,10 @@ with the early and late derates:
      - 14.0
 
 The report covers SS and FF only. No clock figure was made at the typical
-corner. The latest ``clk`` figure is the lower slices' registers, whose clock
-pins carry one buffer after the top's tree so that they are clocked with the
-dispatch's link registers that feed them.
+corner. In release 1.0 the latest ``clk`` figure was the lower slices'
+registers, whose clock pins carried one buffer after the top's tree. Release
+1.2 has no such buffers, and its insertion delay is given under `Release
+1.2`_.
 
 The block's port budgets count from the mean clock arrival at its registers,
 not from the clock pin. In flat timing of run F4's layouts (the budget report
@@ -587,6 +589,61 @@ crossing). Neither path's nets were rerouted and their pins are unchanged,
 so the rise of up to 0.5 fF on them is in their extracted wire capacitance,
 most likely coupling to new wires beside them. Which wires lie beside them
 was not checked.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a full-layer revision that cuts the block's power. Its pins,
+pin shapes, pin order, outline, supply grid and port budgets are those of
+releases 1.0 and 1.1, and its function at the pins is that of release 1.1.
+Every level is laid out again, so every level's GDS, netlist, SPEF, LEF and
+Liberty is new, and ``make handoff`` writes them. The constraints are
+unchanged.
+
+Every SRAM is clocked through its own clock gate inside its wrapper, enabled
+in the cycles in which the macro is accessed, so a macro's clock pin toggles
+only then. ``scan_en`` opens every gate, so in ``shift`` mode every macro is
+clocked in every cycle, with its enables taken from registers that are
+shifting; the memories' contents are not kept across a scan test. The gates
+are not opened by reset. Two thirds of the slices' and four fifths of the
+stitch's registers stand behind clock gates as well, each enabled when its
+registers load. The top's own registers are not gated.
+
+The figures of runs R1 (the partitions) and R2 (the top) against run P1,
+release 1.1 folded into the same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (P1)
+     - Release 1.2 (R1)
+   * - slice power, workload at SS
+     - 34.9 mW
+     - 21.6 mW
+   * - stitch power
+     - 28.2 mW
+     - 13.1 mW
+   * - block power (sign-off's figure at the top)
+     - 170.2 mW
+     - 101.5 mW (run R2), about 161 mA at 0.63 V
+   * - ``clk`` insertion delay at SS, pin to registers
+     - 389.7 to 528.9 ps
+     - 419.8 to 633.2 ps
+   * - ``clk`` insertion delay at FF
+     - 217.4 to 311.9 ps
+     - 238.4 to 354.6 ps
+   * - ``pclk`` insertion delay at SS
+     - 107.1 to 133.1 ps
+     - 108.3 to 133.8 ps
+
+The ``clk`` tree is longer because each slice's registers and memories now
+sit behind gates, whose branches the partitions' trees balance against the
+rest. The SoC's tree must balance the block's ``clk`` pin with the new
+insertion delay. The partitions' drop is 0.18% (slice) and 0.15% (stitch) of
+their 1.0% share, and the top's 0.75% of its 2.0%. ``make handoff`` wrote
+the kit of revision 6a88569 (33 files) from these layouts. The memories' power still rests on the specification's
+estimates beside their typical-only Liberty views.
 
 Spare cells
 ~~~~~~~~~~~
