@@ -442,7 +442,8 @@ Goals
 The goals below stand in the sign-off configurations as ``[[goal]] figure =
 "power_mw"``. Each partition's is its P1 power less the savings above, with
 about 15% to spare for the gates' enable logic and for hold buffers at the
-later SRAM clocks. The top's is the release target, against an expected 102 mW.
+later SRAM clocks. The top's is the release target, against an expected
+102.6 mW, with the top's own registers ungated (see the exceptions above).
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +469,8 @@ later SRAM clocks. The top's is the release target, against an expected 102 mW.
    * - top, with the partitions
      - 170.2 mW
      - 55.9 mW
-     - 12.8 mW
-     - 101.5 mW
+     - 11.7 mW
+     - 102.6 mW
      - 135 mW
 
 Timing budgets
