@@ -360,8 +360,5 @@ signed off in full.
 CI
 --
 
-``make ci`` at revision e2ebc69 (the release RTL but for the top's gates,
-which were then taken out) passed 11 of 11 steps in 18 minutes 21 seconds of
-wall time, while layout runs held up to 10 threads beside it. The ``sim``
-step added after it (the bench with the stale-read check and its negative
-case) took 31 seconds alone.
+``make ci`` at revision 7152011, alone on the machine, passed 12 of 12 steps
+in 19 minutes 34 seconds of wall time (75 minutes of processor time).
