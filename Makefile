@@ -63,7 +63,21 @@ PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl)
 CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl memory_gates.tcl summary.tcl)
 GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
 ROUTE_FILES := flow/common/route.mk
-RECOVER_FILES := $(addprefix flow/common/,recover.mk recover.tcl recovery.tcl summary.tcl)
+RECOVER_FILES := $(addprefix flow/common/,recover.mk recover.tcl recovery.tcl summary.tcl hold_eco.tcl)
+# The top's hold ECO also takes the ends that flat timing reads under its own
+# target at the fast corner, with the partitions' routed netlists linked in:
+# the release's 5 ps, and 2 ps for the wires that the new cells bring.
+HOLD_ECO_FLAT_TARGET := 7
+FLAT_INSTANCES := u_slice0:ofi_slice u_slice1:ofi_slice u_slice2:ofi_slice u_slice3:ofi_slice u_stitch:ofi_stitch
+hold_eco_flat = TIMING_LIBS="$(CHECK_LIBS_FF)" TIMING_TOP=ofi_top \
+  TIMING_NETLISTS="$(foreach level,$(PARTITIONS),build/$(level)/final.v) $(call results,ofi_top)/hold_eco_top.v" \
+  TIMING_SPEFS="- $(call results,ofi_top)/hold_eco_ends.spef $(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))) build/$(lastword $(subst :, ,$(pair)))/final.spef)" \
+  TIMING_SDC=constraints/ofi_top.func.sdc TIMING_MEMORY_SDCS="$(foreach level,$(PARTITIONS),constraints/$(level).func.sdc)" \
+  TIMING_INSTANCES="$(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))))" \
+  TIMING_HOLD_ENDS=$(call results,ofi_top)/hold_eco_flat_ends.txt TIMING_HOLD_BELOW=$(HOLD_ECO_FLAT_TARGET) \
+  TIMING_REPORT=build/ofi_top/hold_eco_flat.rpt $(CHECK_TIMER) scripts/timing_report.tcl
+HOLD_ECO_STEPS := fast:ends slow:room both:fix fast:ends slow:room
+ofi_top_HOLD_ECO_STEPS := fast:ends flat slow:room both:fix fast:ends flat slow:room
 FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl partition_contacts.tcl gds_pins.py image.tcl)
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
@@ -97,7 +111,7 @@ $(1)_GROUTE_HASH := $$(call content_hash,$(GROUTE_FILES) $$(wildcard flow/$(1)/r
 $(1)_GROUTE := build/$(1)/stamps/groute-$$($(1)_GROUTE_HASH)
 $(1)_ROUTE_HASH := $$(call content_hash,$(ROUTE_FILES),$$($(1)_GROUTE_HASH))
 $(1)_ROUTE := build/$(1)/stamps/route-$$($(1)_ROUTE_HASH)
-$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk flow/$(1)/hold_recovery.tcl),$$($(1)_ROUTE_HASH))
+$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk flow/$(1)/hold_recovery.tcl) $$(if $$($(1)_HOLD_ECO_STEPS),scripts/timing_report.tcl),$$($(1)_ROUTE_HASH) $$($(1)_HOLD_ECO_STEPS) $$(HOLD_ECO_FLAT_TARGET))
 $(1)_RECOVER := build/$(1)/stamps/recover-$$($(1)_RECOVER_HASH)
 $(1)_FINAL_HASH := $$(call content_hash,$(FINAL_FILES),$$($(1)_RECOVER_HASH) $$($(1)_FINAL_INPUTS))
 $(1)_FINAL := build/$(1)/stamps/final-$$($(1)_FINAL_HASH)
@@ -197,7 +211,8 @@ $$($(1)_ROUTE): $$($(1)_GROUTE)
 
 # recovery on the router's database, copied again to 5_route.odb each time:
 # a level's own hold recovery first, where it has one, then smaller sizes and
-# higher threshold voltages where timing allows
+# higher threshold voltages where timing allows, then delay cells in front of
+# the ends whose hold at the fast corner alone falls short, read again after
 $$($(1)_RECOVER): $$($(1)_ROUTE)
 	@echo "== recovery of $(1)"
 	start=$$$$(date +%s)
@@ -205,9 +220,23 @@ $$($(1)_RECOVER): $$($(1)_ROUTE)
 	$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold_recovery.tcl \
 	  RUN_LOG_NAME_STEM=5_4_hold_recovery >> build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; })
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/recover.tcl RUN_LOG_NAME_STEM=5_5_recover >> build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
+	rm -f $$(call reports,$(1))/hold_eco.txt
+	for step in $$(or $$($(1)_HOLD_ECO_STEPS),$$(HOLD_ECO_STEPS)); do
+	  if [ $$$$step = flat ]; then
+	    $$(hold_eco_flat) > build/$(1)/hold_eco_flat.log 2>&1 && grep -q '^TIMING DONE' build/$(1)/hold_eco_flat.rpt \
+	      || { tail -20 build/$(1)/hold_eco_flat.log; echo "flat timing for the hold ECO stopped"; exit 1; }
+	    echo "flat timing, fast corner: $$$$(grep -h '^GROUP {clk}' build/$(1)/hold_eco_flat.rpt | cut -d' ' -f3-)" >> $$(call reports,$(1))/hold_eco.txt
+	    continue
+	  fi
+	  corners=$$$${step%%:*}
+	  $$(call ORFS,$(1)) $$$$([ $$$$corners = both ] || echo CORNERS=$$$$corners) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl \
+	    HOLD_ECO_STEP=$$$${step#*:} $$(if $$($(1)_HOLD_ECO_STEPS),HOLD_ECO_FLAT_TARGET=$$(HOLD_ECO_FLAT_TARGET)) \
+	    RUN_LOG_NAME_STEM=5_6_hold_eco_$$$${step#*:} >> build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
+	done
+	cp $$(call reports,$(1))/hold_eco.txt build/$(1)/hold_eco.txt
 	cp $$(call reports,$(1))/recover.txt build/$(1)/recover.txt
 	$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),cp $$(call reports,$(1))/hold_recovery.txt build/$(1)/hold_recovery.txt)
-	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-)$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(comma) $$$$(grep -h '^hold buffers' build/$(1)/hold_recovery.txt | cut -d';' -f1)) $$$$(( $$$$(date +%s) - start )) s)
+	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-)$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(comma) $$$$(grep -h '^hold buffers' build/$(1)/hold_recovery.txt | cut -d';' -f1))$$(comma) hold ECO $$$$(grep -h '^added\|^no ends' build/$(1)/hold_eco.txt)$$(comma) then $$$$(for kind in 'fast corner alone' 'slow corner alone' 'flat timing$$(comma)'; do grep -h "^$$$$kind" build/$(1)/hold_eco.txt | tail -1; done | tr '\n' ' ')$$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/recover-* && touch $$@
 
 # final database, netlist, parasitics, chains, clock report and GDS

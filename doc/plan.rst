@@ -951,6 +951,52 @@ setup path in the last row runs from ``s_seed_tvalid`` into the dispatch
 hold path from ``apb_pwdata`` into the APB registers, as in the release
 flow.
 
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each corner in a session of its own, and a port's delays
+count from the register whose clock arrival lies nearest that corner's
+mean. The flow's repairs load both corners at once, where another register
+can win, and with it the credit for the clock path that it shares with each
+path's own register. Run R1's slice met the flow's hold margin of 15 ps at
+FF, yet sign-off read +2.3 ps on ``dl_data[24]`` into the edge-cost SRAM's
+write data. A session with the fast corner alone read the same path at
++5.3 ps: 0.7 ps of the difference came from the reference register, and the
+rest from the cells' delays on the extracted wires in the two timers.
+
+Every level therefore ends its recovery stage with a hold ECO
+(``flow/common/hold_eco.tcl``). It lists the ends under a target with the
+fast corner alone, reads their setup with the slow corner alone, and puts
+``BUFx2`` cells in front of each end with both corners loaded. Each cell is
+judged by the hold that it adds at FF and the setup that it takes at SS,
+which the choice of reference does not change, and it is taken out again
+where the end's setup would fall under the recovery stage's guard band.
+The moved nets are routed again, and the ends are read once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Derivation
+     - Value
+   * - level alone, fast corner
+     - release bar 5 ps, the 3.0 ps by which R1's two worst slice ends read
+       above sign-off (5.3 against 2.3 ps, 6.6 against 3.6 ps), 2 ps for
+       the new cells' wires
+     - 10 ps
+   * - top in flat timing, fast corner
+     - release bar 5 ps and 2 ps for the wires; flat timing runs in the
+       layout's own timer on the same extraction as the ECO
+     - 7 ps
+
+At the top the ECO also runs flat timing at FF, with the partitions' routed
+netlists and parasitics linked in as the project's flat check does, and
+takes the top's own ends under 7 ps with the rest. Flat timing counts a
+port from the register nearest the mean of every level's registers, and
+at FF the partitions' registers arrive earlier than the top's, so the
+top's stream inputs read less hold there than in the top's own sign-off
+(+4.1 against +19.0 ps on ``s_edge_tdata[121]`` in run R2).
+
 RTL freeze
 ----------
 

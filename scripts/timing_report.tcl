@@ -251,5 +251,28 @@ line $text
 with_output_to_variable text { report_clock_latency -digits 1 }
 line $text
 
+# hold ends of the top's own cells under a bound, for the top's hold ECO
+set ends_file [env_list TIMING_HOLD_ENDS]
+if {$ends_file ne ""} {
+  set channel [open $ends_file w]
+  set kept 0
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(TIMING_HOLD_BELOW) \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set inside 0
+    foreach instance [env_list TIMING_INSTANCES] {
+      if {[string first "$instance/" $name] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      puts $channel [list $name [format %.2f [get_property $path slack]]]
+      incr kept
+    }
+  }
+  close $channel
+  line "HOLD ENDS $kept under $::env(TIMING_HOLD_BELOW) ps"
+}
+
 line "TIMING DONE"
 close $report

@@ -20,3 +20,11 @@ export RECOVER_SIZES = 1
 export RECOVER_SIZE_EXTRA = 5
 export RECOVER_SIZE_SHARE = 0.5
 export RECOVER_FLAVOUR_SHARE = 0.25
+
+# Hold at the fast corner as sign-off reads it: the release's 5 ps, 3 ps by
+# which a session with the fast corner alone read run R1's worst slice ends
+# above sign-off (5.3 against 2.3 ps, 6.6 against 3.6 ps), and 2 ps for the
+# wires that the new cells bring.
+export HOLD_ECO_TARGET = 10
+export HOLD_ECO_CELL = BUFx2_ASAP7_75t_R
+export HOLD_ECO_MOST = 4
