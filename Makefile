@@ -431,6 +431,21 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
 
+# The routed top against its RTL, the partitions as black boxes and scan held
+# off, before its sign-off: the chains' order by clock leaf rewires the top
+# after the placed netlist.
+TOP_EQUIVALENCE = build/ofi_top/stamps/equivalence-$(call content_hash,tools/equivalence.sh,$(ofi_top_FINAL_HASH))
+.PHONY: equivalence-ofi_top
+equivalence-ofi_top: $(TOP_EQUIVALENCE)
+
+$(TOP_EQUIVALENCE): export BLACKBOXES := $(ofi_top_BLACKBOXES)
+$(TOP_EQUIVALENCE): export CLOCKS := clk pclk
+$(TOP_EQUIVALENCE): $(ofi_top_FINAL)
+	@echo "== equivalence of the routed ofi_top"
+	$(call equivalence_run,build/ofi_top/equivalence,ofi_top,build/ofi_top/final.v,build/ofi_top/synth/hints,$(SS_LIBS) $(MEMORY_LIBS),$(ofi_top_RTL),$(ofi_top_PARAMETERS),build/ofi_top/equivalence.log)
+	$(call record,ofi_top,equivalence,$$(grep -ho 'Verdict: [A-Z-]*' build/ofi_top/equivalence.log))
+	rm -f build/ofi_top/stamps/equivalence-* && touch $@
+
 # reference model and bench cases
 model:
 	python3 model/ofi_model.py selftest
@@ -660,6 +675,7 @@ SIGNOFF_MODE ?= --record
 signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top $(if $(ECO_PATCHES),final-eco)
 	@failed=0
 	$(MAKE) --no-print-directory sources
+	$(MAKE) --no-print-directory equivalence-ofi_top || failed=$$((failed + 1))
 	git diff --quiet -- signoff/ofi_slice.sources.toml signoff/ofi_stitch.sources.toml \
 	  || echo "NOTE the partitions' feed points differ from the committed ones; sign-off reads the new ones"
 	for level in $(LEVELS); do
