@@ -22,6 +22,7 @@ KINDS = [
     ("design repair", re.compile(r"^(load_slew|wire|max_length|max_cap|fanout)\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|gate_sizing|remap|clone)\d+")),
     ("hold repair", re.compile(r"^hold\d+$")),
+    ("hold ECO", re.compile(r"^hold_eco_\d+$")),
 ]
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)

@@ -22,22 +22,3 @@ set_max_delay 625 -ignore_clock_latency -to [get_pins u_slice*/dl_data*]
 set_max_delay 530 -ignore_clock_latency -to [get_pins u_slice*/dl_valid]
 set_max_delay 540 -ignore_clock_latency -to [get_pins u_slice*/dl_kind*]
 set_max_delay 605 -ignore_clock_latency -to [get_pins u_slice*/dl_last]
-
-# the slices' other links, for the layout only
-#
-# The slices' views leave the top the slack of the whole path, so the repair
-# left cfg_fit_thresh[3] to u_slice3 51.4 ps and cl_data[0] from it 10.4 ps
-# over their frozen outside budgets (run R3), with 85 and 97 ps of slack on
-# the paths. The inputs are bounded at their group's budget less 70 ps, since
-# their registers stood up to 57 ps after a slice's mean clock arrival, and
-# the outputs at their budget less 40 ps, since the collection's registers
-# read outside delays up to 24 ps longer than their paths and setup. A bound
-# from a slice's output pin starts its paths there, so the layout times no
-# hold through the cl_ outputs, which kept 22 ps or more over their -min
-# budgets in run R3; sign-off and the budget check time them in full.
-set_max_delay 695 -ignore_clock_latency -to [get_pins u_slice*/cfg_fit_thresh*]
-set_max_delay 580 -ignore_clock_latency -to [get_pins u_slice*/rst_n]
-set_max_delay 580 -ignore_clock_latency -to [get_pins u_slice*/cl_ready]
-set_max_delay 625 -ignore_clock_latency -from [get_pins u_slice*/cl_data*]
-set_max_delay 750 -ignore_clock_latency -from [get_pins u_slice*/cl_valid]
-set_max_delay 570 -ignore_clock_latency -from [get_pins u_slice*/cl_last]

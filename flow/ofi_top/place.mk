@@ -6,10 +6,13 @@ export PLACE_DENSITY = 0.55
 # and do not stop the top
 export PLACE_CHECKS = report
 
-# the top lost 5.7 ps (first full pass) and 10.0 ps (rebuild at freeze) of
-# fast-corner hold from global routing to the extracted final report, against
-# 10 ps of margin, so it repairs hold with 20 ps
-export HOLD_SLACK_MARGIN = 20
+# The top lost 5.7 and 10.0 ps of fast-corner hold from global routing to the
+# extracted layout in earlier runs, and repaired hold with 20 ps to cover it.
+# The hold ECO after routing now reads the extracted layout, alone and in flat
+# timing, and mends what routing took, so the top repairs with the
+# partitions' 10 ps. On run R3's layout that took the hold buffers from 601
+# to 479 and the ECO added none.
+export HOLD_SLACK_MARGIN = 10
 
 # the dl_ links get their repeaters before design repair: trunk inverter,
 # drop buffer and trunk buffer, and the longest trunk branch (um) that an
