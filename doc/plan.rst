@@ -419,7 +419,7 @@ aside, against a goal of at most 3,600. Three causes account for most of them.
   yet sign-off read their hold at +25.6 ps and more after routing. They are
   mended at their cause, the ingress registers' clock arrival against the
   flow's timer, and a hold recovery step on the routed database takes out
-  the buffers that the 20 ps layout margin does not need.
+  the buffers that the layout's hold margin does not need.
 * The scan links took about 280 hold buffers, because neighbouring
   flip-flops of a chain sat on different clock leaves. The chains are ordered
   by clock leaf after the clock tree.
@@ -875,8 +875,8 @@ clocked 10.1 ps after the reference. ``groute_ports.tcl`` reads the
 constraints again on a first global route, so that the repair there chooses
 the reference register on routed wires. The recovery stage extracts the
 routed layout, reads the constraints once more, and takes out each hold
-buffer whose removal keeps the hold slack through it at the 20 ps margin
-at both corners, counting what earlier removals took from the same
+buffer whose removal keeps the hold slack through it at the layout's
+margin at both corners, counting what earlier removals took from the same
 endpoints. It adds nothing. It keeps a buffer where the setup slack through
 its driver is under 150 ps, since a hold buffer can stand in front of a long
 wire whose load then falls on the driver (an input gate went from 38 to
@@ -996,6 +996,17 @@ port from the register nearest the mean of every level's registers, and
 at FF the partitions' registers arrive earlier than the top's, so the
 top's stream inputs read less hold there than in the top's own sign-off
 (+4.1 against +19.0 ps on ``s_edge_tdata[121]`` in run R2).
+
+The top repaired hold with a margin of 20 ps, since it had lost 5.7 and
+10.0 ps of fast-corner hold from global routing to the extracted layout.
+The ECO now mends that loss on the extracted layout, so the top repairs
+with the partitions' 10 ps, and its hold recovery keeps 10 ps. On run R3's
+layout that took the top's hold buffers from 601 to 479, and the ECO found
+no end under either target. Bounds on the slices' ``cfg_`` and ``cl_`` links
+in the top's layout were tried and left out: they took the hold buffers on
+partition paths from 46 to between 484 and 976 in four layouts, since at FF
+the top's registers are clocked some 60 ps after the slices' and faster
+links then need hold padding (run R3).
 
 RTL freeze
 ----------
