@@ -12,5 +12,9 @@ export INGRESS_PORTS = s_edge_t* s_seed_t*
 export INGRESS_DEPTH = 1
 export INGRESS_LINK_PINS = dl_data*
 export INGRESS_CLOCK_LEVELS = 2
+# sign-off's bar on a port register's clock is 5% of the period, 56.1 ps from
+# the mean; two levels took the ingress registers 65.8 ps ahead in run R4's
+# first top, so they climb only as far as 40 ps ahead on estimated wires
+export INGRESS_SKEW_LIMIT = 40
 export INGRESS_LEAF_SIZE = 32
 export TREE_EDITS = $(LEVEL_DIR)/ingress_clock.tcl $(LEVEL_DIR)/scan_leaves.tcl

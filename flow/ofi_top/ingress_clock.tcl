@@ -91,31 +91,71 @@ foreach port [get_ports $::env(INGRESS_PORTS)] {
   }
 }
 
-# by the net INGRESS_CLOCK_LEVELS buffers above their leaf
+# Sign-off holds every port register's clock within 5% of the period of the
+# mean arrival. An ingress register therefore climbs at most
+# INGRESS_CLOCK_LEVELS buffers, and only as far as its clock, less the delay
+# that the skipped buffers took, stays INGRESS_SKEW_LIMIT ps or less ahead of
+# the mean late arrival of the registers at the slow corner.
+proc late_arrival { iterm } {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" } {
+    return ""
+  }
+  return $arrival
+}
+
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $cell is_macro] || [get_property $cell is_memory] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" } {
+    lappend arrivals $arrival
+  }
+}
+set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+set earliest [expr { $mean - $::env(INGRESS_SKEW_LIMIT) }]
+
 set groups [dict create]
 set kept 0
+set short 0
 foreach inst [dict values $ingress] {
   set leaf_buffer [net_driver [[$inst findITerm CLK] getNet]]
   if { ![is_clock_buffer $leaf_buffer] } {
     incr kept
     continue
   }
+  set arrival [late_arrival [$inst findITerm CLK]]
+  set leaf_input [late_arrival [$leaf_buffer findITerm A]]
   set upper [[$leaf_buffer findITerm A] getNet]
+  set chosen ""
   set levels 0
   while { $levels < $::env(INGRESS_CLOCK_LEVELS) } {
     set parent [net_driver $upper]
     if { ![is_clock_buffer $parent] } {
       break
     }
+    set parent_input [late_arrival [$parent findITerm A]]
+    if { $arrival eq "" || $leaf_input eq "" || $parent_input eq "" \
+           || $arrival - ($leaf_input - $parent_input) < $earliest } {
+      break
+    }
     set upper [[$parent findITerm A] getNet]
+    set chosen $upper
     incr levels
   }
-  if { $levels < $::env(INGRESS_CLOCK_LEVELS) } {
+  if { $chosen == "" } {
     incr kept
     continue
   }
+  if { $levels < $::env(INGRESS_CLOCK_LEVELS) } {
+    incr short
+  }
   lassign [$inst getLocation] x y
-  dict lappend groups [$upper getName] [list $x $inst $leaf_buffer]
+  dict lappend groups [$chosen getName] [list $x $inst $leaf_buffer]
 }
 
 set leaves 0
@@ -157,4 +197,4 @@ foreach name [lsort [dict keys $ingress]] {
 }
 close $report
 global_connect
-utl::info FLW 986 "[dict size $ingress] ingress registers: $moved on $leaves leaves of their own, $kept left"
+utl::info FLW 986 "[dict size $ingress] ingress registers: $moved on $leaves leaves of their own ($short of them fewer than $::env(INGRESS_CLOCK_LEVELS) buffers up), $kept left"
