@@ -76,8 +76,19 @@ hold_eco_flat = TIMING_LIBS="$(CHECK_LIBS_FF)" TIMING_TOP=ofi_top \
   TIMING_INSTANCES="$(foreach pair,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(pair))))" \
   TIMING_HOLD_ENDS=$(call results,ofi_top)/hold_eco_flat_ends.txt TIMING_HOLD_BELOW=$(HOLD_ECO_FLAT_TARGET) \
   TIMING_REPORT=build/ofi_top/hold_eco_flat.rpt $(CHECK_TIMER) scripts/timing_report.tcl
+# Ahead of the hold ECO the top mends the partition links that flat timing
+# at SS reads short of their frozen -max outside budget or within 5 ps of it,
+# since the layout leaves the cfg_ and cl_ links free (the plan's Hold at the
+# fast corner).
+BUDGET_ECO_TARGET := 5
+budget_short = python3 scripts/budget_report.py --timer "$(CHECK_TIMER)" --jobs 1 --corners SS \
+  $(foreach level,$(PARTITIONS),--netlist $(level)=build/$(level)/final.v --spef $(level):SS=build/$(level)/final.spef) \
+  --netlist ofi_top=$(call results,ofi_top)/hold_eco_top.v --spef ofi_top:SS=$(call results,ofi_top)/hold_eco_ends.spef \
+  --sdc func=constraints/ofi_top.func.sdc $(foreach level,$(PARTITIONS),--memory-sdc constraints/$(level).func.sdc \
+  --partition-sdc $(level):func=constraints/$(level).func.sdc) --out build/ofi_top/budget_eco \
+  --short $(call results,ofi_top)/budget_short.txt --short-below $(BUDGET_ECO_TARGET)
 HOLD_ECO_STEPS := fast:ends slow:room both:fix fast:ends slow:room
-ofi_top_HOLD_ECO_STEPS := fast:ends flat slow:room both:fix fast:ends flat slow:room
+ofi_top_HOLD_ECO_STEPS := fast:ends short both:budget fast:ends flat slow:room both:fix fast:ends flat slow:room
 FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl partition_contacts.tcl gds_pins.py image.tcl)
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR_EXE) \
@@ -111,7 +122,7 @@ $(1)_GROUTE_HASH := $$(call content_hash,$(GROUTE_FILES) $$(wildcard flow/$(1)/r
 $(1)_GROUTE := build/$(1)/stamps/groute-$$($(1)_GROUTE_HASH)
 $(1)_ROUTE_HASH := $$(call content_hash,$(ROUTE_FILES),$$($(1)_GROUTE_HASH))
 $(1)_ROUTE := build/$(1)/stamps/route-$$($(1)_ROUTE_HASH)
-$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk flow/$(1)/hold_recovery.tcl) $$(if $$($(1)_HOLD_ECO_STEPS),scripts/timing_report.tcl),$$($(1)_ROUTE_HASH) $$($(1)_HOLD_ECO_STEPS) $$(HOLD_ECO_FLAT_TARGET))
+$(1)_RECOVER_HASH := $$(call content_hash,$(RECOVER_FILES) $$(wildcard flow/$(1)/recover.mk flow/$(1)/hold_recovery.tcl) $$(if $$($(1)_HOLD_ECO_STEPS),$$(addprefix scripts/,timing_report.tcl timing.py budget_report.py port_budget.py flat_timing.py)),$$($(1)_ROUTE_HASH) $$($(1)_HOLD_ECO_STEPS) $$(HOLD_ECO_FLAT_TARGET) $$(BUDGET_ECO_TARGET))
 $(1)_RECOVER := build/$(1)/stamps/recover-$$($(1)_RECOVER_HASH)
 $(1)_FINAL_HASH := $$(call content_hash,$(FINAL_FILES),$$($(1)_RECOVER_HASH) $$($(1)_FINAL_INPUTS))
 $(1)_FINAL := build/$(1)/stamps/final-$$($(1)_FINAL_HASH)
@@ -228,15 +239,22 @@ $$($(1)_RECOVER): $$($(1)_ROUTE)
 	    echo "flat timing, fast corner: $$$$(grep -h '^GROUP {clk}' build/$(1)/hold_eco_flat.rpt | cut -d' ' -f3-)" >> $$(call reports,$(1))/hold_eco.txt
 	    continue
 	  fi
+	  if [ $$$$step = short ]; then
+	    rm -f $$(call results,$(1))/budget_short.txt
+	    $$(budget_short) > build/$(1)/budget_short.log 2>&1 || true
+	    grep -q '^\(PASS\|FAIL\) frozen budgets: [0-9]' build/$(1)/budget_short.log && test -f $$(call results,$(1))/budget_short.txt \
+	      || { tail -5 build/$(1)/budget_short.log; echo "the budget check for the budget ECO stopped"; exit 1; }
+	    continue
+	  fi
 	  corners=$$$${step%%:*}
 	  $$(call ORFS,$(1)) $$$$([ $$$$corners = both ] || echo CORNERS=$$$$corners) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl \
-	    HOLD_ECO_STEP=$$$${step#*:} $$(if $$($(1)_HOLD_ECO_STEPS),HOLD_ECO_FLAT_TARGET=$$(HOLD_ECO_FLAT_TARGET)) \
+	    HOLD_ECO_STEP=$$$${step#*:} $$(if $$($(1)_HOLD_ECO_STEPS),HOLD_ECO_FLAT_TARGET=$$(HOLD_ECO_FLAT_TARGET) BUDGET_ECO_TARGET=$$(BUDGET_ECO_TARGET)) \
 	    RUN_LOG_NAME_STEM=5_6_hold_eco_$$$${step#*:} >> build/$(1)/recover.log 2>&1 || { tail -30 build/$(1)/recover.log; exit 1; }
 	done
 	cp $$(call reports,$(1))/hold_eco.txt build/$(1)/hold_eco.txt
 	cp $$(call reports,$(1))/recover.txt build/$(1)/recover.txt
 	$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),cp $$(call reports,$(1))/hold_recovery.txt build/$(1)/hold_recovery.txt)
-	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-)$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(comma) $$$$(grep -h '^hold buffers' build/$(1)/hold_recovery.txt | cut -d';' -f1))$$(comma) hold ECO $$$$(grep -h '^added\|^no ends' build/$(1)/hold_eco.txt)$$(comma) then $$$$(for kind in 'fast corner alone' 'slow corner alone' 'flat timing$$(comma)'; do grep -h "^$$$$kind" build/$(1)/hold_eco.txt | tail -1; done | tr '\n' ' ')$$$$(( $$$$(date +%s) - start )) s)
+	$$(call record,$(1),recover,$$$$(grep -h '^summary' build/$(1)/recover.txt | cut -d' ' -f2-)$$(if $$(wildcard flow/$(1)/hold_recovery.tcl),$$(comma) $$$$(grep -h '^hold buffers' build/$(1)/hold_recovery.txt | cut -d';' -f1))$$(comma) $$(if $$($(1)_HOLD_ECO_STEPS),$$$$(grep -h '^budget: .* links\|^budget: no' build/$(1)/hold_eco.txt)$$(comma)) hold ECO $$$$(grep -h '^added\|^no ends' build/$(1)/hold_eco.txt)$$(comma) then $$$$(for kind in 'fast corner alone' 'slow corner alone' 'flat timing$$(comma)'; do grep -h "^$$$$kind" build/$(1)/hold_eco.txt | tail -1; done | tr '\n' ' ')$$$$(( $$$$(date +%s) - start )) s)
 	rm -f build/$(1)/stamps/recover-* && touch $$@
 
 # final database, netlist, parasitics, chains, clock report and GDS

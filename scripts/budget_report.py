@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at a time")
     parser.add_argument("--out", type=Path, required=True, help="folder for the timer's reports and logs")
     parser.add_argument("--report", type=Path, help="the table (default OUT/budget_report.txt)")
+    parser.add_argument("--short", type=Path, help="a list of every port whose -max outside slack is under --short-below, for the top's budget ECO")
+    parser.add_argument("--short-below", type=float, default=0.0, help="ps")
     arguments = parser.parse_args()
 
     netlists, spefs, sdcs = pairs(arguments.netlist), pairs(arguments.spef), pairs(arguments.sdc)
@@ -297,6 +299,19 @@ def main():
                         if not worst:
                             row["note"] = "no path through any port"
                         row.update(worst)
+
+    # every port short of its -max outside budget, one a line
+    if arguments.short:
+        lines = []
+        for (instance, port, mode, corner), pair in sorted(measured.items()):
+            level = instances[instance]
+            if pair["max"] is None or (port_group(port) in scan and mode != arguments.scan_mode):
+                continue
+            budget = budgets[(level, mode)][port]["max"][0]
+            slack = side_slacks("max", budget, *pair["max"])[0]
+            if slack < arguments.short_below:
+                lines.append(f"{instance}/{port} {ports[level][port]} {mode} {corner} {pair['max'][0]:.1f} {budget:g} {slack:.1f}")
+        arguments.short.write_text("".join(line + "\n" for line in lines))
 
     # table
     table = [f"{'instance':<9} {'group':<16} {'dir':<3} {'bound':<5} {'mode':<5} {'corner':<6} {'ports':>7} {'budget':>7} "

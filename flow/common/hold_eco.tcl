@@ -116,6 +116,116 @@ if { $::env(HOLD_ECO_STEP) == "room" } {
   exit
 }
 
+# budget: the top's partition links short of their frozen -max outside
+# budget in flat timing (scripts/budget_report.py --short) are bounded in
+# this session alone, each so that it misses its bound by what it lacks
+# against BUDGET_ECO_TARGET, and repaired; only changed and new cells move
+proc route_again { names stem } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets $net
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $names [$inst getName]] < 0 } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+if { $::env(HOLD_ECO_STEP) == "budget" } {
+  set channel [open $::env(RESULTS_DIR)/budget_short.txt]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  if { [llength $lines] == 0 } {
+    puts $report "budget: no partition link short"
+    close $report
+    exit
+  }
+  set bounded 0
+  foreach line $lines {
+    lassign $line name direction mode corner outside budget slack
+    set pin [get_pins $name]
+    set lacking [expr { $::env(BUDGET_ECO_TARGET) - $slack }]
+    set side [expr { $direction == "input" ? "-to" : "-through" }]
+    set_max_delay 100000 -ignore_clock_latency $side $pin
+    set path_ends [find_timing_paths $side $pin -path_delay max -corner slow -group_path_count 1]
+    if { [llength $path_ends] == 0 } {
+      puts $report "budget: $name has no path"
+      continue
+    }
+    set start [expr { [[lindex $path_ends 0] slack] * 1e12 }]
+    set_max_delay [expr { 100000 - $start - $lacking }] -ignore_clock_latency $side $pin
+    puts $report [format "budget: %s %.1f ps over, bounded to gain %.1f ps" $name [expr { -$slack }] $lacking]
+    incr bounded
+  }
+
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string match FILLER* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
+      lappend changed $name
+    }
+  }
+  route_again $changed budget_eco
+  set still 0
+  foreach line $lines {
+    set name [lindex $line 0]
+    set side [expr { [lindex $line 1] == "input" ? "-to" : "-through" }]
+    set path_ends [find_timing_paths $side [get_pins $name] -path_delay max -corner slow -group_path_count 1]
+    if { [llength $path_ends] > 0 && [[lindex $path_ends 0] slack] < 0 } {
+      incr still
+    }
+  }
+  puts $report "budget: $bounded links bounded, [llength $changed] cells new or resized, $still still over their bound on estimated wires"
+  close $report
+  utl::info FLW 984 "budget ECO: $bounded links, [llength $changed] cells new or resized"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # fix: delay cells in front of each end, one at a time, until the end has
 # gained what it lacked or setup would drop under the guard
 set cell $::env(HOLD_ECO_CELL)
@@ -169,46 +279,7 @@ foreach line $lines {
   }
 }
 
-# only the new cells move
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $added [$inst getName]] < 0 } {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# their nets routed again
-set nets {}
-foreach name $added {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      lappend nets $net
-    }
-  }
-}
-foreach net [lsort -unique $nets] {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/hold_eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+route_again $added hold_eco
 
 puts $report [format "added %d cells of %s in front of %d ends" [llength $added] $cell [llength $lines]]
 foreach item $short {
