@@ -1008,6 +1008,17 @@ partition paths from 46 to between 484 and 976 in four layouts, since at FF
 the top's registers are clocked some 60 ps after the slices' and faster
 links then need hold padding (run R3).
 
+The top's recovery stage instead mends those links after routing, ahead of
+the hold ECO. It runs the budget check's flat timing at SS on the routed
+top, lists every partition port whose ``-max`` outside delay is over its
+frozen budget or within 5 ps of it, bounds only those in a session on the
+routed database, each so that it misses its bound by what it lacks against
+5 ps of outside slack, repairs setup, and routes the nets of the new and
+resized cells again, with every other cell held in place. On the layout of
+revision 12c3b3c it found ``u_slice3/rst_n`` 4.6 ps and
+``u_slice3/cl_data[0]`` 2.9 ps over and two more ports within 5 ps; after it
+the budget check met all 1,104 sides (worst +22.1 ps outside).
+
 RTL freeze
 ----------
 
