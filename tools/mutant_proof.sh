@@ -1,7 +1,8 @@
 #!/bin/bash
 # equivalence of a drawn mutant with the frozen RTL, from reset, at one unit
 #
-# usage: mutant_proof.sh LEVEL NUMBER FOLDER, from the repository root
+# usage: mutant_proof.sh LEVEL NUMBER FOLDER [DRAW], from the repository root; DRAW is R2 (release 1.2)
+# unless given
 # The netlist of the mutated unit is checked against its own RTL first, so
 # that the second check, against the frozen RTL from reset, speaks for the
 # mutant. Only exit 0 of both passes.
@@ -10,12 +11,13 @@ set -uo pipefail
 level=$1
 number=$2
 folder=$(realpath -m "$3")
+draw=${4:-R2}
 root=$(pwd)
 tools=$(dirname "$(realpath "$0")")
 
 rm -rf "$folder"
 mkdir -p "$folder/mutated" "$folder/golden" "$folder/mutant" "$folder/net"
-read -r top frozen others < <(python3 scripts/mutant_edits.py "$level" "$number" "$folder/mutated") || exit 5
+read -r top frozen others < <(python3 scripts/mutant_edits.py "$level" "$number" "$folder/mutated" --draw "$draw") || exit 5
 mutated=$folder/mutated/$(basename "$frozen")
 
 gatesyn ref --top "$top" --ignore-assertions -o "$folder/golden/ref.v" --findings "$folder/golden/findings.txt" \
