@@ -6,92 +6,101 @@ import sys
 SLICE = "rtl/slice/"
 STITCH = "rtl/stitch/"
 TOP = "rtl/top/"
-SWEEP = [SLICE + "ofi_merge.sv", SLICE + "ofi_merge_bound.sv"]
-SLICE_UNIT = ["rtl/common/ofi_icg.sv", "tb/cells/ICGx2_ASAP7_75t_R.v", "rtl/common/ofi_ram_256x128.sv",
-              "rtl/common/ofi_ram_256x32.sv", "rtl/common/ofi_ram_256x34.sv"] + [
+GATES = ["rtl/common/ofi_icg.sv", "tb/cells/ICGx2_ASAP7_75t_R.v"]
+SWEEP = GATES + [SLICE + "ofi_merge.sv", SLICE + "ofi_merge_bound.sv"]
+FIT = GATES + [SLICE + name for name in ("ofi_fit.sv", "ofi_fit_queue.sv", "ofi_fit_solve.sv", "ofi_fit_sums.sv",
+                                         "ofi_div_flow.sv")]
+SLICE_UNIT = GATES + ["rtl/common/ofi_ram_256x128.sv", "rtl/common/ofi_ram_256x32.sv",
+                      "rtl/common/ofi_ram_256x34.sv"] + [
     SLICE + name for name in ("ofi_div_flow.sv", "ofi_drain.sv", "ofi_fit.sv", "ofi_fit_queue.sv", "ofi_fit_solve.sv",
                               "ofi_fit_sums.sv", "ofi_lanes.sv", "ofi_load.sv", "ofi_merge.sv", "ofi_merge_bound.sv",
-                              "ofi_slice.sv")]
-STITCH_UNIT = ["rtl/common/ofi_icg.sv", "tb/cells/ICGx2_ASAP7_75t_R.v", "rtl/common/ofi_ram_128x64.sv",
-               "rtl/common/ofi_ram_256x128.sv", STITCH + "ofi_stitch_blend.sv",
-               STITCH + "ofi_stitch_input.sv", STITCH + "ofi_stitch_mix.sv", STITCH + "ofi_stitch_pack.sv",
-               STITCH + "ofi_stitch_upsample.sv", STITCH + "ofi_stitch.sv"]
+                              "ofi_seed_intake.sv", "ofi_slice.sv", "ofi_sweep.sv")]
+STITCH_UNIT = GATES + ["rtl/common/ofi_ram_128x64.sv", "rtl/common/ofi_ram_256x128.sv"] + [
+    STITCH + name for name in ("ofi_stitch_blend.sv", "ofi_stitch_input.sv", "ofi_stitch_mix.sv",
+                               "ofi_stitch_overlap.sv", "ofi_stitch_pack.sv", "ofi_stitch_rows.sv",
+                               "ofi_stitch_upsample.sv", "ofi_stitch.sv")]
 
-# level and number in run F2's draw: the unit, the frozen file, the unit's other files, the frozen text,
-# the mutated text and the limits that the specification puts on the unit's inputs
-MUTANTS = {
-    # cand_valid comes out of reset set
-    ("ofi_slice", 23): (
+
+def unit(files, frozen):
+    return [name for name in files if name != frozen]
+
+
+# each edit: the unit's top, the frozen file, the unit's other files, the frozen text, the mutated text and
+# the limits that the specification puts on the unit's inputs
+EDITS = {
+    "cand_valid set out of reset": (
         "ofi_sweep", SLICE + "ofi_sweep.sv", SWEEP,
         "      pre_valid <= 1'b0;\n      cand_valid <= 1'b0;\n      loop_valid <= 1'b0;\n    end else if (start) begin",
         "      pre_valid <= 1'b0;\n      cand_valid <= 1'b1;\n      loop_valid <= 1'b0;\n    end else if (start) begin",
         None,
     ),
-    # bit 2 of the register cand_edge read inverted, by its hold path too
-    ("ofi_slice", 27): (
+    "cand_valid loaded inverted": (
+        "ofi_sweep", SLICE + "ofi_sweep.sv", SWEEP,
+        "      pre_valid <= 1'b0;\n      cand_valid <= 1'b0;\n      loop_valid <= 1'b0;\n    end else if (start) begin\n"
+        "      fetch_valid <= 1'b0;\n      pre_valid <= 1'b0;\n      cand_valid <= 1'b0;\n      loop_valid <= 1'b0;\n"
+        "    end else if (slot_end) begin\n      fetch_valid <= read_valid;\n      pre_valid <= fetch_valid;\n"
+        "      cand_valid <= pre_valid;\n      loop_valid <= cand_valid;\n    end\n  end\n",
+        "      pre_valid <= 1'b0;\n      loop_valid <= 1'b0;\n    end else if (start) begin\n"
+        "      fetch_valid <= 1'b0;\n      pre_valid <= 1'b0;\n      loop_valid <= 1'b0;\n"
+        "    end else if (slot_end) begin\n      fetch_valid <= read_valid;\n      pre_valid <= fetch_valid;\n"
+        "      loop_valid <= cand_valid;\n    end\n  end\n\n"
+        "  always_ff @(posedge clk) cand_valid <= !(rst_n && !start && (slot_end ? pre_valid : cand_valid));\n",
+        None,
+    ),
+    "cand_edge bit 2 inverted": (
         "ofi_sweep", SLICE + "ofi_sweep.sv", SWEEP,
         "      cand_edge <= pre_edge;\n      cand_list <= pre_merged;\n    end\n  end\n",
         "      cand_list <= pre_merged;\n    end\n  end\n\n  logic [7:0] cand_edge_stored;\n"
         "  assign cand_edge = cand_edge_stored ^ 8'h04;\n"
-        "  always_ff @(posedge clk) cand_edge_stored <= (slot_end && pre_valid) ? pre_edge : cand_edge;\n",
+        "  always_ff @(posedge cand_clk) cand_edge_stored <= (slot_end && pre_valid) ? pre_edge : cand_edge;\n",
         None,
     ),
-    # bit 110 of the register pre_up read inverted, by its hold path too
-    ("ofi_slice", 28): (
+    "pre_up bit 110 inverted": (
         "ofi_sweep", SLICE + "ofi_sweep.sv", SWEEP,
         "      pre_up <= fetch_up;\n      pre_own <= fetch_own;\n      pre_bound <= fetch_bound;\n"
         "      pre_limit <= fetch_limit;\n    end\n  end\n",
         "      pre_own <= fetch_own;\n      pre_bound <= fetch_bound;\n      pre_limit <= fetch_limit;\n"
         "    end\n  end\n\n  logic [127:0] pre_up_stored;\n"
         "  assign pre_up = pre_up_stored ^ (128'd1 << 110);\n"
-        "  always_ff @(posedge clk) pre_up_stored <= (slot_end && fetch_valid) ? fetch_up : pre_up;\n",
+        "  always_ff @(posedge pre_clk) pre_up_stored <= (slot_end && fetch_valid) ? fetch_up : pre_up;\n",
         None,
     ),
-    # the node's case taken in every cycle, not only at phase 2
-    ("ofi_slice", 94): (
-        "ofi_fit", SLICE + "ofi_div_flow.sv",
-        [SLICE + "ofi_fit.sv", SLICE + "ofi_fit_queue.sv", SLICE + "ofi_fit_solve.sv", SLICE + "ofi_fit_sums.sv",
-         "rtl/common/ofi_icg.sv", "tb/cells/ICGx2_ASAP7_75t_R.v"],
+    "divider case in every cycle": (
+        "ofi_fit", SLICE + "ofi_div_flow.sv", unit(FIT, SLICE + "ofi_div_flow.sv"),
         "    if (phase == 3'd2) begin\n      zero <= zero_next;",
         "    if (1'b1) begin\n      zero <= zero_next;",
-        "gated",
+        "fit results",
     ),
-    # write_valid inverted as it is loaded or held
-    ("ofi_slice", 105): (
-        "ofi_slice", SLICE + "ofi_sweep.sv", SLICE_UNIT + [SLICE + "ofi_seed_intake.sv"],
+    "write_valid loaded inverted": (
+        "ofi_slice", SLICE + "ofi_sweep.sv", unit(SLICE_UNIT, SLICE + "ofi_sweep.sv"),
         "    end else if (slot_end) begin\n      write_valid <= loop_valid;\n    end\n",
         "    end else begin\n      write_valid <= !(slot_end ? loop_valid : write_valid);\n    end\n",
-        "gated",
+        None,
     ),
-    # head_stale is head_valid alone
-    ("ofi_slice", 109): (
-        "ofi_seed_intake", SLICE + "ofi_seed_intake.sv", [],
+    "head_stale without its compare": (
+        "ofi_seed_intake", SLICE + "ofi_seed_intake.sv", GATES,
         "assign head_stale = head_valid && {1'b0, head_node} < node;",
         "assign head_stale = head_valid && 1'b1;",
         None,
     ),
-    # the frame-done flag on the last beat but one, which the stitch bench catches
-    ("ofi_stitch", 30): (
-        "ofi_stitch_upsample", STITCH + "ofi_stitch_upsample.sv", [],
+    "frame done on the last beat but one": (
+        "ofi_stitch_upsample", STITCH + "ofi_stitch_upsample.sv", GATES,
         "beat_final <= odd & (beat == last_beat)",
         "beat_final <= odd & (beat == {last_beat[3:1], 1'b0})",
         None,
     ),
-    # left_addr loaded when there is no write, and held through one
-    ("ofi_stitch", 92): (
-        "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", STITCH_UNIT + [STITCH + "ofi_stitch_rows.sv"],
-        "    if (left_read) begin\n      left_we <= 1'b0;\n      left_addr <= {~left_half, node_y, node_x[0]};\n"
-        "    end else if (left_write) begin\n      left_we <= 1'b1;\n      left_addr <= {left_half, node_y, node_x[1]};\n"
-        "      left_wdata <= {node_data, left_hold};\n    end\n",
-        "    if (left_read) begin\n      left_we <= 1'b0;\n    end else if (left_write) begin\n      left_we <= 1'b1;\n"
-        "      left_wdata <= {node_data, left_hold};\n    end\n    if (left_read) begin\n"
+    # the old mutant's condition is now the gate's enable, so the address moves to the free clock
+    "left_addr loaded without a write": (
+        "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_overlap.sv"),
+        "    left_we <= !left_read;\n    if (left_read) begin\n      left_addr <= {~left_half, node_y, node_x[0]};\n"
+        "    end else begin\n      left_addr <= {left_half, node_y, node_x[1]};\n    end\n  end\n",
+        "    left_we <= !left_read;\n  end\n\n  always_ff @(posedge clk) begin\n    if (left_read) begin\n"
         "      left_addr <= {~left_half, node_y, node_x[0]};\n    end else if (!left_write) begin\n"
-        "      left_addr <= {left_half, node_y, node_x[1]};\n    end\n",
+        "      left_addr <= {left_half, node_y, node_x[1]};\n    end\n  end\n",
         "tile",
     ),
-    # top_pending without its reset
-    ("ofi_stitch", 95): (
-        "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", STITCH_UNIT + [STITCH + "ofi_stitch_rows.sv"],
+    "top_pending without its reset": (
+        "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_overlap.sv"),
         "      top_pending <= 1'b0;\n      top_capture <= 1'b0;\n    end else begin\n"
         "      for (int bank = 0; bank < 4; bank++) begin\n"
         "        top_ce[bank] <= (top_read & (node_y[1:0] == 2'(bank))) | (top_write & (blend_y[1:0] == 2'(bank)));\n"
@@ -102,53 +111,111 @@ MUTANTS = {
         "      end\n    end\n    top_pending <= top_read;\n    if (rst_n) begin\n",
         "tile, long reset",
     ),
-    # the write of entry 3 with a pop, taken without one too
-    ("ofi_top", 100): (
-        "ofi_seed_intake", SLICE + "ofi_seed_intake.sv", [],
+    "top_capture stuck at 1 at the capture gates": (
+        "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_overlap.sv"),
+        "      .en      (top_capture && top_capture_slot == 1'(slot)),",
+        "      .en      (1'b1 && top_capture_slot == 1'(slot)),",
+        "tile",
+    ),
+    "node_y counted on at a tile's last node": (
+        "ofi_stitch", STITCH + "ofi_stitch_input.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_input.sv"),
+        "      node_y <= 5'd0;\n    end else if (node_last) begin\n      node_y <= 5'd0;",
+        "      node_y <= 5'd0;\n    end else if (1'b0) begin\n      node_y <= 5'd0;",
+        "tile of 1,024 nodes",
+    ),
+    "address bit 6 of bottom overlap bank 1 stuck at 0": (
+        "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_overlap.sv"),
+        "    assign top_addr[bank] = addr_q;",
+        "    assign top_addr[bank] = bank == 1 ? {addr_q[7], 1'b0, addr_q[5:0]} : addr_q;",
+        "tile",
+    ),
+    "seed intake active without its reset": (
+        "ofi_seed_intake", SLICE + "ofi_seed_intake.sv", GATES,
+        "    if (!rst_n) begin\n      active <= 1'b0;\n      list_valid <= 1'b0;\n    end else if (start) begin\n"
+        "      active <= 1'b1;\n      list_valid <= 1'b0;\n    end else begin\n      if (list_take) begin\n"
+        "        list_valid <= 1'b0;\n      end\n      if (move) begin\n        list_valid <= 1'b1;\n"
+        "        if (node == 11'd1023) begin\n          active <= 1'b0;\n        end\n      end\n    end\n",
+        "    if (start) begin\n      active <= 1'b1;\n    end else if (move && node == 11'd1023) begin\n"
+        "      active <= 1'b0;\n    end\n    if (!rst_n) begin\n      list_valid <= 1'b0;\n"
+        "    end else if (start) begin\n      list_valid <= 1'b0;\n    end else if (move) begin\n"
+        "      list_valid <= 1'b1;\n    end else if (list_take) begin\n      list_valid <= 1'b0;\n    end\n",
+        "first start",
+    ),
+    "row place taken from every node but the first": (
+        "ofi_stitch", STITCH + "ofi_stitch_rows.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_rows.sv"),
+        "  always_ff @(posedge slot_clk[0]) begin\n    current_y <= final_y;\n    current_place <= final_place;\n  end\n",
+        "  always_ff @(posedge clk) begin\n    if (final_take && final_x != 5'd0) begin\n"
+        "      current_y <= final_y;\n      current_place <= final_place;\n    end\n  end\n",
+        "tile",
+    ),
+    "tile_y0 out of reset at 32": (
+        "ofi_dispatch", TOP + "ofi_dispatch.sv", [],
+        "      tile_x0 <= 10'd0;\n      tile_y0 <= 10'd0;\n      tile_index <= 10'd0;\n    end else begin",
+        "      tile_x0 <= 10'd0;\n      tile_y0 <= 10'd32;\n      tile_index <= 10'd0;\n    end else begin",
+        "streams",
+    ),
+    "seed queue entry 3 written without a pop": (
+        "ofi_seed_intake", SLICE + "ofi_seed_intake.sv", GATES,
         "  always_ff @(posedge clk) begin\n    for (int k = 0; k < DEPTH; k++) begin\n      if (pop) begin",
         "  always_ff @(posedge clk) begin\n    if (!pop && push && queue_count == 3'd4) begin\n"
         "      queue_node[3] <= inflight_bypass ? bypass_node : seed_rdata[9:0];\n    end\n"
         "    for (int k = 0; k < DEPTH; k++) begin\n      if (pop) begin",
         None,
     ),
-    # active of the seed intake without its reset
-    ("ofi_top", 7): (
-        "ofi_slice", SLICE + "ofi_seed_intake.sv", SLICE_UNIT + [SLICE + "ofi_sweep.sv"],
-        "    if (!rst_n) begin\n      active <= 1'b0;\n      node <= '0;\n      gather_count <= '0;\n"
-        "      list_valid <= 1'b0;\n    end else if (start) begin\n      active <= 1'b1;\n",
-        "    if (start) begin\n      active <= 1'b1;\n    end else if (move && node == 11'd1023) begin\n"
-        "      active <= 1'b0;\n    end\n    if (!rst_n) begin\n      node <= '0;\n      gather_count <= '0;\n"
-        "      list_valid <= 1'b0;\n    end else if (start) begin\n",
-        "gated",
-    ),
-    # the row's place taken from every node but the first
-    ("ofi_top", 93): (
-        "ofi_stitch", STITCH + "ofi_stitch_rows.sv", STITCH_UNIT + [STITCH + "ofi_stitch_overlap.sv"],
-        "    if (final_take && final_x == 5'd0) begin",
-        "    if (final_take && !(final_x == 5'd0)) begin",
-        "tile",
-    ),
-    # tile_y0 out of reset at 32
-    ("ofi_top", 94): (
-        "ofi_dispatch", TOP + "ofi_dispatch.sv", [],
-        "      tile_x0 <= 10'd0;\n      tile_y0 <= 10'd0;\n      tile_index <= 10'd0;\n    end else begin",
-        "      tile_x0 <= 10'd0;\n      tile_y0 <= 10'd32;\n      tile_index <= 10'd0;\n    end else begin",
-        "streams",
-    ),
-    # seed_sent_slice loaded in every cycle but a seed tile's first beat
-    ("ofi_top", 105): (
+    "seed_sent_slice loaded but on a tile's first seed": (
         "ofi_dispatch", TOP + "ofi_dispatch.sv", [],
         "    if (seed_take && seed_first) begin\n      seed_sent_slice <= seed_slice;",
         "    if (!(seed_take && seed_first)) begin\n      seed_sent_slice <= seed_slice;",
         "streams",
     ),
+    # ~rst_n inverted in one instance: the gate opens in every cycle out of reset and follows its enable in reset
+    "result gate of queue entry 3 open out of reset": (
+        "ofi_lanes", SLICE + "ofi_fit_queue.sv", unit(FIT, SLICE + "ofi_fit_queue.sv") + [SLICE + "ofi_lanes.sv"],
+        "    ofi_icg u_gate_result (\n      .clk     (clk),\n      .rst_n   (rst_n),",
+        "    ofi_icg u_gate_result (\n      .clk     (clk),\n      .rst_n   (i == 3 ? ~rst_n : rst_n),",
+        "fourth sweep",
+    ),
+}
+
+# the survivors of run F2's draw (release 1.0, run M1) and of release 1.2's draw (run R2, run M2)
+DRAWS = {
+    "F2": {
+        ("ofi_slice", 23): "cand_valid set out of reset",
+        ("ofi_slice", 27): "cand_edge bit 2 inverted",
+        ("ofi_slice", 28): "pre_up bit 110 inverted",
+        ("ofi_slice", 94): "divider case in every cycle",
+        ("ofi_slice", 105): "write_valid loaded inverted",
+        ("ofi_slice", 109): "head_stale without its compare",
+        ("ofi_stitch", 30): "frame done on the last beat but one",
+        ("ofi_stitch", 92): "left_addr loaded without a write",
+        ("ofi_stitch", 95): "top_pending without its reset",
+        ("ofi_top", 7): "seed intake active without its reset",
+        ("ofi_top", 93): "row place taken from every node but the first",
+        ("ofi_top", 94): "tile_y0 out of reset at 32",
+        ("ofi_top", 100): "seed queue entry 3 written without a pop",
+        ("ofi_top", 105): "seed_sent_slice loaded but on a tile's first seed",
+    },
+    "R2": {
+        ("ofi_slice", 24): "cand_valid loaded inverted",
+        ("ofi_slice", 94): "divider case in every cycle",
+        ("ofi_slice", 107): "write_valid loaded inverted",
+        ("ofi_stitch", 30): "frame done on the last beat but one",
+        ("ofi_stitch", 92): "top_pending without its reset",
+        ("ofi_stitch", 104): "node_y counted on at a tile's last node",
+        ("ofi_stitch", 105): "top_capture stuck at 1 at the capture gates",
+        ("ofi_top", 2): "address bit 6 of bottom overlap bank 1 stuck at 0",
+        ("ofi_top", 8): "seed intake active without its reset",
+        ("ofi_top", 21): "result gate of queue entry 3 open out of reset",
+        ("ofi_top", 95): "tile_y0 out of reset at 32",
+        ("ofi_top", 99): "seed queue entry 3 written without a pop",
+        ("ofi_top", 103): "seed_sent_slice loaded but on a tile's first seed",
+    },
 }
 
 LONG_RESET = ("  reg reset_last = 1'b0;\n  always @(posedge clk) reset_last <= reset_request;\n"
               "  wire reset_n = step == 2'd2 && !reset_request && !reset_last;")
 
 ENVIRONMENTS = {
-    "gated": {"clock_gates": True},
     # sx_tile is held from a tile's first node to its last
     "tile": {
         "inputs": ["input [22:0] new_sx_tile"],
@@ -189,16 +256,62 @@ ENVIRONMENTS = {
             "end",
         ],
     },
+    # the fit's data outputs count only with res_valid, since ofi_lanes takes them only then
+    "fit results": {
+        "qualified": {"res_index": "res_valid", "res_data": "res_valid", "res_zero": "res_valid",
+                      "res_fallback": "res_valid"},
+    },
+    # the fourth sweep leaves the banks to the fit in the first two cycles of every slot of four
+    "fourth sweep": {
+        "inputs": ["input new_banks_free"],
+        "driven": {"banks_free": "banks_free_now"},
+        "logic": [
+            "reg [1:0] busy_cycles = 2'd0;",
+            "wire banks_free_now = new_banks_free || busy_cycles == 2'd3;",
+            "always @(posedge clk) busy_cycles <= banks_free_now ? 2'd0 : busy_cycles + 2'd1;",
+        ],
+    },
+}
+
+# after a reset the slice reads the intake's outputs and the seed memory's data for it only from the next
+# tile's start on; the intake's own reads before then change nothing but the memory's read register
+ENVIRONMENTS["first start"] = {
+    "logic": [
+        "reg started = 1'b0;",
+        "always @(posedge clk) if (!reset_n) started <= 1'b0; else if (free_start) started <= 1'b1;",
+    ],
+    "compare_when": "started",
 }
 
 # the synchronised reset lasts far longer than two cycles (Resets, Minimum length)
 ENVIRONMENTS["tile, long reset"] = dict(ENVIRONMENTS["tile"], reset=LONG_RESET)
 
+# a tile is 32 by 32 nodes, and sx_last comes with the 1,024th
+ENVIRONMENTS["tile of 1,024 nodes"] = {
+    "inputs": ["input [22:0] new_sx_tile"],
+    "driven": {"sx_tile": "tile_now", "sx_last": "tile_end"},
+    "logic": [
+        "reg [9:0] node_count = 10'd0;",
+        "wire tile_end = node_count == 10'd1023;",
+        "reg [22:0] tile_held = 23'd0;",
+        "wire [22:0] tile_now = node_count != 10'd0 ? tile_held : new_sx_tile;",
+        "always @(posedge clk) begin",
+        "  if (!reset_n) node_count <= 10'd0;",
+        "  else if (free_sx_valid && gold_sx_ready) node_count <= node_count + 10'd1;",
+        "  if (free_sx_valid && gold_sx_ready) tile_held <= tile_now;",
+        "end",
+    ],
+}
 
-def write(level, number, folder):
-    if (level, number) not in MUTANTS:
-        sys.exit(f"no edit for mutant {number} of {level}")
-    top, frozen, others, old, new, environment = MUTANTS[(level, number)]
+
+def lookup(level, number, draw):
+    if (level, number) not in DRAWS.get(draw, {}):
+        sys.exit(f"no edit for mutant {number} of {level} in draw {draw}")
+    return EDITS[DRAWS[draw][(level, number)]]
+
+
+def write(level, number, folder, draw="R2"):
+    top, frozen, others, old, new, environment = lookup(level, number, draw)
     text = pathlib.Path(frozen).read_text()
     if text.count(old) != 1:
         sys.exit(f"{frozen}: the text of mutant {number} is not found exactly once")
@@ -215,8 +328,9 @@ def main():
     parser.add_argument("level")
     parser.add_argument("number", type=int)
     parser.add_argument("folder")
+    parser.add_argument("--draw", default="R2", choices=sorted(DRAWS))
     args = parser.parse_args()
-    top, frozen, others, _, _ = write(args.level, args.number, args.folder)
+    top, frozen, others, _, _ = write(args.level, args.number, args.folder, args.draw)
     print(top, frozen, " ".join(others))
 
 

@@ -28,21 +28,87 @@ read_slang --top {top} --ignore-assertions --compat vcs {' '.join(files)}
 hierarchy -top {top}
 proc
 flatten
+memory -nomap
+memory_map
 opt_clean
 expose -evert t:fakeram*
 rename {top} {name}
-write_verilog -noattr {folder}/{name}.v
 write_json {folder}/{name}.json
 """
     (folder / f"{name}.ys").write_text(script)
     if run(["yosys", "-q", "-s", str(folder / f"{name}.ys")], folder / f"{name}.log"):
         sys.exit(5)
-    return json.loads((folder / f"{name}.json").read_text())["modules"][name]["ports"]
+    design = json.loads((folder / f"{name}.json").read_text())
+    # the macros are cut out at their pins, so only the unit's own module stays
+    design["modules"] = {name: design["modules"][name]}
+    ungated = ungate(design["modules"][name])
+    (folder / f"{name}.json").write_text(json.dumps(design))
+    return design["modules"][name]["ports"], ungated
+
+
+def binary(value):
+    return format(value, "032b")
+
+
+# A register behind a clock gate loads at a clock edge exactly when the gate's latch, open while the clock is
+# low, holds a 1, and that is the latch's input just before the edge. Each such register is put on the free
+# clock with its gate's input as a load enable, so that the prover steps whole cycles. The gated clock itself
+# then only reaches macro clock pins, which are not compared, and is replaced by the enable there.
+def ungate(module):
+    clock = module["ports"]["clk"]["bits"]
+    cells = module["cells"]
+    latches = {}
+    for name, cell in cells.items():
+        pins = cell["connections"]
+        if cell["type"] == "$dlatch" and pins["EN"] == clock and int(cell["parameters"]["EN_POLARITY"], 2) == 0:
+            latches[pins["Q"][0]] = (name, pins["D"][0])
+    gated = {}
+    for name, cell in cells.items():
+        pins = cell["connections"]
+        if cell["type"] == "$and" and len(pins["Y"]) == 1:
+            for one, other in ((pins["A"], pins["B"]), (pins["B"], pins["A"])):
+                if one == clock and other[0] in latches:
+                    gated[pins["Y"][0]] = (name, latches[other[0]][0], latches[other[0]][1])
+    if not gated:
+        return 0
+    used = [bit for cell in cells.values() for bits in cell["connections"].values() for bit in bits if isinstance(bit, int)]
+    used += [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+    fresh = max(used) + 1
+    moved = 0
+    for name, cell in list(cells.items()):
+        pins = cell["connections"]
+        if "CLK" not in pins or pins["CLK"][0] not in gated:
+            continue
+        if cell["type"] != "$dff" or int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
+            sys.exit(f"{name}: a {cell['type']} on a gated clock, which the proof can't take")
+        width = len(pins["Q"])
+        load = list(range(fresh, fresh + width))
+        fresh += width
+        cells[f"{name}$load"] = {
+            "hide_name": 1, "type": "$mux", "parameters": {"WIDTH": binary(width)}, "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+            "connections": {"A": pins["Q"], "B": pins["D"], "S": [gated[pins["CLK"][0]][2]], "Y": load},
+        }
+        pins["D"] = load
+        pins["CLK"] = clock
+        moved += 1
+    replace = {bit: enable for bit, (_, _, enable) in gated.items()}
+    for name in [gate for gate, _, _ in gated.values()] + [latch for latch, _ in latches.values()]:
+        cells.pop(name, None)
+    for cell in cells.values():
+        for pin, bits in cell["connections"].items():
+            cell["connections"][pin] = [replace.get(bit, bit) for bit in bits]
+    for port in module["ports"].values():
+        port["bits"] = [replace.get(bit, bit) for bit in port["bits"]]
+    for net in module["netnames"].values():
+        net["bits"] = [replace.get(bit, bit) for bit in net["bits"]]
+    return moved
 
 
 # Both designs take the same inputs, with the reset held for the first two cycles. A macro's writes are
 # compared and its reads are not: its read data is one shared input where both designs read the same word in
-# the cycle before, and free for each design elsewhere, since the two memories then hold the same words.
+# the cycle before, and free for each design elsewhere, since the two memories then hold the same words. Each
+# wrapper clocks its macro only in cycles with ce, so the read data is held until the macro's next access.
 def wrapper(ports, environment):
     inputs = []
     connections = []
@@ -70,20 +136,41 @@ def wrapper(ports, environment):
             continue
         for copy in ("gold", "gate"):
             wires.append(f"wire {bits}{escaped(copy + '_' + port)};")
-        if not re.search(r"\.(ce_in|we_in|addr_in|wd_in)$", port):
+        qualifier = environment.get("qualified", {}).get(port)
+        if re.search(r"\.(clk|ce_in|we_in|addr_in|wd_in)$", port):
+            pass
+        elif qualifier:
+            compares.append(f"({escaped('gold_' + qualifier)} && ({escaped('gold_' + port)} !== {escaped('gate_' + port)}))")
+        else:
             compares.append(f"({escaped('gold_' + port)} !== {escaped('gate_' + port)})")
     logic = []
     for macro in macros:
         pin = {name: {copy: escaped(f"{copy}_{macro}.{name}") for copy in ("gold", "gate")}
                for name in ("ce_in", "we_in", "addr_in", "wd_in")}
         same = escaped(f"same_{macro}")
+        width = len(ports[f"{macro}.rd_out"]["bits"])
         logic.append(f"reg {same} = 1'b0;")
+        for copy in ("gold", "gate"):
+            read = escaped(f"read_{copy}_{macro}")
+            logic.append(f"reg {read} = 1'b0;")
+            logic.append(f"reg [{width - 1}:0] {escaped(f'held_{copy}_{macro}')} = {width}'d0;")
+            logic.append(f"always @(posedge clk) {read} <= {pin['ce_in'][copy]};")
+            logic.append(f"always @(posedge clk) {escaped(f'held_{copy}_{macro}')} <= {escaped(f'data_{copy}_{macro}')};")
         logic.append(f"always @(posedge clk) {same} <= {pin['ce_in']['gold']} && {pin['ce_in']['gate']}"
                      f" && {pin['addr_in']['gold']} == {pin['addr_in']['gate']};")
         writes = {copy: f"({pin['ce_in'][copy]} && {pin['we_in'][copy]})" for copy in ("gold", "gate")}
         compares.append(f"({writes['gold']} !== {writes['gate']})")
         compares.append(f"({writes['gold']} && ({pin['addr_in']['gold']} !== {pin['addr_in']['gate']}"
                         f" || {pin['wd_in']['gold']} !== {pin['wd_in']['gate']}))")
+    for macro in macros:
+        width = len(ports[f"{macro}.rd_out"]["bits"])
+        port = f"{macro}.rd_out"
+        fresh = {"gold": escaped("free_" + port),
+                 "gate": f"({escaped('same_' + macro)} ? {escaped('free_' + port)} : {escaped('other_' + port)})"}
+        for copy in ("gold", "gate"):
+            wires.append(f"wire [{width - 1}:0] {escaped(f'data_{copy}_{macro}')};")
+            logic.append(f"assign {escaped(f'data_{copy}_{macro}')} = {escaped(f'read_{copy}_{macro}')}"
+                         f" ? {fresh[copy]} : {escaped(f'held_{copy}_{macro}')};")
     lines = ["module proof_top (", "  output bad,", "  input clk,", "  input reset_request,"]
     lines.append(",\n".join("  " + line for line in inputs + environment.get("inputs", [])))
     lines.append(");")
@@ -97,15 +184,12 @@ def wrapper(ports, environment):
         for port, info in ports.items():
             if port.endswith(".rd_out"):
                 macro = port.rsplit(".", 1)[0]
-                value = escaped("free_" + port)
-                if copy == "gate":
-                    value = f"({escaped('same_' + macro)} ? {value} : {escaped('other_' + port)})"
-                pins.append(f".{escaped(port)}({value})")
+                pins.append(f".{escaped(port)}({escaped(f'data_{copy}_{macro}')})")
             elif info["direction"] == "output":
                 pins.append(f".{escaped(port)}({escaped(copy + '_' + port)})")
         lines.append(f"  {copy} u_{copy} (" + ", ".join(pins) + ");")
     differ = " || ".join(compares) or "1'b0"
-    lines.append(f"  assign bad = step == 2'd2 && ({differ});")
+    lines.append(f"  assign bad = step == 2'd2 && {environment.get('compare_when', '1')} && ({differ});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -116,31 +200,34 @@ def main():
     parser.add_argument("level")
     parser.add_argument("number", type=int)
     parser.add_argument("folder")
+    parser.add_argument("--draw", default="R2", choices=sorted(mutant_edits.DRAWS))
     parser.add_argument("--seconds", type=int, default=900)
     args = parser.parse_args()
     folder = pathlib.Path(args.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
 
-    top, frozen, others, mutated, environment = mutant_edits.write(args.level, args.number, folder / "mutated")
-    ports = side(folder, "gold", top, others + [frozen])
-    gate_ports = side(folder, "gate", top, others + [str(mutated)])
+    top, frozen, others, mutated, environment = mutant_edits.write(args.level, args.number, folder / "mutated",
+                                                                       args.draw)
+    ports, moved = side(folder, "gold", top, others + [frozen])
+    gate_ports, _ = side(folder, "gate", top, others + [str(mutated)])
     if gate_ports.keys() != ports.keys():
         sys.exit(5)
     limits = mutant_edits.ENVIRONMENTS.get(environment, {})
     (folder / "proof_top.v").write_text(wrapper(ports, limits))
-    # clock gates are latches, so every register is then stepped by the clock's own samples
-    registers = "clk2fflogic" if limits.get("clock_gates") else "async2sync\ndffunmap"
+    print(f"{moved} registers of the frozen unit moved from gated clocks to load enables")
 
     # every register starts at 0 in both designs, as in the sign-off's own proofs
     script = f"""
-read_verilog {folder}/gold.v {folder}/gate.v
+read_json {folder}/gold.json
+read_json {folder}/gate.json
 read_verilog -sv {folder}/proof_top.v
 hierarchy -top proof_top
 proc
 flatten
 memory_map
 opt_clean
-{registers}
+async2sync
+dffunmap
 setundef -init -zero
 opt -fast
 techmap
@@ -167,7 +254,7 @@ write_aiger -zinit {folder}/proof.aig
         verdict, code = "not equivalent", 1
     else:
         verdict, code = f"no answer (prover exit {status})", 2
-    print(f"{args.level} mutant {args.number} in {top}: {verdict}")
+    print(f"{args.level} mutant {args.number} of {args.draw} in {top}: {verdict}")
     sys.exit(code)
 
 
