@@ -160,10 +160,13 @@ def build_frame(number):
         case = random_frame(1000, 88, 60, 3, 2)
         case["thresh"] = 0x00100000
         return case
+    if number == 9:
+        # ten tile columns, so that the bottom overlap words reach 64 and above
+        return random_frame(1009, 284, 60, 10, 2, counts=(5, 20))
     raise ValueError(f"no frame {number}")
 
 
-FRAME_NUMBERS = range(9)
+FRAME_NUMBERS = range(10)
 
 
 def check_special(number, case):
