@@ -448,6 +448,37 @@ sim-negative:
 	python3 scripts/negative.py tests/cases/sim_stale_read.json --log $(SIM_NEGATIVE)/sim.log -- \
 	  $(MAKE) --no-print-directory sim SIM_OUT=$(SIM_NEGATIVE) SIM_FILES="$(SIM_NEGATIVE_FILES)"
 
+# Each bench added for a surviving mutant passes on the RTL and fails on a copy
+# that carries the mutant's edit from scripts/mutant_edits.py; the mutant and
+# the failure expected stand in its case file.
+BENCH_MUTANTS := $(basename $(notdir $(wildcard tests/cases/mutant_*.json)))
+BENCH_MUTANTS_OUT := build/bench_mutants
+case_field = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(map(str, value)) if isinstance(value, list) else value)' $(1) $(2)
+
+.PHONY: bench-mutants
+bench-mutants:
+	@rm -rf $(BENCH_MUTANTS_OUT)
+	for case in $(BENCH_MUTANTS); do
+	  json=tests/cases/$$case.json
+	  out=$(BENCH_MUTANTS_OUT)/$$case
+	  mkdir -p $$out
+	  read -r draw level number <<< "$$($(call case_field,$$json,mutant))"
+	  top=$$($(call case_field,$$json,top))
+	  plusargs="$$($(call case_field,$$json,plusargs)) +period_ns=1.122"
+	  printf '%s\n' $(ofi_top_RTL) $(filter-out tb/ofi_tb.sv,$(SIM_BENCH)) $$($(call case_field,$$json,files)) > $$out/rtl.f
+	  $(call simulation_run,$$out/rtl.f,$$top,1,$$plusargs,$$out/rtl.log)
+	  read -r unit frozen others < <(python3 scripts/mutant_edits.py $$level $$number $$out/mutated --draw $$draw) || exit 1
+	  sed "s|^$$frozen\$$|$$out/mutated/$$(basename $$frozen)|" $$out/rtl.f > $$out/mutant.f
+	  ! cmp -s $$out/rtl.f $$out/mutant.f || { echo "FAIL $$case: $$frozen is not in the bench's files"; exit 1; }
+	  python3 scripts/negative.py $$json --log $$out/mutant.log -- $(MAKE) --no-print-directory bench-run \
+	    BENCH_LIST=$$out/mutant.f BENCH_TOP=$$top BENCH_ARGS="$$plusargs" BENCH_LOG=$$out/mutant.sim.log || exit 1
+	done
+
+# one bench run on RTL, for the cases above
+.PHONY: bench-run
+bench-run:
+	@$(call simulation_run,$(BENCH_LIST),$(BENCH_TOP),1,$(BENCH_ARGS),$(BENCH_LOG))
+
 # Register and SRAM activity over the bench's workload run. A second top dumps
 # the registers of the synthesized netlists, and the trace goes through a pipe
 # to the report, so it never lands on disk.

@@ -35,6 +35,12 @@ lef = "build/ofi_stitch/views/ofi_stitch.lef"
 gds = "build/ofi_stitch/final.gds"
 lib = { slow = "build/ofi_stitch/views/ofi_stitch_slow.lib", typical = "build/ofi_stitch/views/ofi_stitch_typical.lib", fast = "build/ofi_stitch/views/ofi_stitch_fast.lib" }
 
+# a frame of ten tile columns, the only one whose bottom overlap words reach 64 and above
+[[extra_bench]]
+top = "ofi_frame_tb"
+files = ["tb/ofi_frame_tb.sv"]
+plusargs = ["+frame=9 +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ofi_top.func.sdc"]
