@@ -66,10 +66,10 @@ EDITS = {
         None,
     ),
     "divider case in every cycle": (
-        "ofi_fit", SLICE + "ofi_div_flow.sv", unit(FIT, SLICE + "ofi_div_flow.sv"),
+        "ofi_div_flow", SLICE + "ofi_div_flow.sv", GATES,
         "    if (phase == 3'd2) begin\n      zero <= zero_next;",
         "    if (1'b1) begin\n      zero <= zero_next;",
-        "fit results",
+        "divider pushes",
     ),
     "write_valid loaded inverted": (
         "ofi_slice", SLICE + "ofi_sweep.sv", unit(SLICE_UNIT, SLICE + "ofi_sweep.sv"),
@@ -118,10 +118,10 @@ EDITS = {
         "tile",
     ),
     "node_y counted on at a tile's last node": (
-        "ofi_stitch", STITCH + "ofi_stitch_input.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_input.sv"),
+        "ofi_stitch_input", STITCH + "ofi_stitch_input.sv", GATES,
         "      node_y <= 5'd0;\n    end else if (node_last) begin\n      node_y <= 5'd0;",
         "      node_y <= 5'd0;\n    end else if (1'b0) begin\n      node_y <= 5'd0;",
-        "tile of 1,024 nodes",
+        "input of 1,024-node tiles",
     ),
     "address bit 6 of bottom overlap bank 1 stuck at 0": (
         "ofi_stitch", STITCH + "ofi_stitch_overlap.sv", unit(STITCH_UNIT, STITCH + "ofi_stitch_overlap.sv"),
@@ -256,10 +256,20 @@ ENVIRONMENTS = {
             "end",
         ],
     },
-    # the fit's data outputs count only with res_valid, since ofi_lanes takes them only then
-    "fit results": {
-        "qualified": {"res_index": "res_valid", "res_data": "res_valid", "res_zero": "res_valid",
-                      "res_fallback": "res_valid"},
+    # the fit's phase counts from reset, and the fit pushes the divider's results only at phase 3 and not
+    # before five slots have passed since reset, so after a load at phase 3
+    "divider pushes": {
+        "driven": {"phase": "phase_count"},
+        "logic": [
+            "reg [2:0] phase_count = 3'd0;",
+            "reg loaded = 1'b0;",
+            "always @(posedge clk) begin",
+            "  phase_count <= reset_n ? phase_count + 3'd1 : 3'd0;",
+            "  if (!reset_n) loaded <= 1'b0;",
+            "  else if (phase_count == 3'd3) loaded <= 1'b1;",
+            "end",
+        ],
+        "compare_when": "phase_count == 3'd3 && loaded",
     },
     # the fourth sweep leaves the banks to the fit in the first two cycles of every slot of four
     "fourth sweep": {
@@ -274,8 +284,10 @@ ENVIRONMENTS = {
 }
 
 # after a reset the slice reads the intake's outputs and the seed memory's data for it only from the next
-# tile's start on; the intake's own reads before then change nothing but the memory's read register
+# tile's start on; the intake's own reads before then change nothing but the memory's read register, and
+# the first sweep takes a list only with list_valid
 ENVIRONMENTS["first start"] = {
+    "qualified": {"list_seeds": "list_valid"},
     "logic": [
         "reg started = 1'b0;",
         "always @(posedge clk) if (!reset_n) started <= 1'b0; else if (free_start) started <= 1'b1;",
@@ -286,10 +298,10 @@ ENVIRONMENTS["first start"] = {
 # the synchronised reset lasts far longer than two cycles (Resets, Minimum length)
 ENVIRONMENTS["tile, long reset"] = dict(ENVIRONMENTS["tile"], reset=LONG_RESET)
 
-# a tile is 32 by 32 nodes, and sx_last comes with the 1,024th
-ENVIRONMENTS["tile of 1,024 nodes"] = {
-    "inputs": ["input [22:0] new_sx_tile"],
-    "driven": {"sx_tile": "tile_now", "sx_last": "tile_end"},
+# a tile is 32 by 32 nodes, and sx_last comes with the 1,024th; the blend takes a node only while one waits
+ENVIRONMENTS["input of 1,024-node tiles"] = {
+    "inputs": ["input [22:0] new_sx_tile", "input new_node_take"],
+    "driven": {"sx_tile": "tile_now", "sx_last": "tile_end", "node_take": "new_node_take && gold_node_valid"},
     "logic": [
         "reg [9:0] node_count = 10'd0;",
         "wire tile_end = node_count == 10'd1023;",

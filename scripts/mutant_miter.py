@@ -57,11 +57,17 @@ def binary(value):
 def ungate(module):
     clock = module["ports"]["clk"]["bits"]
     cells = module["cells"]
+    # the latch's input is the process's mux on the clock, whose clock-low side is the gate's enable
+    low_side = {}
+    for cell in cells.values():
+        pins = cell["connections"]
+        if cell["type"] == "$mux" and pins["S"] == clock and len(pins["Y"]) == 1:
+            low_side[pins["Y"][0]] = pins["A"][0]
     latches = {}
     for name, cell in cells.items():
         pins = cell["connections"]
         if cell["type"] == "$dlatch" and pins["EN"] == clock and int(cell["parameters"]["EN_POLARITY"], 2) == 0:
-            latches[pins["Q"][0]] = (name, pins["D"][0])
+            latches[pins["Q"][0]] = (name, low_side.get(pins["D"][0], pins["D"][0]))
     gated = {}
     for name, cell in cells.items():
         pins = cell["connections"]
@@ -229,6 +235,7 @@ opt_clean
 async2sync
 dffunmap
 setundef -init -zero
+setundef -zero
 opt -fast
 techmap
 opt -fast
