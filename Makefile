@@ -634,6 +634,7 @@ ci:
 	    -j $(SIGNOFF_JOBS) --out build/signoff/ci_$$level
 	done
 	step sim $(MAKE) --no-print-directory sim sim-negative
+	step bench-mutants $(MAKE) --no-print-directory bench-mutants
 	step place-ofi_slice $(MAKE) --no-print-directory place-ofi_slice
 	step equivalence-ofi_slice $(MAKE) --no-print-directory equivalence-ofi_slice
 	step synth-ofi_stitch $(MAKE) --no-print-directory synth-ofi_stitch
