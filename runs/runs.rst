@@ -450,3 +450,23 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,334
      - R1-power-release.rst
+   * - M2
+     - stitch
+     - mutant check without the release bars, 30 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - M2-mutants.rst
+   * - M2
+     - top
+     - mutant check, 28 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - M2-mutants.rst
