@@ -69,6 +69,9 @@ answer. The miter changed in four ways:
   all outputs only from a condition on, such as the first start after a
   reset, where the unit's user reads them no earlier.
 
+The changed miter still reports stitch 30 not equivalent (exit 1, 13 s), and
+so F2's slice 27 and 28 below.
+
 .. list-table::
    :header-rows: 1
 
