@@ -558,6 +558,29 @@ compare-ports-negative:
 	  $(compare_ports) --reference . --reference-name "working tree" --working $(COMPARE)/patched \
 	  --working-name "patched copy" --out $(COMPARE)/negative
 
+# Every unit whose RTL differs from a reference revision's (release 1.1's by
+# default), proved equal at its ports with the equivalence checker, from reset
+# and with scan_en at 0. An undecided unit fails the target unless
+# designs/release_traces.txt names it with a reason, which leaves it to
+# compare-ports. Two proofs run side by side on two threads each.
+RELEASE_REFERENCE ?= aa1e49a
+RELEASE_EQUIVALENCE := build/release_equivalence
+RELEASE_TRACES ?= designs/release_traces.txt
+RELEASE_BUDGET_S ?= 600
+RELEASE_JOBS ?= 2
+include tools/release.mk
+release_equivalence = python3 scripts/release_equivalence.py --prover "$(RELEASE_PROVER)" \
+  --models $(sort $(wildcard tb/macros/*.v)) --traces $(RELEASE_TRACES) --jobs $(RELEASE_JOBS) --threads 2 \
+  --budget $(RELEASE_BUDGET_S)
+
+.PHONY: equivalence-release
+equivalence-release:
+	@rm -rf $(RELEASE_EQUIVALENCE)
+	mkdir -p $(RELEASE_EQUIVALENCE)/reference
+	git archive $(RELEASE_REFERENCE) rtl | tar -x -C $(RELEASE_EQUIVALENCE)/reference
+	$(release_equivalence) --reference $(RELEASE_EQUIVALENCE)/reference --reference-name $(RELEASE_REFERENCE) \
+	  --working . --out $(RELEASE_EQUIVALENCE)
+
 # Power of each level by SRAM, clock tree, register clock pins, other
 # sequential and combinational cells, from the sign-off's workload power run,
 # and of the whole block. POWER_LEVELS can name fewer levels, a partition
