@@ -126,7 +126,8 @@ if (( own > 2 || against > 2 )); then
 elif (( own == 1 )); then
   result error "the netlist differs from the unit's own RTL (eq_working.log)"
 elif (( against == 1 )); then
-  result different "$(grep -h 'points that differ' "$folder/eq_reference.log" | head -1 | sed 's/.*diagnosis: //' | cut -c1-240)"
+  result different "$(grep -h 'points that differ' "$folder/eq_reference.log" | head -1 \
+    | sed -E 's/.*\(([0-9]+)\): (.*)/\1 points differ: \2/' | cut -c1-240)"
 elif (( own == 2 || against == 2 )); then
   result undecided "no answer within ${PROOF_BUDGET_S:-600} s: $(verdict_of working) against the unit's own RTL, $(verdict_of reference) against the reference"
 fi
