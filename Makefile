@@ -573,13 +573,26 @@ release_equivalence = python3 scripts/release_equivalence.py --prover "$(RELEASE
   --models $(sort $(wildcard tb/macros/*.v)) --traces $(RELEASE_TRACES) --jobs $(RELEASE_JOBS) --threads 2 \
   --budget $(RELEASE_BUDGET_S)
 
-.PHONY: equivalence-release
+.PHONY: equivalence-release equivalence-release-negative
 equivalence-release:
 	@rm -rf $(RELEASE_EQUIVALENCE)
 	mkdir -p $(RELEASE_EQUIVALENCE)/reference
 	git archive $(RELEASE_REFERENCE) rtl | tar -x -C $(RELEASE_EQUIVALENCE)/reference
 	$(release_equivalence) --reference $(RELEASE_EQUIVALENCE)/reference --reference-name $(RELEASE_REFERENCE) \
 	  --working . --out $(RELEASE_EQUIVALENCE)
+
+# a copy of the drain whose ring gates open on the wrong condition must be
+# found different from the reference
+RELEASE_NEGATIVE := build/release_equivalence_negative
+equivalence-release-negative:
+	@rm -rf $(RELEASE_NEGATIVE)
+	mkdir -p $(RELEASE_NEGATIVE)/reference $(RELEASE_NEGATIVE)/patched
+	git archive $(RELEASE_REFERENCE) rtl | tar -x -C $(RELEASE_NEGATIVE)/reference
+	cp -r rtl $(RELEASE_NEGATIVE)/patched/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_NEGATIVE)/patched < tests/cases/release_drain_gate.patch
+	python3 scripts/negative.py tests/cases/release_drain_gate.json --log $(RELEASE_NEGATIVE)/release.log -- \
+	  $(release_equivalence) --reference $(RELEASE_NEGATIVE)/reference --reference-name $(RELEASE_REFERENCE) \
+	  --working $(RELEASE_NEGATIVE)/patched --working-name "patched copy" --units ofi_drain --out $(RELEASE_NEGATIVE)/result
 
 # Power of each level by SRAM, clock tree, register clock pins, other
 # sequential and combinational cells, from the sign-off's workload power run,
