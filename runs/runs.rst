@@ -450,3 +450,13 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,334
      - R1-power-release.rst
+   * - V1
+     - slice, stitch, SRAM wrappers
+     - RTL equivalence with release 1.1, 17 of 18 units proved
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - V1-release-equivalence.rst
