@@ -470,3 +470,13 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - M2-mutants.rst
+   * - V1
+     - slice, stitch, SRAM wrappers
+     - RTL equivalence with release 1.1, 17 of 18 units proved
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - V1-release-equivalence.rst
