@@ -1004,9 +1004,9 @@ with the partitions' 10 ps, and its hold recovery keeps 10 ps. On run R3's
 layout that took the top's hold buffers from 601 to 479, and the ECO found
 no end under either target. Bounds on the slices' ``cfg_`` and ``cl_`` links
 in the top's layout were tried and left out: they took the hold buffers on
-partition paths from 46 to between 484 and 976 in four layouts, since at FF
-the top's registers are clocked some 60 ps after the slices' and faster
-links then need hold padding (run R3).
+partition paths from 46 to between 484 and 976 in four layouts. In those
+layouts the top's registers were clocked some 60 ps after the slices' at
+FF, so links that the repair made faster needed hold padding (run R3).
 
 The top's recovery stage instead mends those links after routing, ahead of
 the hold ECO. It runs the budget check's flat timing at SS on the routed

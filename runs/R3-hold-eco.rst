@@ -122,8 +122,8 @@ caps.
      - 2 sides over (``cl_data[8]`` by 55.8 ps, ``cl_data[29]`` by 23.9 ps)
 
 Every bound on the slices' other links took the top's hold buffers on
-partition paths up by an order of magnitude. At FF a slice's registers are
-clocked about 270 ps into the tree (its clock pin at about 130 ps, and
+partition paths up by an order of magnitude. In the layout with every bound,
+a slice's registers were clocked about 270 ps into the tree at FF (its clock pin at about 130 ps, and
 142 ps inside the slice in its own sign-off) and the top's registers at 330
 to 340 ps, so a link that the repair makes faster needs hold padding there.
 A bound from an output pin also starts its paths at that pin, with no
