@@ -609,7 +609,7 @@ are not opened by reset. Two thirds of the slices' and four fifths of the
 stitch's registers stand behind clock gates as well, each enabled when its
 registers load. The top's own registers are not gated.
 
-The figures of runs R1 (the partitions) and R2 (the top) against run P1,
+The figures of runs R4 (the partitions) and R5 (the top) against run P1,
 release 1.1 folded into the same flow:
 
 .. list-table::
@@ -617,7 +617,7 @@ release 1.1 folded into the same flow:
 
    * - Figure
      - Release 1.1 (P1)
-     - Release 1.2 (R1)
+     - Release 1.2 (R4, R5)
    * - slice power, workload at SS
      - 34.9 mW
      - 21.6 mW
@@ -626,23 +626,22 @@ release 1.1 folded into the same flow:
      - 13.1 mW
    * - block power (sign-off's figure at the top)
      - 170.2 mW
-     - 101.5 mW (run R2), about 161 mA at 0.63 V
+     - 101.5 mW, about 161 mA at 0.63 V
    * - ``clk`` insertion delay at SS, pin to registers
      - 389.7 to 528.9 ps
-     - 419.8 to 633.2 ps
+     - 415.4 to 565.0 ps
    * - ``clk`` insertion delay at FF
      - 217.4 to 311.9 ps
-     - 238.4 to 354.6 ps
+     - 233.1 to 326.2 ps
    * - ``pclk`` insertion delay at SS
      - 107.1 to 133.1 ps
-     - 108.3 to 133.8 ps
+     - 108.4 to 134.5 ps
 
 The ``clk`` tree is longer because each slice's registers and memories now
 sit behind gates, whose branches the partitions' trees balance against the
 rest. The SoC's tree must balance the block's ``clk`` pin with the new
 insertion delay. The partitions' drop is 0.18% (slice) and 0.15% (stitch) of
-their 1.0% share, and the top's 0.75% of its 2.0%. ``make handoff`` wrote
-the kit of revision 6a88569 (33 files) from these layouts. The memories' power still rests on the specification's
+their 1.0% share, and the top's 0.75% of its 2.0%. The memories' power still rests on the specification's
 estimates beside their typical-only Liberty views.
 
 Spare cells

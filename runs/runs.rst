@@ -450,6 +450,66 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,334
      - R1-power-release.rst
+   * - R3
+     - slice
+     - routed, hold ECO on run R1's layout
+     - +25.0
+     - 0
+     - +10.2
+     - 0
+     - not run
+     - 4,840
+     - R3-hold-eco.rst
+   * - R3
+     - top
+     - routed, make checks 9 of 10 (two budget sides over)
+     - +41.0
+     - 0
+     - +15.2
+     - 0
+     - not run
+     - not measured
+     - R3-hold-eco.rst
+   * - R4
+     - slice
+     - sign-off, SIGNOFF PASS, 29 checks with the release bars
+     - +30.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,840
+     - R4-release.rst
+   * - R4
+     - stitch
+     - sign-off, SIGNOFF PASS, 29 checks with the release bars
+     - +29.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 2,337
+     - R4-release.rst
+   * - R4
+     - top
+     - sign-off, SIGNOFF FAIL: port skew at the ingress registers
+     - +47.7
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 1,289
+     - R4-release.rst
+   * - R5
+     - top
+     - sign-off, SIGNOFF PASS, 30 checks with the release bars
+     - +72.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,316
+     - R4-release.rst
    * - M2
      - stitch
      - mutant check without the release bars, 30 of 30 and 17 of 20
