@@ -641,7 +641,9 @@ The ``clk`` tree is longer because each slice's registers and memories now
 sit behind gates, whose branches the partitions' trees balance against the
 rest. The SoC's tree must balance the block's ``clk`` pin with the new
 insertion delay. The partitions' drop is 0.18% (slice) and 0.15% (stitch) of
-their 1.0% share, and the top's 0.75% of its 2.0%. The memories' power still rests on the specification's
+their 1.0% share, and the top's 0.75% of its 2.0%. ``make handoff`` wrote
+the kit of revision b5985ff (33 files) from these layouts. The memories'
+power still rests on the specification's
 estimates beside their typical-only Liberty views.
 
 Spare cells

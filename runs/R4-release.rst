@@ -157,6 +157,8 @@ bench catches, survive there again. The draw is R2's, so the other survivors
 are those of run M2: the slice's 24, 94 and 107, the stitch's 92, 104 and
 105, and the top's 8, 21, 95, 99 and 103, proved or open as M2 gives them.
 
-The power breakdown (``make power-breakdown``), ``make activity`` and ``make
+``make handoff`` at revision b5985ff wrote the kit of 33 files from these
+layouts, with flat timing and the budget report run again. The power
+breakdown (``make power-breakdown``), ``make activity`` and ``make
 compare-ports`` were not run again on these layouts, since the RTL is that
 of runs R1 and V1. The slice with two fit lanes was not built.
