@@ -162,3 +162,11 @@ layouts, with flat timing and the budget report run again. The power
 breakdown (``make power-breakdown``), ``make activity`` and ``make
 compare-ports`` were not run again on these layouts, since the RTL is that
 of runs R1 and V1. The slice with two fit lanes was not built.
+
+CI
+--
+
+``make ci`` at revision fafb805, in a clean clone with its own build folder
+while ``make handoff`` ran beside it for a minute, passed 13 of 13 steps in
+16 minutes 50 seconds of wall time (66 minutes of processor time). The new
+step ``bench-mutants`` runs the frame bench on the RTL and on top mutant 2.
