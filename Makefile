@@ -63,7 +63,7 @@ PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl)
 CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl memory_gates.tcl summary.tcl)
 GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
 ROUTE_FILES := flow/common/route.mk
-RECOVER_FILES := $(addprefix flow/common/,recover.mk recover.tcl recovery.tcl summary.tcl hold_eco.tcl)
+RECOVER_FILES := $(addprefix flow/common/,recover.mk recover.tcl recovery.tcl reroute.tcl summary.tcl hold_eco.tcl)
 # The top's hold ECO also takes the ends that flat timing reads under its own
 # target at the fast corner, with the partitions' routed netlists linked in:
 # the release's 5 ps, and 2 ps for the wires that the new cells bring.
@@ -359,7 +359,7 @@ $(ECO_CONES): $(ECO_SYNTH) $(ofi_top_SYNTH)
 ECO_RESULTS := $(ECO_BUILD)/pnr/results/asap7/ofi_top/base
 ECO_REPORTS := $(ECO_BUILD)/pnr/reports/asap7/ofi_top/base
 ECO_ORFS = $(call ORFS,ofi_top) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/pnr
-ECO_FINAL := $(ECO_BUILD)/stamps/final-$(call content_hash,eco/eco.tcl $(FINAL_FILES),$(ECO_CONES) $(ofi_top_FINAL_HASH))
+ECO_FINAL := $(ECO_BUILD)/stamps/final-$(call content_hash,eco/eco.tcl flow/common/reroute.tcl $(FINAL_FILES),$(ECO_CONES) $(ofi_top_FINAL_HASH))
 
 .PHONY: final-eco
 final-eco: $(ECO_FINAL)

@@ -71,7 +71,9 @@ connects each changed register's D pin to its new cone and removes, back from
 the register's old input, every gate that then drives nothing. The new cells
 are placed at the mean of their neighbours and legalised with every other cell
 locked. Wires are destroyed only on nets whose pins changed, and the router
-routes those nets alone. Fill is placed again and the supplies connected. The
+routes those nets alone, with the antennas checked again. Fill is placed again
+and the supplies connected. This routing is the procedure that the recovery
+stage uses for the nets it changes (Layout flow, section Routing). The
 placement, the clock tree and the other wires of the release stay as they are.
 
 The top carries no spare cells, so every ECO adds cells to the base layers

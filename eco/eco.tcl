@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/../flow/common/reroute.tcl
 source $::env(ECO_EDITS)
 
 set db [ord::get_db]
@@ -264,27 +265,14 @@ foreach endpoint $eco_endpoints {
 }
 
 # routing of the changed nets alone
+set nets {}
 foreach name $touched_nets {
   set net [$block findNet $name]
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { $net != "NULL" } {
+    lappend nets $net
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+reroute_nets $nets eco_congestion.rpt eco_route_drc.rpt eco_antennas.log
 
 # the record, against the start database; fill cells are placed anew and not counted
 set fill_patterns [lmap name $::env(FILL_CELLS) { string cat $name * }]

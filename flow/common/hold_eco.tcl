@@ -15,6 +15,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/reroute.tcl
 
 set block [ord::get_db_block]
 set target $::env(HOLD_ECO_TARGET)
@@ -122,19 +123,14 @@ if { $::env(HOLD_ECO_STEP) == "room" } {
 # against BUDGET_ECO_TARGET, and repaired; only changed and new cells move
 proc route_again { names stem } {
   set block [ord::get_db_block]
-  set nets {}
+  set insts {}
   foreach name $names {
     set inst [$block findInst $name]
-    if { $inst == "NULL" } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        lappend nets $net
-      }
+    if { $inst != "NULL" } {
+      lappend insts $inst
     }
   }
+  set nets [signal_nets $insts]
   set held {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $names [$inst getName]] < 0 } {
@@ -146,23 +142,7 @@ proc route_again { names stem } {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach net [lsort -unique $nets] {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty OR_SEED] } {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$route_args
-  if { [repair_antennas] } {
-    detailed_route {*}$route_args
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  reroute_nets $nets ${stem}_congestion.rpt ${stem}_drc.rpt
 }
 
 if { $::env(HOLD_ECO_STEP) == "budget" } {

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/recovery.tcl
+source [file dirname [info script]]/reroute.tcl
 
 # parasitics as the final report extracts them, read at each corner
 set spef $::env(RESULTS_DIR)/5_4_recover.spef
@@ -25,38 +26,6 @@ proc extract { } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::spef
   }
-}
-
-proc reroute { names } {
-  set nets {}
-  foreach name $names {
-    foreach iterm [$::inst_of($name) getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        lappend nets $net
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-  foreach net $nets {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/recover_congestion.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/recover_route_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty OR_SEED] } {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$route_args
-  if { [repair_antennas] } {
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/recover_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  utl::info FLW 973 "[llength $nets] nets of [llength $names] resized cells routed again"
 }
 
 proc route_violations { } {
@@ -112,7 +81,9 @@ if { $::env(RECOVER_SIZES) } {
   set smaller [recover_sizes]
   set violations 0
   if { [llength $smaller] > 0 } {
-    reroute $smaller
+    set nets [signal_nets [lmap name $smaller { set ::inst_of($name) }]]
+    reroute_nets $nets recover_congestion.rpt recover_route_drc.rpt recover_antennas.log
+    utl::info FLW 973 "[llength $nets] nets of [llength $smaller] resized cells routed again"
     set violations [route_violations]
     extract
     mend_hold $hold_floors

@@ -20,6 +20,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/../common/reroute.tcl
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -220,34 +221,19 @@ foreach name $chosen {
 if { [llength $chosen] > 0 } {
   remove_buffers [get_cells $chosen]
 }
-set rerouted 0
+set nets {}
 foreach net_name [lsort -unique $touched] {
   set net [$block findNet $net_name]
-  if { $net == "NULL" } {
-    continue
+  if { $net != "NULL" } {
+    lappend nets $net
   }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_recovery.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_recovery_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+reroute_nets $nets congestion_hold_recovery.rpt 5_4_recovery_drc.rpt
 
 extract 5_4_recovery_after
 set after [timing_line]
 puts $report "after: $after"
-puts $report "hold buffers: [expr { [llength $candidates] + $kept_partition + $kept_port }] in all, $kept_port kept at ports, $kept_partition on partition paths, $kept_setup for setup at their driver, [llength $chosen] taken out; $rerouted nets routed again"
+puts $report "hold buffers: [expr { [llength $candidates] + $kept_partition + $kept_port }] in all, $kept_port kept at ports, $kept_partition on partition paths, $kept_setup for setup at their driver, [llength $chosen] taken out; [llength $nets] nets routed again"
 foreach name $chosen {
   puts $report "removed $name"
 }
