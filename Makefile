@@ -299,6 +299,65 @@ $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 $(eval $(call level_rules,ofi_top))
 
+# Every end's hold at the fast corner alone, read by the hold ECO's own session
+# (its ends step with no bound) on a copy of each level's final database, then
+# joined with sign-off's FF hold in functional mode. The spread of the two sets
+# the hold ECO's allowance (flow/common/recover.mk). The copy is a flow variant
+# of its own, so the recovery stage's files stay as they are.
+ALLOWANCE := build/hold_allowance
+ALLOWANCE_LEVELS ?= $(LEVELS)
+ALLOWANCE_SIGNOFF ?= build/signoff
+# percent of a level's ends that may stand in one list alone
+ALLOWANCE_UNMATCHED ?= 0.5
+# sign-off's functional mode holds scan_en low, so it times no hold at a scan
+# flop's SE pin or a partition's scan_en pin, which the layout's constraints leave free
+ALLOWANCE_UNTIMED := '*/SE' '*/scan_en'
+allowance_results = build/$(1)/pnr/results/asap7/$(1)/allowance
+hold_allowance = python3 scripts/hold_allowance.py --unmatched-share $(ALLOWANCE_UNMATCHED) --untimed $(ALLOWANCE_UNTIMED)
+
+define allowance_rules
+$(ALLOWANCE)/$(1)_flow.txt: $$(call results,$(1))/6_final.odb flow/common/hold_eco.tcl
+	@echo "== hold of every end of $(1) at the fast corner alone"
+	rm -rf $$(call allowance_results,$(1))
+	mkdir -p $$(call allowance_results,$(1)) $(ALLOWANCE)
+	cp $$(call results,$(1))/6_final.odb $$(call allowance_results,$(1))/5_route.odb
+	cp $$(call results,$(1))/1_2_yosys.sdc $$(call allowance_results,$(1))/
+	$$(call ORFS,$(1)) FLOW_VARIANT=allowance CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl \
+	  HOLD_ECO_STEP=ends HOLD_ECO_TARGET=1000000 RUN_LOG_NAME_STEM=hold_ends > $(ALLOWANCE)/$(1)_flow.log 2>&1 \
+	  || { tail -30 $(ALLOWANCE)/$(1)_flow.log; exit 1; }
+	cp $$(call allowance_results,$(1))/hold_eco_ends.txt $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call allowance_rules,$(level))))
+
+.PHONY: hold-allowance hold-allowance-negative
+hold-allowance: $(foreach level,$(ALLOWANCE_LEVELS),$(ALLOWANCE)/$(level)_flow.txt)
+	@$(hold_allowance) $(foreach level,$(ALLOWANCE_LEVELS),--level $(level) $(ALLOWANCE)/$(level)_flow.txt \
+	  $(ALLOWANCE_SIGNOFF)/$(level)/timing/func/FF/sta.tsv) --report $(ALLOWANCE)/hold_allowance.txt
+
+hold-allowance-negative:
+	@python3 scripts/negative.py tests/cases/hold_allowance_garbled.json --log $(ALLOWANCE)/negative/hold_allowance_garbled.log -- \
+	  $(hold_allowance) --level ofi_slice tests/cases/hold_allowance_garbled.txt tests/cases/hold_allowance_garbled.tsv
+
+# The budget ECO reads -max at SS alone. The -min sides of the links that it
+# leaves to the routed top are listed at FF from flat timing of the build's
+# layouts in both modes, with every side's slack (run H1).
+BUDGET_MARGINS := build/budget_margins
+BUDGET_MARGIN_GROUPS := cfg_ cl_ rst_n
+BUDGET_MARGIN_BELOW := 10
+
+.PHONY: budget-margins
+budget-margins:
+	@mkdir -p $(BUDGET_MARGINS)
+	python3 scripts/budget_report.py --timer "$(CHECK_TIMER)" --jobs 1 --corners FF $(check_netlists) $(check_spefs) \
+	  --sdc func=constraints/ofi_top.func.sdc --sdc shift=constraints/ofi_top.shift.sdc \
+	  $(foreach level,$(PARTITIONS),--memory-sdc constraints/$(level).func.sdc) $(check_budget_sdcs) \
+	  --out $(BUDGET_MARGINS) --sides $(BUDGET_MARGINS)/sides.txt > $(BUDGET_MARGINS)/budget_report.log 2>&1 || true
+	grep -q '^\(PASS\|FAIL\) frozen budgets: [0-9]' $(BUDGET_MARGINS)/budget_report.log && test -s $(BUDGET_MARGINS)/sides.txt \
+	  || { tail -5 $(BUDGET_MARGINS)/budget_report.log; echo "FAIL budget margins: the budget report stopped"; exit 1; }
+	python3 scripts/side_margins.py $(BUDGET_MARGINS)/sides.txt --bound min --corner FF --groups $(BUDGET_MARGIN_GROUPS) \
+	  --below $(BUDGET_MARGIN_BELOW) > $(BUDGET_MARGINS)/margins.txt || { cat $(BUDGET_MARGINS)/margins.txt; exit 1; }
+	cat $(BUDGET_MARGINS)/margins.txt
+
 # A functional ECO on the routed top: RTL, model and bench changes are
 # patches in eco/, applied here to a copy, and the ECO has its own design
 # description and sign-off configuration. With no patch in eco/ no ECO is built.

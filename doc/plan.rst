@@ -980,14 +980,52 @@ The moved nets are routed again, and the ends are read once more.
      - Derivation
      - Value
    * - level alone, fast corner
-     - release bar 5 ps, the 3.0 ps by which R1's two worst slice ends read
-       above sign-off (5.3 against 2.3 ps, 6.6 against 3.6 ps), 2 ps for
-       the new cells' wires
-     - 10 ps
+     - release bar 5 ps, 4 ps for the largest difference by which the flow
+       read an end under 20 ps above sign-off on release 1.2's layouts
+       (3.6 ps at the top, run H1), 2 ps for the new cells' wires
+     - 11 ps
    * - top in flat timing, fast corner
      - release bar 5 ps and 2 ps for the wires; flat timing runs in the
        layout's own timer on the same extraction as the ECO
      - 7 ps
+
+Run H1 read every end of release 1.2's layouts with the fast corner alone, in
+the ECO's own session, and joined them with sign-off's FF hold in functional
+mode (``make hold-allowance``). The flow read most ends slightly above
+sign-off, and the difference grows with the end's slack, so the allowance is
+taken from the ends near the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ends
+     - Median
+     - 99th percentile under 30 ps
+     - Largest under 20 ps
+     - Largest under 30 ps
+   * - slice
+     - 10,126
+     - +0.5 ps
+     - +2.0 ps
+     - +3.1 ps
+     - +3.8 ps
+   * - stitch
+     - 8,044
+     - +0.6 ps
+     - +2.1 ps
+     - +3.1 ps
+     - +4.4 ps
+   * - top
+     - 4,316
+     - +0.4 ps
+     - +2.8 ps
+     - +3.6 ps
+     - +5.5 ps
+
+Every end that differed by more than 3.6 ps read 20 ps or more in both
+timers, so an end that the ECO leaves at 11 ps keeps the release bar with
+the wires' 2 ps to spare.
 
 At the top the ECO also runs flat timing at FF, with the partitions' routed
 netlists and parasitics linked in as the project's flat check does, and
@@ -1018,6 +1056,14 @@ resized cells again, with every other cell held in place. On the layout of
 revision 12c3b3c it found ``u_slice3/rst_n`` 4.6 ps and
 ``u_slice3/cl_data[0]`` 2.9 ps over and two more ports within 5 ps; after it
 the budget check met all 1,104 sides (worst +22.1 ps outside).
+
+The budget ECO reads ``-max`` at SS alone, since the ``-min`` sides of these
+links keep a wide margin at FF. On release 1.2's layouts every ``-min`` side
+of the slices' ``cfg_`` and ``cl_`` ports and of every ``rst_n`` kept at
+least 22.1 ps outside (``u_slice1/cl_last``) and 37.9 ps inside
+(``u_slice2/cfg_fit_thresh[10]``) at FF in both modes, and none came within
+10 ps of its budget (``make budget-margins``, run H1). ``make
+check-budgets`` judges every side at both corners.
 
 RTL freeze
 ----------

@@ -540,3 +540,14 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - V1-release-equivalence.rst
+   * - H1
+     - slice, stitch (R4), top (R5)
+     - hold at FF, flow against sign-off on every end; FF margins of the
+       budget links
+     - not run
+     - not run
+     - +8.1, +10.1, +9.3 (sign-off)
+     - not run
+     - not run
+     - not measured
+     - H1-hold-allowance.rst

@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--report", type=Path, help="the table (default OUT/budget_report.txt)")
     parser.add_argument("--short", type=Path, help="a list of every port whose -max outside slack is under --short-below, for the top's budget ECO")
     parser.add_argument("--short-below", type=float, default=0.0, help="ps")
+    parser.add_argument("--sides", type=Path, help="every timed side of every port with its slack, one a line")
     arguments = parser.parse_args()
 
     netlists, spefs, sdcs = pairs(arguments.netlist), pairs(arguments.spef), pairs(arguments.sdc)
@@ -312,6 +313,21 @@ def main():
             if slack < arguments.short_below:
                 lines.append(f"{instance}/{port} {ports[level][port]} {mode} {corner} {pair['max'][0]:.1f} {budget:g} {slack:.1f}")
         arguments.short.write_text("".join(line + "\n" for line in lines))
+
+    # every side of every port, for margins that the table's worst rows hide
+    if arguments.sides:
+        lines = []
+        for (instance, port, mode, corner), figures in sorted(measured.items()):
+            level = instances[instance]
+            for bound in ("max", "min"):
+                pair = figures[bound]
+                if pair is None or (bound == "max" and port_group(port) in scan and mode != arguments.scan_mode):
+                    continue
+                budget = budgets[(level, mode)][port][bound][0]
+                for side, value, slack in zip(("outside", "inside"), pair, side_slacks(bound, budget, *pair)):
+                    lines.append(f"{instance} {port} {ports[level][port]} -{bound} {mode} {corner} {side} {value:.1f} {budget:g} {slack:.1f}")
+        arguments.sides.parent.mkdir(parents=True, exist_ok=True)
+        arguments.sides.write_text("".join(line + "\n" for line in lines))
 
     # table
     table = [f"{'instance':<9} {'group':<16} {'dir':<3} {'bound':<5} {'mode':<5} {'corner':<6} {'ports':>7} {'budget':>7} "

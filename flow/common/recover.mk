@@ -21,10 +21,12 @@ export RECOVER_SIZE_EXTRA = 5
 export RECOVER_SIZE_SHARE = 0.5
 export RECOVER_FLAVOUR_SHARE = 0.25
 
-# Hold at the fast corner as sign-off reads it: the release's 5 ps, 3 ps by
-# which a session with the fast corner alone read run R1's worst slice ends
-# above sign-off (5.3 against 2.3 ps, 6.6 against 3.6 ps), and 2 ps for the
-# wires that the new cells bring.
-export HOLD_ECO_TARGET = 10
+# Hold at the fast corner as sign-off reads it: the release's 5 ps, 4 ps by
+# which the session with the fast corner alone may read an end above
+# sign-off, and 2 ps for the wires that the new cells bring. On every end of
+# release 1.2's layouts (run H1, make hold-allowance) the ends under 20 ps
+# read at most 3.6 ps above sign-off (3.1 slice, 3.1 stitch, 3.6 top), and
+# every end with a larger difference read 20 ps or more in both timers.
+export HOLD_ECO_TARGET = 11
 export HOLD_ECO_CELL = BUFx2_ASAP7_75t_R
 export HOLD_ECO_MOST = 4
