@@ -39,17 +39,3 @@ ofi_top,setup_slack_ns,0.072924
 ofi_top,synth_cells,5755
 ofi_top,timed_endpoints,8629
 ofi_top,wire_length_um,184327
-ofi_top_eco,bench_tile_cycles,14813
-ofi_top_eco,cell_area_um2,1429.69
-ofi_top_eco,core_area_um2,124350
-ofi_top_eco,die_area_um2,125893
-ofi_top_eco,excepted_endpoints,532
-ofi_top_eco,exceptions,26
-ofi_top_eco,hold_slack_ns,0.015332
-ofi_top_eco,max_delays_ns,1.122
-ofi_top_eco,period_ns,1.122
-ofi_top_eco,power_mw,170.181
-ofi_top_eco,setup_slack_ns,0.063591
-ofi_top_eco,synth_cells,5755
-ofi_top_eco,timed_endpoints,8629
-ofi_top_eco,wire_length_um,191432
