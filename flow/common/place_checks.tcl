@@ -1,4 +1,4 @@
-# checks after global placement
+# checks after global placement and the scan stitch
 #
 # With PLACE_CHECKS at fatal, the stage fails on an unconstrained endpoint or any other gap that
 # check_setup finds, a memory or partition outside the core, overlapping

@@ -1,10 +1,12 @@
 # scan flop swap
 #
 # Every DFFHQNxN becomes SDFHxN of the same flavour: D, CLK and QN keep their
-# nets, SE goes to scan_en. The chains are stitched by location after the
-# first global placement, so until then each SI reads its own QN, which keeps
-# the pin timed and changes nothing while scan_en is low. A new instance takes
-# the old one's name, so the constraints find it again.
+# nets, SE goes to scan_en. A new instance takes the old one's name, so the
+# constraints find it again.
+#
+# SI stays open until the chains are stitched after the first global
+# placement. Tied to the flop's own QN it was a load that the placement's
+# repair drove through inverters, which the stitch then left driving nothing.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -39,10 +41,6 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
-  if { [dict get $nets QN] == "NULL" } {
-    dict set nets QN [odb::dbNet_create $block "${name}_qn"]
-  }
-
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   foreach pin {D CLK QN} {
@@ -52,7 +50,6 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_en
-  [$scan_inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
 
