@@ -540,3 +540,23 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - V1-release-equivalence.rst
+   * - D1
+     - slice
+     - slack check alone, PASS
+     - +25.4
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 4,868
+     - D1-dead-drivers.rst
+   * - D1
+     - stitch
+     - slack check alone, PASS
+     - +33.1
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 2,392
+     - D1-dead-drivers.rst
