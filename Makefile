@@ -600,6 +600,21 @@ bench-mutants:
 bench-run:
 	@$(call simulation_run,$(BENCH_LIST),$(BENCH_TOP),1,$(BENCH_ARGS),$(BENCH_LOG))
 
+# Slice mutant 94 is proved equal to the RTL at the lanes by induction, with
+# an invariant that the proof checks too. The same proof of a change that the
+# lanes' ports show must end without a proof. One thread, about a minute each.
+MUTANT_PROOFS_OUT := build/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-negative
+mutant-proofs:
+	@rm -rf $(MUTANT_PROOFS_OUT)/ofi_slice_94
+	python3 scripts/mutant_miter.py ofi_slice 94 $(MUTANT_PROOFS_OUT)/ofi_slice_94
+
+mutant-proofs-negative:
+	@rm -rf $(MUTANT_PROOFS_OUT)/negative
+	python3 scripts/negative.py tests/cases/proof_divider_phase.json --log $(MUTANT_PROOFS_OUT)/negative.log -- \
+	  python3 scripts/mutant_miter.py ofi_slice 94 $(MUTANT_PROOFS_OUT)/negative --case tests/cases/proof_divider_phase.json
+
 # Register and SRAM activity over the bench's workload run. A second top dumps
 # the registers of the synthesized netlists, and the trace goes through a pipe
 # to the report, so it never lands on disk.

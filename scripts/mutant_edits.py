@@ -71,6 +71,12 @@ EDITS = {
         "    if (1'b1) begin\n      zero <= zero_next;",
         "divider pushes",
     ),
+    "divider case in every cycle, in the lanes": (
+        "ofi_lanes", SLICE + "ofi_div_flow.sv", unit(FIT, SLICE + "ofi_div_flow.sv") + [SLICE + "ofi_lanes.sv"],
+        "    if (phase == 3'd2) begin\n      zero <= zero_next;",
+        "    if (1'b1) begin\n      zero <= zero_next;",
+        "divider in the lanes",
+    ),
     "write_valid loaded inverted": (
         "ofi_slice", SLICE + "ofi_sweep.sv", unit(SLICE_UNIT, SLICE + "ofi_sweep.sv"),
         "    end else if (slot_end) begin\n      write_valid <= loop_valid;\n    end\n",
@@ -197,7 +203,7 @@ DRAWS = {
     },
     "R2": {
         ("ofi_slice", 24): "cand_valid loaded inverted",
-        ("ofi_slice", 94): "divider case in every cycle",
+        ("ofi_slice", 94): "divider case in every cycle, in the lanes",
         ("ofi_slice", 107): "write_valid loaded inverted",
         ("ofi_stitch", 30): "frame done on the last beat but one",
         ("ofi_stitch", 92): "top_pending without its reset",
@@ -283,6 +289,59 @@ ENVIRONMENTS = {
     },
 }
 
+# The divider's case flags agree at phase 3, and the registers that they load agree once the fit has passed
+# phase 3 since reset. A queue entry agrees once a push has written it out of reset, since in reset its gate is
+# open and it loads the divider's output. The sums and the solver are the same in both designs and take no input
+# from the divider or the queue, so they are cut out and their outputs are inputs that both designs share.
+ENVIRONMENTS["divider in the lanes"] = {
+    "cut": ["ofi_fit_sums", "ofi_fit_solve"],
+    "expose": dict({"phase": "*u_fit.phase", "slot_valid": "*u_fit.slot_valid", "push": "*u_queue.push",
+                    "push_at": "*u_queue.push_at", "pop_at": "*u_queue.pop_at", "count": "*u_queue.count"},
+                   **{name: f"*u_divide.{name}" for name in ("zero", "fallback", "divisor", "state_u", "state_v",
+                                                            "neg_u", "neg_v", "flow_zero", "flow_fallback")},
+                   **{f"result{entry}": f"*u_queue.g_entry?{entry}?.result_q" for entry in range(5)},
+                   **{f"word{slot}": f"*g_store?{slot}?.word_q" for slot in range(4)}),
+    "logic": [
+        "reg loaded = 1'b0;",
+        "reg [4:0] written = 5'd0;",
+        "always @(posedge clk) begin",
+        "  if (!reset_n) begin",
+        "    loaded <= 1'b0;",
+        "    written <= 5'd0;",
+        "  end else begin",
+        "    if (gold_phase == 3'd3) loaded <= 1'b1;",
+        "    if (gold_push) written <= written | gold_push_at;",
+        "  end",
+        "end",
+        # entries are written in turn from entry 0 after a reset
+        "wire [2:0] pushes = written[4] ? 3'd5 : written[3] ? 3'd4 : written[2] ? 3'd3 : written[1] ? 3'd2"
+        " : written[0] ? 3'd1 : 3'd0;",
+        "wire [2:0] pop_place = gold_pop_at[4] ? 3'd4 : gold_pop_at[3] ? 3'd3 : gold_pop_at[2] ? 3'd2"
+        " : gold_pop_at[1] ? 3'd1 : 3'd0;",
+    ],
+    "invariant": " && ".join(
+        ["gold_phase == gate_phase",
+         # the divider
+         "(gold_phase != 3'd3 || gold_zero == gate_zero && gold_fallback == gate_fallback)",
+         "(gold_phase < 3'd4 && gold_slot_valid == 5'd0 || loaded)",
+         "(!loaded || " + " && ".join(f"gold_{name} == gate_{name}" for name in (
+             "divisor", "state_u", "state_v", "neg_u", "neg_v", "flow_zero", "flow_fallback")) + ")",
+         # the queue
+         "(written & (written + 5'd1)) == 5'd0",
+         "gold_pop_at == 5'd1 << pop_place",
+         "(written == 5'h1F || gold_push_at == written + 5'd1 && pop_place <= pushes"
+         " && gold_count == pushes - pop_place)",
+         "(gold_count == 3'd0 || (written & gold_pop_at) != 5'd0)"]
+        + [f"(!written[{entry}] || gold_result{entry} == gate_result{entry})" for entry in range(5)]
+        # the lanes' store words
+        + [f"gold_word{slot} == gate_word{slot}" for slot in range(4)]),
+    # registers that may differ between the designs; every other one is equal in every cycle
+    "differ": ["*u_divide.*", "*u_fit.flow_*", "*u_queue.push_zero", "*u_queue.push_fallback", "*u_queue.result",
+              "*.result_q", "*word_q", "store_data", "bank_wdata", "st_zero_node", "st_fallback_node"],
+    "reset_invariant": " && ".join(["gold_count == 3'd0", "written == 5'd0", "!loaded"]
+                                   + [f"gold_word{slot} == gate_word{slot}" for slot in range(4)]),
+}
+
 # after a reset the slice reads the intake's outputs and the seed memory's data for it only from the next
 # tile's start on; the intake's own reads before then change nothing but the memory's read register, and
 # the first sweep takes a list only with list_valid
@@ -322,8 +381,10 @@ def lookup(level, number, draw):
     return EDITS[DRAWS[draw][(level, number)]]
 
 
-def write(level, number, folder, draw="R2"):
+def write(level, number, folder, draw="R2", change=None):
     top, frozen, others, old, new, environment = lookup(level, number, draw)
+    if change:
+        old, new = change
     text = pathlib.Path(frozen).read_text()
     if text.count(old) != 1:
         sys.exit(f"{frozen}: the text of mutant {number} is not found exactly once")

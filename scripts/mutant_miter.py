@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import pathlib
 import re
@@ -21,9 +22,15 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
 
-def side(folder, name, top, files):
+def side(folder, name, top, files, exposed=(), cut=(), registers=False):
+    # registers that an invariant names become outputs of both sides
+    selection = " ".join(f"w:{wire}" for wire in exposed)
+    # a cut module is the same in both designs, so its outputs become inputs that both share
+    everted = " ".join(["t:fakeram*"] + [f"t:{module}" for module in cut])
+    boxes = [name for name in files if pathlib.Path(name).stem in cut]
+    files = [name for name in files if name not in boxes]
     script = f"""
-read_verilog -sv -lib {' '.join(MACROS)}
+read_verilog -sv -lib {' '.join(MACROS + boxes)}
 read_slang --top {top} --ignore-assertions --compat vcs {' '.join(files)}
 hierarchy -top {top}
 proc
@@ -31,7 +38,8 @@ flatten
 memory -nomap
 memory_map
 opt_clean
-expose -evert t:fakeram*
+expose -evert {everted}
+{f"expose {selection}" if selection else ""}
 rename {top} {name}
 write_json {folder}/{name}.json
 """
@@ -42,8 +50,21 @@ write_json {folder}/{name}.json
     # the macros are cut out at their pins, so only the unit's own module stays
     design["modules"] = {name: design["modules"][name]}
     ungated = ungate(design["modules"][name])
+    if registers:
+        module = design["modules"][name]
+        stored = {bit for cell in module["cells"].values() if cell["type"] == "$dff"
+                  for bit in cell["connections"]["Q"]}
+        for wire, net in module["netnames"].items():
+            if (not net.get("hide_name") and wire not in module["ports"] and net["bits"]
+                    and all(bit in stored for bit in net["bits"])):
+                module["ports"][wire] = {"direction": "output", "bits": net["bits"]}
+                REGISTERED.add(wire)
     (folder / f"{name}.json").write_text(json.dumps(design))
     return design["modules"][name]["ports"], ungated
+
+
+# registers of the unit made ports for an invariant
+REGISTERED = set()
 
 
 def binary(value):
@@ -111,12 +132,22 @@ def ungate(module):
     return moved
 
 
+def resolve(pattern, ports):
+    found = [port for port in ports if fnmatch.fnmatchcase(port, pattern)]
+    if len(found) != 1:
+        sys.exit(f"{pattern}: {len(found)} ports match")
+    return found[0]
+
+
 # Both designs take the same inputs, with the reset held for the first two cycles. A macro's writes are
 # compared and its reads are not: its read data is one shared input where both designs read the same word in
 # the cycle before, and free for each design elsewhere, since the two memories then hold the same words. Each
 # wrapper clocks its macro only in cycles with ce, so the read data is held until the macro's next access.
 def wrapper(ports, environment):
+    exposed = {alias: resolve(pattern, ports)
+               for alias, pattern in environment.get("expose", {}).items()}
     inputs = []
+    equal = []
     connections = []
     compares = []
     wires = []
@@ -142,6 +173,12 @@ def wrapper(ports, environment):
             continue
         for copy in ("gold", "gate"):
             wires.append(f"wire {bits}{escaped(copy + '_' + port)};")
+        if port in REGISTERED or port in exposed.values() and "differ" in environment:
+            if not any(fnmatch.fnmatchcase(port, pattern) for pattern in environment["differ"]):
+                equal.append(f"({escaped('gold_' + port)} == {escaped('gate_' + port)})")
+            continue
+        if port in exposed.values():
+            continue
         qualifier = environment.get("qualified", {}).get(port)
         if re.search(r"\.(clk|ce_in|we_in|addr_in|wd_in)$", port):
             pass
@@ -184,6 +221,11 @@ def wrapper(ports, environment):
     lines.append("  always @(posedge clk) if (step != 2'd2) step <= step + 2'd1;")
     lines.append(environment.get("reset", "  wire reset_n = step == 2'd2 && !reset_request;"))
     lines.extend("  " + wire for wire in wires)
+    for alias, wire in ((alias, wire) for alias, wire in exposed.items() if alias != wire):
+        width = len(ports[wire]["bits"])
+        bits = f"[{width - 1}:0] " if width > 1 else ""
+        for copy in ("gold", "gate"):
+            lines.append(f"  wire {bits}{copy}_{alias} = {escaped(copy + '_' + wire)};")
     lines.extend("  " + line for line in logic + environment.get("logic", []))
     for copy in ("gold", "gate"):
         pins = [f".{escaped(port)}({value})" for port, value in connections]
@@ -195,7 +237,14 @@ def wrapper(ports, environment):
                 pins.append(f".{escaped(port)}({escaped(copy + '_' + port)})")
         lines.append(f"  {copy} u_{copy} (" + ", ".join(pins) + ");")
     differ = " || ".join(compares) or "1'b0"
-    lines.append(f"  assign bad = step == 2'd2 && {environment.get('compare_when', '1')} && ({differ});")
+    # an invariant is proved along with the ports, which makes the property inductive
+    held = " && ".join([environment.get("invariant", "1'b1")] + equal)
+    bad = f"step == 2'd2 && ({environment.get('compare_when', '1')} && ({differ}) || !({held}))"
+    # a register without a reset must be covered in the reset's cycles too, or induction starts from any value
+    if "reset_invariant" in environment:
+        reset_held = " && ".join([environment["reset_invariant"]] + equal)
+        bad += f" || step != 2'd2 && !(step != 2'd3 && {reset_held})"
+    lines.append(f"  assign bad = {bad};")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -208,17 +257,26 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--draw", default="R2", choices=sorted(mutant_edits.DRAWS))
     parser.add_argument("--seconds", type=int, default=900)
+    parser.add_argument("--case", type=pathlib.Path,
+                        help="a JSON whose 'old' and 'new' replace the mutant's text, in the same unit and limits")
     args = parser.parse_args()
     folder = pathlib.Path(args.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
 
+    change = None
+    if args.case:
+        case = json.loads(args.case.read_text())
+        change = case["old"], case["new"]
     top, frozen, others, mutated, environment = mutant_edits.write(args.level, args.number, folder / "mutated",
-                                                                       args.draw)
-    ports, moved = side(folder, "gold", top, others + [frozen])
-    gate_ports, _ = side(folder, "gate", top, others + [str(mutated)])
+                                                                       args.draw, change)
+    limits = mutant_edits.ENVIRONMENTS.get(environment, {})
+    exposed = limits.get("expose", {}).values()
+    cut = limits.get("cut", [])
+    registers = "differ" in limits
+    ports, moved = side(folder, "gold", top, others + [frozen], exposed, cut, registers)
+    gate_ports, _ = side(folder, "gate", top, others + [str(mutated)], exposed, cut, registers)
     if gate_ports.keys() != ports.keys():
         sys.exit(5)
-    limits = mutant_edits.ENVIRONMENTS.get(environment, {})
     (folder / "proof_top.v").write_text(wrapper(ports, limits))
     print(f"{moved} registers of the frozen unit moved from gated clocks to load enables")
 
@@ -247,6 +305,26 @@ write_aiger -zinit {folder}/proof.aig
     (folder / "aiger.ys").write_text(script)
     if run(["yosys", "-q", "-s", str(folder / "aiger.ys")], folder / "aiger.log"):
         sys.exit(5)
+
+    # with an invariant the property is meant to hold by induction over one cycle, from the initial state
+    if "invariant" in limits:
+        induction = script.replace(f"write_aiger -zinit {folder}/proof.aig",
+                                   "sat -tempinduct -prove bad 0 -set-init-zero -maxsteps 1")
+        (folder / "induct.ys").write_text(induction)
+        status = run(["timeout", str(args.seconds), "yosys", "-s", str(folder / "induct.ys")], folder / "prove.log")
+        text = (folder / "prove.log").read_text()
+        # a failed base case breaks the invariant or the ports from reset, which need not make the designs differ
+        if status == 0 and "Induction step proven: SUCCESS" in text:
+            verdict, code = "equivalent (induction)", 0
+        elif "model found for base case" in text:
+            verdict, code = "no answer (the property fails from reset)", 2
+        elif "Induction step failed" in text:
+            verdict, code = "no answer (the induction step fails)", 2
+        else:
+            verdict, code = f"no answer (induction, exit {status})", 2
+        print(f"{args.level} mutant {args.number} of {args.draw} in {top}: {verdict}")
+        sys.exit(code)
+
     # the prover's own steps stop its property search after a minute; what it leaves is searched again
     status = run(["timeout", str(args.seconds), "yosys-abc", "-c",
                   "read_aiger proof.aig; print_stats; strash; dprove -v"], folder / "prove.log", folder)
