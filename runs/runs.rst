@@ -530,6 +530,16 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - not measured
      - M2-mutants.rst
+   * - M3
+     - slice, stitch, top
+     - unit benches for three survivors and a proof of one, no sign-off check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - M3-mutants.rst
    * - V1
      - slice, stitch, SRAM wrappers
      - RTL equivalence with release 1.1, 17 of 18 units proved
