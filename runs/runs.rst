@@ -581,3 +581,33 @@ Area is the standard-cell area without fill, taps or macros.
      - not run
      - 2,392
      - D1-dead-drivers.rst
+   * - Q1
+     - slice
+     - sign-off, SIGNOFF PASS, 29 checks with the release bars
+     - +30.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,840
+     - Q1-reproduce.rst
+   * - Q1
+     - stitch
+     - sign-off, SIGNOFF PASS, 29 checks with the release bars
+     - +29.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 2,337
+     - Q1-reproduce.rst
+   * - Q1
+     - top
+     - sign-off, SIGNOFF PASS, 30 checks with the release bars
+     - +72.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,316
+     - Q1-reproduce.rst
