@@ -15,6 +15,7 @@ from pathlib import Path
 
 KINDS = [
     ("taps and end caps", re.compile(r"^(TAP_|PHY_EDGE_)")),
+    ("spares", re.compile(r"^spare_")),
     ("ties", re.compile(r"^(tie|TIE)")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|cts_|delaybuf_|\w+_clk_delay\d*$)")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
@@ -106,7 +107,7 @@ def main():
             unknown.append(name)
             continue
         counts[kind] += 1
-        if kind in ("taps and end caps", "ties", "clock tree"):
+        if kind in ("taps and end caps", "spares", "ties", "clock tree"):
             continue
         served[kind].update(endpoints(name, drivers, sinks, instances, partitions_of, outputs))
 
@@ -118,8 +119,10 @@ def main():
               f"such as {', '.join(sorted(unknown)[:5])}")
         return 1
 
-    added = sum(count for kind, count in counts.items() if kind != "taps and end caps")
-    lines = [f"synthesized cells kept {own}, added {added}, and {counts['taps and end caps']} taps and end caps"]
+    aside = ("taps and end caps", "ties", "spares")
+    added = sum(count for kind, count in counts.items() if kind not in aside)
+    lines = [f"synthesized cells kept {own}, added {added} with taps, end caps, ties and spares aside, "
+             f"{counts['taps and end caps']} taps and end caps, {counts['ties']} ties, {counts['spares']} spares and their ties"]
     lines.append(f"  {'kind':<20} {'cells':>6}  served (sinks at the end of each cell's output)")
     for kind, _ in KINDS:
         if not counts[kind]:
