@@ -59,7 +59,7 @@ content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '
 
 FLOORPLAN_FILES := $(addprefix flow/common/,config.mk scan_free.sdc set_rc.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
 SCAN_FILES := $(addprefix flow/common/,global_place_after.tcl place_checks.tcl memory_gates.tcl scan_stitch.tcl)
-PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl)
+PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl spares.tcl)
 CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl memory_gates.tcl summary.tcl)
 GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
 ROUTE_FILES := flow/common/route.mk
@@ -337,6 +337,13 @@ hold-allowance: $(foreach level,$(ALLOWANCE_LEVELS),$(ALLOWANCE)/$(level)_flow.t
 hold-allowance-negative:
 	@python3 scripts/negative.py tests/cases/hold_allowance_garbled.json --log $(ALLOWANCE)/negative/hold_allowance_garbled.log -- \
 	  $(hold_allowance) --level ofi_slice tests/cases/hold_allowance_garbled.txt tests/cases/hold_allowance_garbled.tsv
+
+# Each level's spare cell settings (flow/LEVEL/spares.tcl), from synthesis's
+# cells by unit and the kit's SS tables; the files are committed.
+.PHONY: spare-plan
+spare-plan: $(foreach level,$(LEVELS),$($(level)_SYNTH))
+	python3 scripts/spare_plan.py --liberty $(KIT)/lib/NLDM \
+	  $(foreach level,$(LEVELS),--units $(level)=build/$(level)/synth_units/cells_by_module.txt) --out flow
 
 # The budget ECO reads -max at SS alone. The -min sides of the links that it
 # leaves to the routed top are listed at FF from flat timing of the build's

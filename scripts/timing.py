@@ -64,6 +64,9 @@ def parse(text):
         result["cells"] = int(match[1])
     if match := re.search(r"^Found (\d+) unannotated drivers", text, re.M):
         result["unannotated"] = int(match[1])
+    # the spare cells' outputs are open on purpose
+    if match := re.search(r"^Spare outputs among them (\d+)", text, re.M):
+        result["unannotated"] -= int(match[1])
     for match in re.finditer(r"^GROUP \{(.*?)\} setup (\S+) hold (\S+)", text, re.M):
         result["groups"][match[1]] = (number(match[2]), number(match[3]))
     for match in re.finditer(r"^PORT (\S+) (\S+) (\S+) setup (\S+) hold (\S+)", text, re.M):

@@ -115,11 +115,20 @@ set_propagated_clock [all_clocks]
 line "design $::env(TIMING_TOP) with [llength [get_cells -hierarchical *]] cells"
 with_output_to_variable annotation { report_parasitic_annotation }
 line [string trim $annotation]
+
+# spare cells drive no net, so their outputs have no parasitics by design
+with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+set spare_outputs 0
+foreach entry [split $unannotated "\n"] {
+  if {[regexp {(^|[ /])spare_[A-Za-z0-9_]+/[A-Za-z0-9]+\s*$} [string trim $entry]]} {
+    incr spare_outputs
+  }
+}
+line "Spare outputs among them $spare_outputs"
 line ""
 
 # drivers without parasitics, one a line, for the run records
 if {[info exists ::env(TIMING_UNANNOTATED)]} {
-  with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
   set channel [open $::env(TIMING_UNANNOTATED) w]
   puts $channel [string trim $unannotated]
   close $channel

@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_after.tcl
 export SCAN_CLOCK_CHAINS ?= clk {0 1 2 3 4 5 6 7}
 export SCAN_NO_END = *sync.stage1*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
+
+# spare cells after detailed placement (the plan's Spare cells)
+export SPARE_PLAN = $(LEVEL_DIR)/spares.tcl
 export PLACE_CHECKS ?= fatal
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_report.tcl
 export GPL_TIMING_DRIVEN = 1

@@ -99,6 +99,35 @@ if { [info exists ::env(TREE_EDITS)] } {
   }
 }
 
+# each spare flop on the nearest leaf of its clock, clocked as the registers
+# beside it; from here on repair and recovery must leave it alone
+set spare_flops 0
+foreach item $::spare_clocks {
+  lassign $item inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm CLK]
+  lassign [$inst getLocation] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    lassign $leaf net inversions
+    set driver [driver_of $net]
+    if { $inversions % 2 != 0 || $driver == "" } {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect [expr { $best == "" ? [$block findNet $net_name] : $best }]
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+utl::info FLW 999 "$spare_flops spare flops on the nearest leaf of their clock"
+
 # the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

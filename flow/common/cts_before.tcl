@@ -29,3 +29,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 961 "[llength $::memory_clocks] memory clock pins off the tree, [llength [memory_gates]] of them gates'"
+
+# spare flops off the clock, so that the tree is built for the design's own
+# registers alone; each joins its nearest leaf afterwards
+set ::spare_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match spare_*_flop_* [$inst getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  lappend ::spare_clocks [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 964 "[llength $::spare_clocks] spare flop clock pins off the tree"

@@ -84,7 +84,7 @@ proc read_ends { file } {
   set ends [dict create]
   set channel [open $file]
   foreach line [split [string trim [read $channel]] "\n"] {
-    if { [string trim $line] != "" } {
+    if { [string trim $line] != "" && ![string match spare_* [lindex $line 0]] } {
       dict set ends [lindex $line 0] [lindex $line 1]
     }
   }

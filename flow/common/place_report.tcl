@@ -1,4 +1,9 @@
+# spare cells among the placed registers, legalized with the rest; then
 # timing and size after detailed placement, estimated parasitics, slow corner
+
+source [file dirname [info script]]/spares.tcl
+detailed_placement
+check_placement -verbose
 
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/place_timing.rpt
@@ -23,7 +28,7 @@ foreach inst [$block getInsts] {
   if { [string match *_SL [$master getName]] } {
     incr slvt
   }
-  if { [string match SDFH* [$master getName]] } {
+  if { [string match SDFH* [$master getName]] && ![string match spare_* [$inst getName]] } {
     incr flops
   }
 }
