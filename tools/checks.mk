@@ -32,12 +32,13 @@ check_netlists = $(foreach level,$(check_levels),--netlist $(level)=$(call check
 check_spefs = $(foreach level,$(check_levels),$(foreach corner,SS FF,--spef $(level):$(corner)=$(call check_spef,$(level),$(corner))))
 check_top_partitions = $(foreach level,$(check_partitions),--partition $(call check_netlist,$(level)))
 
-.PHONY: checks check-scan check-reset check-flat check-targets check-budgets \
-  check-scan-negative check-reset-negative check-flat-negative check-targets-negative check-budgets-negative
+.PHONY: checks check-scan check-reset check-flat check-targets check-budgets check-spares \
+  check-scan-negative check-reset-negative check-flat-negative check-targets-negative check-budgets-negative \
+  check-spares-negative
 
 # every check and every negative test; each prints its verdict last
 CHECK_TARGETS := check-scan check-scan-negative check-reset check-reset-negative check-flat check-flat-negative \
-  check-targets check-targets-negative check-budgets check-budgets-negative
+  check-targets check-targets-negative check-budgets check-budgets-negative check-spares check-spares-negative
 
 checks:
 	@mkdir -p $(CHECKS_OUT); passed=0; failed=0; \
@@ -110,6 +111,22 @@ check-targets-negative:
 	@python3 scripts/negative.py tests/cases/targets_top.json --log $(CHECKS_OUT)/negative/targets_top.log -- \
 	  python3 scripts/check_targets.py --def ofi_top=tests/cases/targets_top.def --lef tests/cases/targets_top.lef \
 	  --out $(CHECKS_OUT)/negative/targets_top
+
+# every level's spare cells against its plan: count, mix, ties and reach
+check_spare_lefs = $(LEFS) $(foreach level,$(check_partitions),$(CHECKS_FROM)/$(level)/views/$(level).lef)
+check-spares:
+	@missed=""; \
+	for level in $(check_levels); do \
+	  python3 scripts/spare_report.py --level $$level --def $(call check_def,$$level) --plan flow/$$level/spares.tcl \
+	    $(addprefix --lef ,$(check_spare_lefs)) > $(CHECKS_OUT)/spares_$$level.txt 2>&1 || missed="$$missed $$level"; \
+	  cat $(CHECKS_OUT)/spares_$$level.txt; \
+	done; \
+	if [ -z "$$missed" ]; then echo "PASS spares: every level holds its plan's spares within reach"; else echo "FAIL spares: short of the plan, or the check could not run, in$$missed"; exit 1; fi
+
+check-spares-negative:
+	@python3 scripts/negative.py tests/cases/spares_tight.json --log $(CHECKS_OUT)/negative/spares_tight.log -- \
+	  python3 scripts/spare_report.py --level ofi_slice --def $(call check_def,ofi_slice) --plan tests/cases/spares_tight.tcl \
+	    $(addprefix --lef ,$(check_spare_lefs))
 
 # the partitions' frozen port budgets, both modes, against flat timing at both corners
 check_budget_sdcs = $(foreach level,$(check_partitions),$(foreach mode,func shift,--partition-sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
