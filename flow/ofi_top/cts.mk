@@ -1,10 +1,14 @@
-# The lower slices' clock pins take no delay buffer (PARTITION_CLOCK_DELAY).
-# One each had made up for the dispatch's link registers being clocked after
-# those slices, which the dl_ budget counts to the top. With the links' own
-# repeaters (place.mk) the dl_data outside share is 327 to 354 ps of its
-# 685 ps, and the buffers, which clock the slices later than the top's
-# registers, took flat timing's hold at the m_flow_ outputs from +14.8 to
-# -3.0 ps at FF.
+# Every partition's clock pin takes one BUFx2 after the tree. With this
+# release's partitions the tree clocked their registers so far ahead of the
+# top's that flat timing, which counts the top's ports from the register
+# nearest the mean of every level's registers, read the stream inputs' hold
+# at -26.0 ps at FF before the hold ECO and +4.9 ps after it, with 1,454 hold
+# buffers and 478 more from the ECO, most on the egress and dispatch
+# registers. With the buffers it read +7.2 ps after 1,263 and 239 (run S1).
+# A trial with buffers on the lower slices alone had taken the m_flow_
+# outputs' hold from +14.8 to -3.0 ps at FF.
+export PARTITION_CLOCK_DELAY = u_slice0/clk BUFx2_ASAP7_75t_R u_slice1/clk BUFx2_ASAP7_75t_R \
+  u_slice2/clk BUFx2_ASAP7_75t_R u_slice3/clk BUFx2_ASAP7_75t_R u_stitch/clk BUFx2_ASAP7_75t_R
 
 # once the tree stands, the stream ingress registers move up it, and then
 # the chains are ordered again by clock leaf
