@@ -702,6 +702,22 @@ buffer-picture-negative:
 	@python3 scripts/negative.py tests/cases/buffer_picture_slice.json --log build/buffer_picture/negative/buffer_picture_slice.log -- \
 	  env $(buffer_picture) tests/cases/floorplan_slice.def $(addprefix --lef ,$(LEFS)) --png build/buffer_picture/negative/slice.png
 
+# each routed level with its spare cells (red), the top also with its signal
+# wires, into doc/images/LEVEL_spares.png; the pictures are committed
+SPARE_PICTURE_LEFS = $(LEFS) $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
+spare_picture = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py
+
+.PHONY: spare-pictures spare-picture-negative
+spare-pictures:
+	@for level in $(LEVELS); do \
+	  $(spare_picture) build/$$level/final.def $(addprefix --lef ,$(SPARE_PICTURE_LEFS)) \
+	    $$([ $$level = ofi_top ] && echo --wires) --png doc/images/$${level}_spares.png || exit 1; \
+	done
+
+spare-picture-negative:
+	@python3 scripts/negative.py tests/cases/spare_picture_none.json --log build/spare_picture/negative/spare_picture_none.log -- \
+	  env $(spare_picture) tests/cases/floorplan_slice.def $(addprefix --lef ,$(LEFS)) --png build/spare_picture/negative/slice.png
+
 # The working tree's RTL against a reference revision's, port by port at every
 # rising clock edge of every unit below the bench's DUT, over every bench run.
 # It stands in where the equivalence checker leaves a unit undecided. The
