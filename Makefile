@@ -79,14 +79,16 @@ hold_eco_flat = TIMING_LIBS="$(CHECK_LIBS_FF)" TIMING_TOP=ofi_top \
 # Ahead of the hold ECO the top mends the partition links that flat timing
 # at SS reads short of their frozen -max outside budget or within 5 ps of it,
 # since the layout leaves the cfg_ and cl_ links free (the plan's Hold at the
-# fast corner).
+# fast corner). The links short of their -min outside budget at SS or FF, or
+# within 5 ps of it, give the hold ECO their ends on the top's side.
 BUDGET_ECO_TARGET := 5
-budget_short = python3 scripts/budget_report.py --timer "$(CHECK_TIMER)" --jobs 1 --corners SS \
-  $(foreach level,$(PARTITIONS),--netlist $(level)=build/$(level)/final.v --spef $(level):SS=build/$(level)/final.spef) \
-  --netlist ofi_top=$(call results,ofi_top)/hold_eco_top.v --spef ofi_top:SS=$(call results,ofi_top)/hold_eco_ends.spef \
+budget_short = python3 scripts/budget_report.py --timer "$(CHECK_TIMER)" --jobs 1 --corners SS,FF \
+  $(foreach level,$(PARTITIONS),--netlist $(level)=build/$(level)/final.v $(foreach corner,SS FF,--spef $(level):$(corner)=build/$(level)/final.spef)) \
+  --netlist ofi_top=$(call results,ofi_top)/hold_eco_top.v $(foreach corner,SS FF,--spef ofi_top:$(corner)=$(call results,ofi_top)/hold_eco_ends.spef) \
   --sdc func=constraints/ofi_top.func.sdc $(foreach level,$(PARTITIONS),--memory-sdc constraints/$(level).func.sdc \
   --partition-sdc $(level):func=constraints/$(level).func.sdc) --out build/ofi_top/budget_eco \
-  --short $(call results,ofi_top)/budget_short.txt --short-below $(BUDGET_ECO_TARGET)
+  --short $(call results,ofi_top)/budget_short.txt --short-min $(call results,ofi_top)/budget_short_min.txt \
+  --short-below $(BUDGET_ECO_TARGET)
 HOLD_ECO_STEPS := fast:ends slow:room both:fix fast:ends slow:room
 ofi_top_HOLD_ECO_STEPS := fast:ends short both:budget fast:ends flat slow:room both:fix fast:ends flat slow:room
 FINAL_FILES := $(addprefix flow/common/,final.mk final_after.tcl summary.tcl scan_report.tcl partition_contacts.tcl gds_pins.py image.tcl)
@@ -240,9 +242,10 @@ $$($(1)_RECOVER): $$($(1)_ROUTE)
 	    continue
 	  fi
 	  if [ $$$$step = short ]; then
-	    rm -f $$(call results,$(1))/budget_short.txt
+	    rm -f $$(call results,$(1))/budget_short.txt $$(call results,$(1))/budget_short_min.txt
 	    $$(budget_short) > build/$(1)/budget_short.log 2>&1 || true
 	    grep -q '^\(PASS\|FAIL\) frozen budgets: [0-9]' build/$(1)/budget_short.log && test -f $$(call results,$(1))/budget_short.txt \
+	      && test -f $$(call results,$(1))/budget_short_min.txt \
 	      || { tail -5 build/$(1)/budget_short.log; echo "the budget check for the budget ECO stopped"; exit 1; }
 	    continue
 	  fi

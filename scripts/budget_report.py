@@ -191,6 +191,8 @@ def main():
     parser.add_argument("--report", type=Path, help="the table (default OUT/budget_report.txt)")
     parser.add_argument("--short", type=Path, help="a list of every port whose -max outside slack is under --short-below, for the top's budget ECO")
     parser.add_argument("--short-below", type=float, default=0.0, help="ps")
+    parser.add_argument("--short-min", type=Path, help="a list of every port whose -min outside slack is under --short-below, "
+                        "for the top's hold ECO")
     parser.add_argument("--sides", type=Path, help="every timed side of every port with its slack, one a line")
     arguments = parser.parse_args()
 
@@ -313,6 +315,19 @@ def main():
             if slack < arguments.short_below:
                 lines.append(f"{instance}/{port} {ports[level][port]} {mode} {corner} {pair['max'][0]:.1f} {budget:g} {slack:.1f}")
         arguments.short.write_text("".join(line + "\n" for line in lines))
+
+    # every port short of its -min outside budget, one a line
+    if arguments.short_min:
+        lines = []
+        for (instance, port, mode, corner), pair in sorted(measured.items()):
+            level = instances[instance]
+            if pair["min"] is None or (port_group(port) in scan and mode != arguments.scan_mode):
+                continue
+            budget = budgets[(level, mode)][port]["min"][0]
+            slack = side_slacks("min", budget, *pair["min"])[0]
+            if slack < arguments.short_below:
+                lines.append(f"{instance}/{port} {ports[level][port]} {mode} {corner} {pair['min'][0]:.1f} {budget:g} {slack:.1f}")
+        arguments.short_min.write_text("".join(line + "\n" for line in lines))
 
     # every side of every port, for margins that the table's worst rows hide
     if arguments.sides:

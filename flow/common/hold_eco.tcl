@@ -62,6 +62,42 @@ if { $::env(HOLD_ECO_STEP) == "ends" } {
       dict set ends $pin $slack
     }
   }
+
+  # A partition link short of its -min outside budget lacks that delay on the
+  # top's side: the ends of its hold paths at the fast corner are listed so
+  # that the fix gives them what the link lacks against BUDGET_ECO_TARGET.
+  # The list is taken once, since only the budget check measures it again.
+  set short_min $::env(RESULTS_DIR)/budget_short_min.txt
+  if { [env_var_exists_and_non_empty BUDGET_ECO_TARGET] && [file exists $short_min] } {
+    set channel [open $short_min]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    file rename -force $short_min $short_min.used
+    set links 0
+    foreach line $lines {
+      if { [string trim $line] == "" } {
+        continue
+      }
+      lassign $line name direction mode corner outside budget slack
+      set lacking [expr { $::env(BUDGET_ECO_TARGET) - $slack }]
+      set pin [get_pins $name]
+      if { $direction == "input" } {
+        set path_ends [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]
+      } else {
+        set path_ends [find_timing_paths -through $pin -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1]
+      }
+      foreach path_end $path_ends {
+        set end_name [get_full_name [$path_end pin]]
+        set level [format %.2f [expr { min([$path_end slack] * 1e12, $target - $lacking) }]]
+        if { ![dict exists $ends $end_name] || $level < [dict get $ends $end_name] } {
+          dict set ends $end_name $level
+        }
+      }
+      puts $report [format "budget min: %s %.1f ps short at %s, %d ends to gain %.1f ps" $name [expr { -$slack }] $corner [llength $path_ends] $lacking]
+      incr links
+    }
+    puts $report "budget min: $links links short of their -min outside budget"
+  }
   set channel [open $ends_file w]
   dict for {pin slack} $ends {
     puts $channel [list $pin [format %.2f $slack]]
@@ -104,6 +140,7 @@ if { $::env(HOLD_ECO_STEP) == "room" } {
     }
     puts $report [format "flat timing: %d ends under %.1f ps" [dict size $flat] $::env(HOLD_ECO_FLAT_TARGET)]
   }
+
   set channel [open $ends_file w]
   dict for {pin_name slack} $ends {
     set setup [worst_to $pin_name max slow]
