@@ -4,7 +4,8 @@ Ravine-OFI design review
 The plan was reviewed against the requirements before design work: concrete
 cases were worked through it and its budgets recomputed. A second review of
 the plan added cases S1 to S3, and a review of release 1.2's power plan
-(clock gates in front of the SRAMs and the register groups) added G1 to G7.
+(clock gates in front of the SRAMs and the register groups) added G1 to G7,
+and a review of release 1.3's spare cells added SP1 to SP9.
 Each finding below gives the failing case, its severity, the fix made and the
 test or run that covers it. Test names are runs of the top bench
 (``+test=NAME``).
@@ -183,6 +184,81 @@ test or run that covers it. Test names are runs of the top bench
      - low
      - The figures were recomputed from the unrounded breakdown.
      - run P1 (``runs/P1-power-breakdown.rst``)
+   * - SP1
+     - A spare inverter at the slice's reach of 31 um adds 94 ps to a path
+       against the 79.5 ps that the reach allowed, and a spare multiplexer
+       at the fit's spacing adds 104 ps, because the reach counted the wire
+       alone.
+     - high
+     - The reach counts the spare's own delay into its wire from the SS
+       tables, kind by kind, and each kind takes the drive with the longest
+       reach (x2 for the gates). A region's spacing is its kinds' shortest
+       reach.
+     - ``make spare-plan``, ``make check-spares`` on run S1 and the release
+   * - SP2
+     - A change on the slice's ``dl_data`` path into the edge-cost memory,
+       covered at the level's reach, breaks the frozen inside budget of
+       ``dl_data`` in all four contexts.
+     - high
+     - Each region's budget is the slack of its own register-to-register
+       ends. Port and memory paths are left out: a metal change on a port
+       path is held to the frozen budget by sign-off's frozen check, and
+       memory pins take no spare.
+     - the plan's Reach, sign-off's ``frozen`` on a metal change
+   * - SP3
+     - Release 1.1's 97-cell change, mapped onto two-input kinds, needs 139
+       gates (51 AND2, 12 OR2), and no cluster holds a tie-high to use an
+       AND-OR gate as an OR.
+     - high
+     - The APB clusters hold the ECO's 97 cells of its own cells, and every
+       cluster holds a ``TIEHIx1`` with its output open.
+     - ``make check-spares`` (mix and ties) on run S1 and the release
+   * - SP4
+     - The spares take the slice and the stitch closer to the top of their
+       routed utilization bands, which the plan did not count.
+     - medium
+     - The spares count in utilization, and the cost table gives each
+       level's figure before and after.
+     - ``make checks`` (targets) on the release run
+   * - SP5
+     - The reach is measured from registers, but a change connects at a
+       gate, which can lie farther from a cluster.
+     - medium
+     - The report also holds every synthesized gate within the shortest
+       reach of its nearest cluster's region.
+     - ``make check-spares``
+   * - SP6
+     - A gated group built of flip-flops from several clusters is clocked
+       about 78 ps late behind the spare clock gate, and the plan left its
+       enable and test enable unconnected.
+     - medium
+     - A gated group takes the gate and the flip-flops of one cluster, with
+       the gate on the leaf that those flip-flops are on and its test enable
+       on ``scan_en``. A larger group is a change of the base layers.
+     - the plan's Ties, clocks and protection (no run)
+   * - SP7
+     - The spare report fails on any database that has used a spare, so
+       ``make checks`` would fail on every metal change.
+     - medium
+     - ``--used`` names the spares that a change took, whose pins are then
+       not held to the ties. The count and reach still apply to the base
+       layers.
+     - ``scripts/spare_report.py --used`` (not yet run on a change)
+   * - SP8
+     - The ``pclk`` sides of the crossings fall in the top's ``clk`` region,
+       so a ``clk`` spare flip-flop counts as their cover.
+     - low
+     - The regions stay as they are. Every register of the three crossings
+       lies within 76 um of the APB cluster's ``pclk`` flip-flops, whose
+       spacing is 184 um, and a change on a ``pclk`` side uses those.
+     - run S1 (distances from its routed top)
+   * - SP9
+     - The spare flip-flops are registers outside every scan chain, and they
+       are clocked in every cycle.
+     - low
+     - The plan and the integration notes state the scan exception, and the
+       spares' power is part of the release's block power.
+     - the release run's ``power_mw``
 
 Smaller points settled in the specification: ports keep accepting for the two
 cycles before the synchronised reset asserts and those beats are discarded,

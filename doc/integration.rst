@@ -649,8 +649,64 @@ estimates beside their typical-only Liberty views.
 Spare cells
 ~~~~~~~~~~~
 
-No level carries spare cells. Every change after a release, an ECO included,
-adds or moves cells and so changes the base layers as well as the metal.
+From release 1.3 every level carries spare cells in its base layers, so that
+a later change can be made on the metal layers alone. They stand in clusters
+among the registers, named ``spare_<region>_c<NN>_<kind>_<N>``, and the plan
+(Spare cells) gives their mix, reach and placement. Each slice copy and the
+stitch carry their own, inside their abstracts.
+
+.. list-table:: Spare cells by level (run S1)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Of each cluster
+     - Besides
+   * - ``ofi_slice`` (each copy)
+     - 16
+     - 400
+     - 5 INV, 1 BUF, 1 NAND2, 1 NOR2, 1 AND2, 1 OR2, 1 AO21, 1 OA21, 6 AO22,
+       2 OA22, 1 XOR2, 3 ``SDFHx1``, 1 ``ICGx2``
+     - 2 ``TIELOx1`` and 1 ``TIEHIx1`` a cluster
+   * - ``ofi_stitch``
+     - 6
+     - 186
+     - 8 INV, 1 BUF, 1 NAND2, 1 NOR2, 1 AND2, 1 OR2, 1 AO21, 1 OA21, 6 AO22,
+       1 OA22, 1 XOR2, 7 ``SDFHx1``, 1 ``ICGx2``
+     - the same ties
+   * - ``ofi_top``
+     - 4
+     - 209
+     - 7 INV, 1 BUF, 1 NAND2, 1 NOR2, 1 AND2, 1 OR2, 1 AO21, 1 OA21, 5 AO22,
+       1 OA22, 1 XOR2, 6 ``SDFHx1``, 1 ``ICGx2``
+     - the same ties, and in the APB registers' cluster the 97 cells of
+       release 1.1's ECO (46 ``INVx1``, 13 ``AND2x2``, 8 ``AO221x1``,
+       7 ``AO32x1``, 6 ``AND3x1``, 5 ``NOR2x1``, 5 ``AND4x1``,
+       3 ``AO222x2``, 2 ``AO332x1``, 1 ``OR4x1``, 1 ``OR2x2``)
+
+A metal-only change uses them as follows:
+
+#. The change is synthesized and its changed cones are mapped onto the spare
+   kinds near the logic that it touches, within the plan's reach of its
+   registers, and at the top within the APB clusters where it concerns the
+   APB registers.
+#. For each spare used, the connection from its cluster's ``TIELOx1`` is cut
+   on metal, and its inputs and output are routed to the logic. A constant
+   one comes from the cluster's ``TIEHIx1``, whose output is open.
+#. A spare flip-flop is already clocked by the nearest leaf of its region's
+   clock and can stay there. It joins the scan chain of the registers beside
+   it by metal, or it is listed as unscanned. A gated group takes the clock
+   gate and the flip-flops of one cluster, with the gate's clock on the leaf
+   that those flip-flops were on and its test enable on ``scan_en``.
+#. The ECO writes the names of the spares that it used, and
+   ``scripts/spare_report.py --used`` then checks the rest of them. The
+   ECO's sign-off keeps ``[frozen]`` with ``keep = ["base_layers", ...]``.
+
+Until then the spares are inert. Their inputs are tied low and their outputs
+are open, so the gates do not switch. The flip-flops hold 0 but are clocked
+in every cycle, and they stand outside the scan chains, which an ATPG tool
+reports as unscanned registers.
 
 Routing over the block
 ----------------------

@@ -198,7 +198,7 @@ period.
 Scan
 ----
 
-Every register is scanned. Each partition has eight chains (``scan_in[7:0]``,
+Every register is scanned, the spare flip-flops aside (Spare cells). Each partition has eight chains (``scan_in[7:0]``,
 ``scan_out[7:0]``). The top has nine: eight ``clk`` chains that pass through the
 matching chain of each slice and the stitch and then a top segment, and one
 ``pclk`` chain, so no chain mixes clocks. No chain ends on a synchroniser's
@@ -1057,13 +1057,384 @@ revision 12c3b3c it found ``u_slice3/rst_n`` 4.6 ps and
 ``u_slice3/cl_data[0]`` 2.9 ps over and two more ports within 5 ps; after it
 the budget check met all 1,104 sides (worst +22.1 ps outside).
 
-The budget ECO reads ``-max`` at SS alone, since the ``-min`` sides of these
-links keep a wide margin at FF. On release 1.2's layouts every ``-min`` side
-of the slices' ``cfg_`` and ``cl_`` ports and of every ``rst_n`` kept at
-least 22.1 ps outside (``u_slice1/cl_last``) and 37.9 ps inside
-(``u_slice2/cfg_fit_thresh[10]``) at FF in both modes, and none came within
-10 ps of its budget (``make budget-margins``, run H1). ``make
+On release 1.2's layouts every ``-min`` side of the slices' ``cfg_`` and
+``cl_`` ports and of every ``rst_n`` kept at least 22.1 ps outside
+(``u_slice1/cl_last``) and 37.9 ps inside (``u_slice2/cfg_fit_thresh[10]``)
+at FF in both modes (``make budget-margins``, run H1). On this release's top
+the ``-min`` outside sides of some ``cl_last`` and ``cl_data`` ports fell
+1.4 to 19.6 ps short in every trial (run S1). The same flat timing therefore
+runs at SS and FF and also lists the ports whose ``-min`` outside delay is
+under its budget or within 5 ps of it. The hold ECO takes the top's ends of
+their hold paths and gives each what its link lacks. ``make
 check-budgets`` judges every side at both corners.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 is the block's tape-out revision. A later functional change is
+made on the metal layers alone, so every level carries spare cells in its
+base layers, in small clusters spread over its logic. A cluster holds a fixed
+mix of gates, scan flip-flops and one clock gate, with three tie cells of its
+own. The clusters are inserted by ``flow/common/spares.tcl`` after detailed
+placement, from the settings that ``scripts/spare_plan.py`` writes into
+``flow/<level>/spares.tcl`` (``make spare-plan``), and legalized with the
+other cells.
+
+Mix
+^^^
+
+The mix follows the cells that synthesis uses in each level. Every
+synthesized family is counted to the spare kind that can stand for it, and
+the cluster's 16 gates are shared out in proportion, largest remainder
+first, with one of each kind at least. ASAP7 has no multiplexer cell, and
+synthesis builds its multiplexers of AND-OR gates (AO22, AO32 and wider),
+which is why the AND-OR kind is the largest. An ``AO22x2`` with an inverter
+on the select is the spare multiplexer. Full and half adders and majority
+gates are left out, since a changed adder is rebuilt from the kinds below.
+The flip-flops of a cluster follow the level's ratio of registers to gates,
+and every cluster has one clock gate. All spares are RVT, the flavour of the
+design's registers and of most of its logic. Each kind takes the drive, x1
+to x2, with the longest reach below, which is x2 for every gate kind.
+
+.. list-table:: Spare kinds and the share of synthesized gates that each stands for (release 1.2's synthesis)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Stands for
+     - Slice
+     - Stitch
+     - Top
+   * - inverter
+     - ``INVx2``
+     - INV
+     - 30.5%
+     - 48.9%
+     - 40.9%
+   * - buffer
+     - ``BUFx2``
+     - BUF
+     - 0.0%
+     - 0.1%
+     - 0.2%
+   * - NAND
+     - ``NAND2x2``
+     - NAND2 to NAND5
+     - 0.9%
+     - 0.5%
+     - 1.2%
+   * - NOR
+     - ``NOR2x2``
+     - NOR2 to NOR5
+     - 1.4%
+     - 1.5%
+     - 1.4%
+   * - AND
+     - ``AND2x2``
+     - AND2 to AND5
+     - 4.6%
+     - 3.2%
+     - 7.9%
+   * - OR
+     - ``OR2x2``
+     - OR2 to OR5
+     - 6.5%
+     - 4.2%
+     - 2.8%
+   * - AND-OR, small
+     - ``AO21x2``
+     - AO21, AOI21, AO211, AOI211
+     - 3.1%
+     - 2.5%
+     - 5.8%
+   * - OR-AND, small
+     - ``OA21x2``
+     - OA21, OAI21, OA211, OAI211
+     - 2.9%
+     - 1.6%
+     - 2.3%
+   * - AND-OR
+     - ``AO22x2``
+     - AO22, AOI22, AO32, AO33, AO221, AOI221, AO222, AO331, AO332
+     - 36.5%
+     - 35.2%
+     - 33.5%
+   * - OR-AND
+     - ``OA22x2``
+     - OA22, OAI22, OA33, OA221, OA222, OA331, OA332
+     - 11.0%
+     - 1.3%
+     - 3.3%
+   * - XOR
+     - ``XOR2x2``
+     - XOR2, XNOR2
+     - 2.5%
+     - 0.9%
+     - 0.8%
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Level
+     - INV
+     - BUF
+     - NAND
+     - NOR
+     - AND
+     - OR
+     - AO21
+     - OA21
+     - AO22
+     - OA22
+     - XOR
+     - ``SDFHx1``
+     - ``ICGx2``
+     - Spares
+     - Ties
+   * - slice
+     - 5
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 6
+     - 2
+     - 1
+     - 3
+     - 1
+     - 25
+     - 3
+   * - stitch
+     - 8
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 6
+     - 1
+     - 1
+     - 7
+     - 1
+     - 31
+     - 3
+   * - top
+     - 7
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 5
+     - 1
+     - 1
+     - 6
+     - 1
+     - 28
+     - 3
+
+The ECO of release 1.1 added 97 cells at the top, the cones of
+``IRQ_STATUS``: 46 ``INVx1``, 13 ``AND2x2``, 8 ``AO221x1``, 7 ``AO32x1``,
+6 ``AND3x1``, 5 ``NOR2x1``, 5 ``AND4x1``, 3 ``AO222x2``, 2 ``AO332x1``,
+one ``OR4x1`` and one ``OR2x2`` (its cone list, rebuilt from revision
+1980933). A change of the APB registers of that size must be possible on
+metal alone, so the clusters of the APB registers hold these 97 cells as
+well, of the same cells, dealt out between them. They are named by their
+cell (``invx1``, ``ao221x1``) apart from the base kinds.
+
+Count
+^^^^^
+
+Each level carries at least 1% of its own cells as spares, with a tenth
+more for the cells that this release's repairs add: at least 379 in the
+slice, 158 in the stitch and 101 at the top (1.1% of release 1.2's 34,429,
+14,286 and 9,115 cells), and at the top the 97 cells above on top of those.
+Where the clusters that the reach asks for hold too few spares, the stage
+adds clusters at the registers farthest from any. The count sets the number
+of clusters in the slice (16) and the stitch (6), and the reach sets it at
+the top (4).
+
+Reach
+^^^^^
+
+A spare is connected by a wire from the logic that it joins and a wire back,
+so a change adds the spare itself and about twice the distance between a
+register and its nearest cluster as wire, driven by the spare. The cost is
+read from the kit's SS tables at 20 ps of input slew (the worst arc), into
+the wire and one input pin of 0.6 fF, with the signal wire estimate of
+32.3 ohm/um and 0.173 fF/um and the wire's own delay of
+``0.0028 * (2d)^2`` ps. The change has to fit the cycle on the paths that it
+touches. The spare and its wire may therefore take the setup slack that nine
+register-to-register ends in ten of the region keep in func mode at SS in
+release 1.2's sign-off, less the release's 20 ps. Paths from and to the
+ports are left out, since a port keeps its frozen budget and a metal change
+on it is held to that budget by sign-off's frozen check. Memory pins take no
+spare. Each kind's reach is the farthest distance at which it fits that
+budget, and a region's spacing is the shortest reach of the kinds that every
+cluster holds, four fifths of it where changes are most likely (the fit, the
+sweep with its merge units, the stitch's packing and the APB registers).
+
+.. list-table:: Reach of the spares
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Slack of 90% of ends (runs R4, R5)
+     - Budget
+     - Reach, shortest (XOR) to longest (INV)
+     - Spacing
+   * - slice
+     - fit
+     - 161.8 ps
+     - 141.8 ps
+     - 52 to 69 um
+     - 41 um
+   * - slice
+     - sweep and merge
+     - 186.7 ps
+     - 166.7 ps
+     - 62 to 78 um
+     - 49 um
+   * - slice
+     - rest
+     - 153.8 ps
+     - 133.8 ps
+     - 48 to 65 um
+     - 48 um
+   * - stitch
+     - packing
+     - 275.5 ps
+     - 255.5 ps
+     - 93 to 106 um
+     - 74 um
+   * - stitch
+     - rest
+     - 293.4 ps
+     - 273.4 ps
+     - 99 to 111 um
+     - 99 um
+   * - top
+     - APB registers (``pclk``)
+     - 921.3 ps
+     - 901.3 ps
+     - 230 to 236 um
+     - 184 um
+   * - top
+     - rest
+     - 370.1 ps
+     - 350.1 ps
+     - 120 to 131 um
+     - 120 um
+
+The cells of release 1.1's ECO reach 193 um (``AO332x1``) to 233 um
+(``AND2x2``) from the APB registers. A change on a path whose slack is below
+the region's figure needs a spare nearer than the reach, or it is a change of
+the base layers.
+
+Placement
+^^^^^^^^^
+
+The registers of each region are found by name (``u_lanes.*`` for the fit,
+``u_sweep.*`` for the sweep and merge, ``u_pack.*``, ``u_apb_regs.*``; the
+rest of the level's registers form one more region). Each region is covered
+by putting a cluster at the register farthest from every cluster so far,
+until the farthest is within the spacing less 2 um for legalization. The
+clusters are then moved to the middle of the registers nearest each, and any
+cluster that the others make needless is dropped, as long as every register
+stays within the spacing. A cluster keeps 2.5 um from every memory (whose
+halo is 2.16 um) and, at the top, 7 um from every partition, so that no
+cluster stands in a 12 um channel, where the ``dl_`` repeaters are. A
+register that no allowed site brings within the spacing is left out of the
+cover and listed. At the top these are 27 registers of the collection's
+link from ``u_slice3``, which stand in the channel between the slice pairs,
+up to 190 um from the nearest cluster (run S1). The clusters are inserted after detailed
+placement, so that they are placed among the registers as they stand, and
+the detailed placer then legalizes them with their neighbours.
+
+Ties, clocks and protection
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every input of a spare is tied low by a ``TIELOx1`` of its own cluster, one
+for the gates and one for the flip-flops and the clock gate, so that a metal
+change cuts a single connection and no tie net crosses the level. A
+``TIEHIx1`` with its output open stands in each cluster for a change that
+needs a constant one, an AND-OR gate used as an OR among them. With their
+inputs low the spare gates do not switch.
+
+The spare flip-flops are taken off the clock while the tree is built, so
+that the tree, and with it a partition's insertion delay in its timing
+views, is that of the design's own registers. After the tree each is joined
+to the nearest leaf net of its region's clock (``pclk`` for the APB
+registers, ``clk`` elsewhere), so that a flip-flop used later is clocked as
+the registers beside it. They are clocked in every cycle. Their ``D``,
+``SE`` and ``SI`` are tied low, so they hold 0 and stay out of the scan
+chains. A change that uses one joins it to the chain of the registers beside
+it by metal, or lists it as unscanned. The spare clock gate has its clock,
+enable and test enable tied low. A change that builds a gated group uses the
+gate and the flip-flops of one cluster, with the gate's clock on the leaf
+that those flip-flops were on and its test enable on ``scan_en``.
+
+Spares are named ``spare_<region>_c<NN>_<kind>_<N>``, with their tie nets
+``spare_<region>_c<NN>_low_<N>``. The gates and the ties are dont_touch from
+insertion, and the flip-flops from the end of the clock tree stage. Repair,
+recovery, the hold ECO and the budget ECO leave dont_touch cells alone, and
+the hold ECO also skips every end of a spare. Fill only takes free sites.
+
+Report
+^^^^^^
+
+``scripts/spare_report.py`` reads each routed level and fails when it holds
+fewer spares than the plan or than 1% of its other cells, when a cluster
+lacks a cell of its set, when a spare is SLVT or of another cell than the
+plan's, when an input is not on its cluster's ties or an output drives a
+net, when a register lies beyond its region's spacing from a kind that every
+cluster holds or beyond the reach of an ECO kind, or when a synthesized gate
+lies beyond the shortest reach of its nearest cluster's region. Registers
+and gates in a keep-out beyond reach are listed, not failed. After a metal
+change, ``--used`` names the spares that it took, whose pins are then not
+held to the ties. ``make checks`` runs it on every level.
+
+Cost
+^^^^
+
+The spares' leakage is taken from the kit's Liberty tables, averaged over
+the input states of each cell. The spare flip-flops' clock power is part of
+each level's power in sign-off (release run).
+
+.. list-table:: Spares and their cost, run S1
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares and ties
+     - Area
+     - Utilization, release 1.2 (Q1) and with spares
+     - Leakage of the spares, TT and SS
+   * - slice
+     - 16
+     - 400 and 48
+     - 61.8 um2
+     - 52.9% and 53.3%
+     - 0.04 and 0.51 uW
+   * - stitch
+     - 6
+     - 186 and 18
+     - 32.1 um2
+     - 52.3% and 52.4%
+     - 0.02 and 0.24 uW
+   * - top
+     - 4
+     - 209 and 12
+     - 26.8 um2
+     - 85.1% and 85.2% (macros and partitions counted)
+     - 0.01 and 0.21 uW
 
 RTL freeze
 ----------

@@ -1,0 +1,157 @@
+Run S1: spare cells in every level
+==================================
+
+Run S1 laid every level out with the spare cell stage (the plan's Spare
+cells) on the scripts of this release, in one build folder, level by level
+with ``make views-ofi_slice views-ofi_stitch`` and ``make final-ofi_top``,
+and ran ``make checks`` and sign-off's logic and clock checks of the top on
+the result. The release's own figures come from the release run (run R6).
+
+Insertion
+---------
+
+The first layouts clocked the spare flip-flops from the tree builder, which
+took them as sinks like any register. The slice's view then gave a latest
+clock insertion of 394.8 ps at SS against release 1.2's 355.6 ps, and the
+top's tree, which balances the partitions from their views, spread its
+partition pins further. The cover also piled 20 clusters at the top's strip
+above the collection registers of ``u_slice3``'s link, which stand in the
+channel between the slice pairs, since each new cluster brought the farthest
+register a few um nearer:
+
+.. code-block:: text
+
+    region rest registers 1579 clusters 23 farthest 153.888 um
+    miss: register u_collect.g_link\[3\].u_link.hold_data\[0\]$_DFFE_PP_ of region rest lies 151.8 um from the nearest and2
+
+Two changes followed. The spare flip-flops are now off the clock while the
+tree is built and join their nearest leaf afterwards, which took the
+slice's latest insertion to 371.0 ps. A register that no allowed site
+brings within its region's spacing is dropped from the cover and listed, so
+the top has four clusters and 27 registers in the channel are listed as out
+of reach. The reach itself was derived again after the plan's review (its
+findings SP1 to SP9), with each spare's own delay and each region's slack.
+
+.. code-block:: text
+
+    spares ofi_slice: 400 spare cells and 48 ties in 16 clusters, 61.8 um2, 1.15% of the level's 34790 other cells
+    spares ofi_stitch: 186 spare cells and 18 ties in 6 clusters, 32.1 um2, 1.34% of the level's 13867 other cells
+    spares ofi_top: 209 spare cells and 12 ties in 4 clusters, 26.8 um2, 2.09% of the level's 9983 other cells
+      region rest: 27 registers in a keep-out beyond reach, up to 190.0 um, such as u_collect.g_link\[3\].u_link.hold_data\[0\]$_DFFE_PP_
+
+The partitions
+--------------
+
+The same scripts without the spare stage (the stage's one line left out of
+the placement hook) gave the figures before. The flow's own figures at the
+end of its recovery stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, before and after
+     - Utilization
+     - Setup SS
+     - Hold FF, level alone
+   * - slice
+     - 34,687 and 35,238
+     - 53.0% and 53.3%
+     - +24.9 and +25.0 ps
+     - +10.9 and +12.6 ps
+   * - stitch
+     - 14,562 and 14,071
+     - 52.6% and 52.4%
+     - +25.4 and +25.6 ps
+     - +11.0 and +11.0 ps
+
+The stitch came out with fewer cells than without the spares, since its
+clock tree and repairs differ from the first cell moved.
+
+The top
+-------
+
+The top was laid out differently from release 1.2 in every trial, spares or
+not: the scan swap's open SI pins until the chains are stitched (run D1)
+and the partitions' new views change the timing-driven placement, and its
+first placement read -371.8 ps to -383.6 ps at ``u_slice2/dl_valid``
+against release 1.2's -97.5 ps. Without the spare stage the top took 2,434
+hold buffers and 476 more from the hold ECO, and flat timing then read
+-19.9 ps of hold at FF. Each trial below laid the top out again on the same
+partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers kept, hold ECO
+     - Flat hold FF after the ECO
+     - Flat setup SS
+     - Port skew at sign-off
+     - Cells added
+   * - spares, scripts of release 1.2
+     - 784, 478
+     - +4.9 ps
+     - -25.6 ps
+     - 60.0 ps, 14 over
+     - 4,144
+   * - one BUFx2 before every partition's clock pin
+     - 825, 239
+     - +7.2 ps
+     - -21.4 ps
+     - 62.2 ps, 121 over
+     - 3,920
+   * - the same, ingress registers one level up at most
+     - 904, 299
+     - +6.3 ps
+     -
+     - 58.5 ps, 2 over
+     -
+   * - egress registers up the tree as well
+     - 957, 344
+     - +1.2 ps
+     -
+     -
+     -
+   * - the same with the partition buffers
+     - 754, 191
+     - +7.1 ps
+     - -17.7 ps
+     -
+     - 3,895
+   * - partition buffers, ingress registers left on their leaves, and the
+       hold ECO on the ``-min`` budget sides (the release's scripts)
+     - 1,105, 278
+     - +7.4 ps
+     - -6.8 ps
+     - PASS
+     - 4,292
+
+The ingress registers had climbed the tree for the stream inputs' hold,
+but on this tree even one level put them further ahead of the mean than
+sign-off's 56.1 ps. The egress registers are clocked about 110 ps after the
+partitions' registers at SS, at the strip's far end from the clock's root,
+and their outputs to ``scan_out`` in func mode read the flat setup miss.
+Climbing did not bring them earlier.
+
+The budget check then failed the ``-min`` outside side of ``cl_last`` and
+``cl_data[10]`` of some slices by 1.4 to 19.6 ps in every trial, since the
+budget ECO read only the ``-max`` sides. The hold ECO now also takes the
+top's ends of every link that flat timing at SS or FF reads short of its
+``-min`` outside budget, or within 5 ps of it, and gives them what the link
+lacks. On the last layout the budget check met all 1,104 sides (worst
++8.9 ps outside at ``u_slice3/cfg_fit_thresh[23]``, +0.2 ps inside at
+``u_stitch/scan_out[6]``), and sign-off's timing checks of the top passed
+with +40.3 ps of setup and +16.4 ps of hold. ``make checks`` passed 11 of
+12; flat timing read -6.8 ps of setup at SS in func mode from
+``u_egress`` to ``scan_out[4]``.
+
+The top's hold buffers stay well above release 1.2's 337, so its added
+cells (4,292) miss the release's 3,600. The egress registers' late clock
+takes most of them, and the trials above did not bring it earlier.
+
+Not checked here
+----------------
+
+Sign-off ran only its logic and clock checks on these layouts; the whole
+sign-off of every level is the release run's.
