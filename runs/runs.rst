@@ -611,3 +611,33 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,316
      - Q1-reproduce.rst
+   * - S1
+     - slice
+     - recovery and final outputs, spare report PASS
+     - +25.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - not measured
+     - S1-spares.rst
+   * - S1
+     - stitch
+     - recovery and final outputs, spare report PASS
+     - +25.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not measured
+     - S1-spares.rst
+   * - S1
+     - top
+     - final outputs, sign-off's timing checks PASS, flat setup -6.8 ps
+     - +40.3
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - not measured
+     - S1-spares.rst
