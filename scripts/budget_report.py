@@ -236,8 +236,12 @@ def main():
         }
         name = f"frozen_{mode}_{corner}"
         result = timing.run(arguments.timer, settings, arguments.out / f"{name}.rpt", arguments.out / f"{name}.log")
-        return result, budget_lines((arguments.out / f"{name}.rpt").read_text())
+        text = (arguments.out / f"{name}.rpt").read_text()
+        outputs = {port: float(slack) for port, slack in re.findall(r"^OUTPUT (\S+) setup (-?[\d.]+)$", text, re.M)}
+        top_outputs[(mode, corner)] = outputs
+        return result, budget_lines(text)
 
+    top_outputs = {}
     runs = [(mode, corner) for mode in modes for corner in corners]
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         results = dict(zip(runs, pool.map(one, runs)))
@@ -314,6 +318,12 @@ def main():
             slack = side_slacks("max", budget, *pair["max"])[0]
             if slack < arguments.short_below:
                 lines.append(f"{instance}/{port} {ports[level][port]} {mode} {corner} {pair['max'][0]:.1f} {budget:g} {slack:.1f}")
+        # the top's own outputs, whose budgets flat timing counts from the
+        # mean of every level's registers, by their setup slack
+        for (mode, corner), outputs in sorted(top_outputs.items()):
+            for port, slack in sorted(outputs.items()):
+                if slack < arguments.short_below:
+                    lines.append(f"{port} output {mode} {corner} - - {slack:.1f}")
         arguments.short.write_text("".join(line + "\n" for line in lines))
 
     # every port short of its -min outside budget, one a line

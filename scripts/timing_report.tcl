@@ -169,6 +169,14 @@ foreach instance [env_list TIMING_INSTANCES] {
 }
 line ""
 
+# the top's own outputs, for the budget ECO
+if {[env_list TIMING_BUDGET] ne ""} {
+  foreach port [all_outputs] {
+    line "OUTPUT [get_full_name $port] setup [slack_of [find_timing_paths -to $port -path_delay max]]"
+  }
+  line ""
+}
+
 # from the input pins through the ingress register into each partition's memories
 set memories [env_list TIMING_DISPATCH]
 foreach instance [env_list TIMING_INSTANCES] {

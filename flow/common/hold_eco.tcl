@@ -155,9 +155,10 @@ if { $::env(HOLD_ECO_STEP) == "room" } {
 }
 
 # budget: the top's partition links short of their frozen -max outside
-# budget in flat timing (scripts/budget_report.py --short) are bounded in
-# this session alone, each so that it misses its bound by what it lacks
-# against BUDGET_ECO_TARGET, and repaired; only changed and new cells move
+# budget in flat timing (scripts/budget_report.py --short), and its own
+# outputs with less setup slack there, are bounded in this session alone,
+# each so that it misses its bound by what it lacks against
+# BUDGET_ECO_TARGET, and repaired; only changed and new cells move
 proc route_again { names stem } {
   set block [ord::get_db_block]
   set insts {}
@@ -194,9 +195,15 @@ if { $::env(HOLD_ECO_STEP) == "budget" } {
   set bounded 0
   foreach line $lines {
     lassign $line name direction mode corner outside budget slack
-    set pin [get_pins $name]
     set lacking [expr { $::env(BUDGET_ECO_TARGET) - $slack }]
-    set side [expr { $direction == "input" ? "-to" : "-through" }]
+    # a partition's pin, or one of the top's own outputs
+    if { [string first / $name] >= 0 } {
+      set pin [get_pins $name]
+      set side [expr { $direction == "input" ? "-to" : "-through" }]
+    } else {
+      set pin [get_ports $name]
+      set side "-to"
+    }
     set_max_delay 100000 -ignore_clock_latency $side $pin
     set path_ends [find_timing_paths $side $pin -path_delay max -corner slow -group_path_count 1]
     if { [llength $path_ends] == 0 } {
@@ -230,8 +237,14 @@ if { $::env(HOLD_ECO_STEP) == "budget" } {
   set still 0
   foreach line $lines {
     set name [lindex $line 0]
-    set side [expr { [lindex $line 1] == "input" ? "-to" : "-through" }]
-    set path_ends [find_timing_paths $side [get_pins $name] -path_delay max -corner slow -group_path_count 1]
+    if { [string first / $name] >= 0 } {
+      set pin [get_pins $name]
+      set side [expr { [lindex $line 1] == "input" ? "-to" : "-through" }]
+    } else {
+      set pin [get_ports $name]
+      set side "-to"
+    }
+    set path_ends [find_timing_paths $side $pin -path_delay max -corner slow -group_path_count 1]
     if { [llength $path_ends] > 0 && [[lindex $path_ends 0] slack] < 0 } {
       incr still
     }
