@@ -1065,8 +1065,11 @@ the ``-min`` outside sides of some ``cl_last`` and ``cl_data`` ports fell
 1.4 to 19.6 ps short in every trial (run S1). The same flat timing therefore
 runs at SS and FF and also lists the ports whose ``-min`` outside delay is
 under its budget or within 5 ps of it. The hold ECO takes the top's ends of
-their hold paths and gives each what its link lacks. ``make
-check-budgets`` judges every side at both corners.
+their hold paths and gives each what its link lacks. The budget ECO also
+bounds the top's own outputs that the same flat timing at SS reads under
+5 ps of setup: in func mode the chains' last registers, on the egress at the
+strip's east end, reach ``scan_out`` on the west edge with a late clock
+(run S1). ``make check-budgets`` judges every side at both corners.
 
 Spare cells
 ~~~~~~~~~~~

@@ -4,7 +4,7 @@ Run S1: spare cells in every level
 Run S1 laid every level out with the spare cell stage (the plan's Spare
 cells) on the scripts of this release, in one build folder, level by level
 with ``make views-ofi_slice views-ofi_stitch`` and ``make final-ofi_top``,
-and ran ``make checks`` and sign-off's logic and clock checks of the top on
+and ran the project's checks and some of sign-off's checks of the top on
 the result. The release's own figures come from the release run (run R6).
 
 Insertion
@@ -120,12 +120,19 @@ partitions:
      -
      - 3,895
    * - partition buffers, ingress registers left on their leaves, and the
-       hold ECO on the ``-min`` budget sides (the release's scripts)
+       hold ECO on the ``-min`` budget sides
      - 1,105, 278
      - +7.4 ps
      - -6.8 ps
      - PASS
      - 4,292
+   * - the same, and the budget ECO on the top's outputs (the release's
+       scripts)
+     - 1,105, 276
+     - +7.0 ps
+     - +18.6 ps
+     - PASS
+     - 4,290
 
 The ingress registers had climbed the tree for the stream inputs' hold,
 but on this tree even one level put them further ahead of the mean than
@@ -139,19 +146,33 @@ The budget check then failed the ``-min`` outside side of ``cl_last`` and
 budget ECO read only the ``-max`` sides. The hold ECO now also takes the
 top's ends of every link that flat timing at SS or FF reads short of its
 ``-min`` outside budget, or within 5 ps of it, and gives them what the link
-lacks. On the last layout the budget check met all 1,104 sides (worst
-+8.9 ps outside at ``u_slice3/cfg_fit_thresh[23]``, +0.2 ps inside at
-``u_stitch/scan_out[6]``), and sign-off's timing checks of the top passed
-with +40.3 ps of setup and +16.4 ps of hold. ``make checks`` passed 11 of
-12; flat timing read -6.8 ps of setup at SS in func mode from
-``u_egress`` to ``scan_out[4]``.
+lacks.
+
+Flat timing still read -6.8 ps of setup at SS in func mode from
+``u_egress`` to ``scan_out[4]``: the chains' top segments end on egress
+registers, whose clock comes late, and the path runs to the west edge. The
+budget ECO now also takes the top's own outputs that flat timing at SS reads
+under 5 ps, and bounds them as it bounds the links. It bounded
+``scan_out[4]``, ``[6]`` and ``[7]`` and ``u_slice3/cl_data[8]`` and changed
+9 cells. On that layout:
+
+.. code-block:: text
+
+    PASS flat timing: 4 of 4 mode and corner runs without negative slack
+      func SS worst setup 18.6 ps, hold 21.2 ps; func FF worst setup 268.4 ps, hold 7.0 ps
+    PASS frozen budgets: 1104 sides within budget in 4 flat runs, worst outside +9.1 ps
+      (u_slice3/cfg_fit_thresh[23] -max func SS), inside +0.2 ps (u_stitch/scan_out[6] -min func FF)
+    figures: setup_slack_ns=0.040388 hold_slack_ns=0.016374 (sign-off's timing checks of the top)
 
 The top's hold buffers stay well above release 1.2's 337, so its added
-cells (4,292) miss the release's 3,600. The egress registers' late clock
+cells (4,290) miss the release's 3,600. The egress registers' late clock
 takes most of them, and the trials above did not bring it earlier.
 
 Not checked here
 ----------------
 
-Sign-off ran only its logic and clock checks on these layouts; the whole
-sign-off of every level is the release run's.
+Sign-off ran only its logic checks and its timing checks of the top on
+these layouts, and ``make checks`` ran on the layouts before the last budget
+ECO change (11 of 12, flat timing failing), then flat timing and the budget
+check alone on the last. The whole sign-off of every level is the release
+run's.

@@ -633,8 +633,8 @@ Area is the standard-cell area without fill, taps or macros.
      - S1-spares.rst
    * - S1
      - top
-     - final outputs, sign-off's timing checks PASS, flat setup -6.8 ps
-     - +40.3
+     - final outputs, sign-off's timing checks PASS, flat timing PASS
+     - +40.4
      - 0
      - +16.4
      - 0
