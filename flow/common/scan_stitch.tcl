@@ -101,6 +101,9 @@ proc port_buffer { port input output } {
   set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # sign-off wants a buffer at every port that switches, and setup repair
+  # after the tree took three of the stitch's scan input buffers out
+  $inst setDoNotTouch 1
 }
 
 proc port_net { port } {

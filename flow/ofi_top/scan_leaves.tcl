@@ -263,8 +263,13 @@ foreach chain [lsort -integer $chains] {
     $si connect $net
     set net [[$inst findITerm QN] getNet]
   }
+  # the port buffer is dont_touch, which odb also holds against a new net
+  set exit_inst [$exit getInst]
+  set held [$exit_inst isDoNotTouch]
+  $exit_inst setDoNotTouch 0
   $exit disconnect
   $exit connect $net
+  $exit_inst setDoNotTouch $held
 
   set previous ""
   foreach inst $order {
