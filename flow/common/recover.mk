@@ -21,6 +21,9 @@ export RECOVER_SIZE_EXTRA = 5
 export RECOVER_SIZE_SHARE = 0.5
 export RECOVER_FLAVOUR_SHARE = 0.25
 
+# 3% under the kit's slew limit of 320 ps
+export RECOVER_SLEW_BOUND = 310
+
 # Hold at the fast corner as sign-off reads it: the release's 5 ps, 4 ps by
 # which the session with the fast corner alone may read an end above
 # sign-off, and 2 ps for the wires that the new cells bring. On every end of

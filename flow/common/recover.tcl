@@ -103,6 +103,25 @@ if { $::env(RECOVER_SIZES) } {
 
 recover_flavours
 
+# Drivers whose output the flow reads within RECOVER_SLEW_BOUND of the kit's
+# 320 ps slew limit take the lower threshold voltage where setup and hold
+# allow, since sign-off read a hold buffer of the stitch at 320.3 ps that the
+# flow had under the limit. The flavour keeps the footprint and the wires.
+set_max_transition $::env(RECOVER_SLEW_BOUND) [current_design]
+set batch {}
+foreach name [limit_drivers] {
+  if { ![info exists ::cell_of($name)] } {
+    continue
+  }
+  set master_name [master_of $name]
+  set lower [regsub {_R$} $master_name _L]
+  if { $lower != $master_name && [usable $lower] } {
+    lappend batch [list $name $master_name $lower]
+  }
+}
+set stronger [expr { [llength $batch] > 0 ? [llength [settle $batch $::setup_guard $::hold_guard]] : 0 }]
+utl::info FLW 977 "slew: [llength $batch] drivers over $::env(RECOVER_SLEW_BOUND) ps, $stronger of them a flavour down"
+
 set end_timing [timing_line]
 lassign [census] end_counts end_leakage
 utl::info FLW 975 "recovery to: $end_timing; [census_line $end_counts $end_leakage]"
