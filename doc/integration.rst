@@ -676,8 +676,8 @@ stitch carry their own, inside their abstracts.
        1 OA22, 1 XOR2, 7 ``SDFHx1``, 1 ``ICGx2``
      - the same ties
    * - ``ofi_top``
-     - 4
-     - 209
+     - 3
+     - 181
      - 7 INV, 1 BUF, 1 NAND2, 1 NOR2, 1 AND2, 1 OR2, 1 AO21, 1 OA21, 5 AO22,
        1 OA22, 1 XOR2, 6 ``SDFHx1``, 1 ``ICGx2``
      - the same ties, and in the APB registers' cluster the 97 cells of

@@ -1262,7 +1262,7 @@ slice, 158 in the stitch and 101 at the top (1.1% of release 1.2's 34,429,
 Where the clusters that the reach asks for hold too few spares, the stage
 adds clusters at the registers farthest from any. The count sets the number
 of clusters in the slice (16) and the stitch (6), and the reach sets it at
-the top (4).
+the top (3).
 
 Reach
 ^^^^^
@@ -1355,9 +1355,9 @@ stays within the spacing. A cluster keeps 2.5 um from every memory (whose
 halo is 2.16 um) and, at the top, 7 um from every partition, so that no
 cluster stands in a 12 um channel, where the ``dl_`` repeaters are. A
 register that no allowed site brings within the spacing is left out of the
-cover and listed. At the top these are 27 registers of the collection's
+cover and listed. At the top these are 26 registers of the collection's
 link from ``u_slice3``, which stand in the channel between the slice pairs,
-up to 190 um from the nearest cluster (run S1). The clusters are inserted after detailed
+up to 192 um from the nearest cluster (run S1). The clusters are inserted after detailed
 placement, so that they are placed among the registers as they stand, and
 the detailed placer then legalizes them with their neighbours.
 
@@ -1433,11 +1433,11 @@ each level's power in sign-off (release run).
      - 52.3% and 52.4%
      - 0.02 and 0.24 uW
    * - top
-     - 4
-     - 209 and 12
-     - 26.8 um2
+     - 3
+     - 181 and 9
+     - 22.0 um2
      - 85.1% and 85.2% (macros and partitions counted)
-     - 0.01 and 0.21 uW
+     - 0.01 and 0.17 uW
 
 RTL freeze
 ----------

@@ -168,6 +168,41 @@ The top's hold buffers stay well above release 1.2's 337, so its added
 cells (4,290) miss the release's 3,600. The egress registers' late clock
 takes most of them, and the trials above did not bring it earlier.
 
+The stitch's electrical check
+-----------------------------
+
+A first release run at revision 1909fdd signed the slice off, and then
+failed the stitch on one electrical item:
+
+.. code-block:: text
+
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[4], scan_in[5]
+
+The scan stitch puts a buffer at every scan port, and setup repair after the
+tree took three of the stitch's out (8 after placement, 5 after the tree).
+The buffers are now dont_touch, and the top's chain reordering lifts that
+for its one reconnection of the port buffer. The stitch laid out again then
+failed on a hold buffer that drives one address bit of the four
+``fakeram_256x128``, at 320.3 ps against the kit's 320 ps slew limit, which
+the flow had read under it. The recovery stage now gives every driver that
+it reads over 310 ps the lower threshold voltage where setup and hold allow:
+10 in the stitch, none in the slice or at the top. Sign-off's electrical
+check of the stitch then passed, 13 of 13. The run was stopped after the
+stitch, and the release run R6 started again from the fixed revision.
+
+These two changes moved the layouts once more. The spare report on them:
+
+.. code-block:: text
+
+    spares ofi_slice: 400 spare cells and 48 ties in 16 clusters, 61.8 um2, 1.17% of the level's 34188 other cells
+    spares ofi_stitch: 186 spare cells and 18 ties in 6 clusters, 32.1 um2, 1.34% of the level's 13855 other cells
+    spares ofi_top: 181 spare cells and 9 ties in 3 clusters, 22.0 um2, 1.85% of the level's 9772 other cells
+      region rest: 26 registers in a keep-out beyond reach, up to 192.2 um
+
+On them ``make checks`` passed 12 of 12, and sign-off's timing checks of
+the top passed with +20.6 ps of setup and +15.1 ps of hold. The top added
+4,027 cells.
+
 Not checked here
 ----------------
 
