@@ -199,10 +199,9 @@ These two changes moved the layouts once more. The spare report on them:
     spares ofi_top: 181 spare cells and 9 ties in 3 clusters, 22.0 um2, 1.85% of the level's 9772 other cells
       region rest: 26 registers in a keep-out beyond reach, up to 192.2 um
 
-On them, before the stitch's slew change, ``make checks`` passed 12 of 12, and
-sign-off's timing checks of
-the top passed with +20.6 ps of setup and +15.1 ps of hold. The top added
-4,027 cells.
+On them, before the stitch's slew change, ``make checks`` passed 12 of
+12, and sign-off's timing checks of the top passed with +20.6 ps of setup
+and +15.1 ps of hold. The top added 4,027 cells.
 
 Not checked here
 ----------------
