@@ -203,6 +203,22 @@ On them, before the stitch's slew change, ``make checks`` passed 12 of
 12, and sign-off's timing checks of the top passed with +20.6 ps of setup
 and +15.1 ps of hold. The top added 4,027 cells.
 
+The layouts of run R6, which came out as these cell for cell, with their
+spare cells in red (``make spare-pictures``): the slice, the stitch and the
+top with its signal wires and without its supply grid.
+
+.. image:: ../doc/images/ofi_slice_spares.png
+   :width: 480
+   :alt: routed slice with its 16 spare clusters
+
+.. image:: ../doc/images/ofi_stitch_spares.png
+   :width: 120
+   :alt: routed stitch with its 6 spare clusters
+
+.. image:: ../doc/images/ofi_top_spares.png
+   :width: 480
+   :alt: routed top with its 3 spare clusters in the strip
+
 Not checked here
 ----------------
 
