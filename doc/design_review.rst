@@ -194,7 +194,7 @@ test or run that covers it. Test names are runs of the top bench
        tables, kind by kind, and each kind takes the drive with the longest
        reach (x2 for the gates). A region's spacing is its kinds' shortest
        reach.
-     - ``make spare-plan``, ``make check-spares`` on run S1 and the release
+     - ``make spare-plan``, ``make check-spares`` on run SC1 and the release
    * - SP2
      - A change on the slice's ``dl_data`` path into the edge-cost memory,
        covered at the level's reach, breaks the frozen inside budget of
@@ -212,7 +212,7 @@ test or run that covers it. Test names are runs of the top bench
      - high
      - The APB clusters hold the ECO's 97 cells of its own cells, and every
        cluster holds a ``TIEHIx1`` with its output open.
-     - ``make check-spares`` (mix and ties) on run S1 and the release
+     - ``make check-spares`` (mix and ties) on run SC1 and the release
    * - SP4
      - The spares take the slice and the stitch closer to the top of their
        routed utilization bands, which the plan did not count.
@@ -251,7 +251,7 @@ test or run that covers it. Test names are runs of the top bench
      - The regions stay as they are. Every register of the three crossings
        lies within 76 um of the APB cluster's ``pclk`` flip-flops, whose
        spacing is 184 um, and a change on a ``pclk`` side uses those.
-     - run S1 (distances from its routed top)
+     - run SC1 (distances from its routed top)
    * - SP9
      - The spare flip-flops are registers outside every scan chain, and they
        are clocked in every cycle.

@@ -655,7 +655,7 @@ among the registers, named ``spare_<region>_c<NN>_<kind>_<N>``, and the plan
 (Spare cells) gives their mix, reach and placement. Each slice copy and the
 stitch carry their own, inside their abstracts.
 
-.. list-table:: Spare cells by level (run S1)
+.. list-table:: Spare cells by level (run SC1)
    :header-rows: 1
 
    * - Level

@@ -1062,14 +1062,14 @@ On release 1.2's layouts every ``-min`` side of the slices' ``cfg_`` and
 (``u_slice1/cl_last``) and 37.9 ps inside (``u_slice2/cfg_fit_thresh[10]``)
 at FF in both modes (``make budget-margins``, run H1). On this release's top
 the ``-min`` outside sides of some ``cl_last`` and ``cl_data`` ports fell
-1.4 to 19.6 ps short in every trial (run S1). The same flat timing therefore
+1.4 to 19.6 ps short in every trial (run SC1). The same flat timing therefore
 runs at SS and FF and also lists the ports whose ``-min`` outside delay is
 under its budget or within 5 ps of it. The hold ECO takes the top's ends of
 their hold paths and gives each what its link lacks. The budget ECO also
 bounds the top's own outputs that the same flat timing at SS reads under
 5 ps of setup: in func mode the chains' last registers, on the egress at the
 strip's east end, reach ``scan_out`` on the west edge with a late clock
-(run S1). ``make check-budgets`` judges every side at both corners.
+(run SC1). ``make check-budgets`` judges every side at both corners.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1357,7 +1357,7 @@ cluster stands in a 12 um channel, where the ``dl_`` repeaters are. A
 register that no allowed site brings within the spacing is left out of the
 cover and listed. At the top these are 26 registers of the collection's
 link from ``u_slice3``, which stand in the channel between the slice pairs,
-up to 192 um from the nearest cluster (run S1). The clusters are inserted after detailed
+up to 192 um from the nearest cluster (run SC1). The clusters are inserted after detailed
 placement, so that they are placed among the registers as they stand, and
 the detailed placer then legalizes them with their neighbours.
 
@@ -1411,7 +1411,7 @@ The spares' leakage is taken from the kit's Liberty tables, averaged over
 the input states of each cell. The spare flip-flops' clock power is part of
 each level's power in sign-off (release run).
 
-.. list-table:: Spares and their cost, run S1
+.. list-table:: Spares and their cost, run SC1
    :header-rows: 1
 
    * - Level

@@ -611,7 +611,7 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,316
      - Q1-reproduce.rst
-   * - S1
+   * - SC1
      - slice
      - recovery and final outputs, spare report PASS
      - +25.0
@@ -620,8 +620,8 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - not measured
-     - S1-spares.rst
-   * - S1
+     - SC1-spares.rst
+   * - SC1
      - stitch
      - recovery and final outputs, spare report PASS
      - +25.6
@@ -630,8 +630,8 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - not measured
-     - S1-spares.rst
-   * - S1
+     - SC1-spares.rst
+   * - SC1
      - top
      - final outputs, sign-off's timing checks PASS, flat timing PASS
      - +40.4
@@ -640,4 +640,4 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - not measured
-     - S1-spares.rst
+     - SC1-spares.rst

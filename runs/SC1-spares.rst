@@ -1,7 +1,7 @@
-Run S1: spare cells in every level
-==================================
+Run SC1: spare cells in every level
+===================================
 
-Run S1 laid every level out with the spare cell stage (the plan's Spare
+Run SC1 laid every level out with the spare cell stage (the plan's Spare
 cells) on the scripts of this release, in one build folder, level by level
 with ``make views-ofi_slice views-ofi_stitch`` and ``make final-ofi_top``,
 and ran the project's checks and some of sign-off's checks of the top on
