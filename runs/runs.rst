@@ -641,3 +641,33 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - not measured
      - SC1-spares.rst
+   * - R6
+     - slice
+     - sign-off, SIGNOFF PASS, 29 checks with the release bars
+     - +25.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,896
+     - R6-release.rst
+   * - R6
+     - stitch
+     - sign-off, SIGNOFF PASS, 29 checks with the release bars
+     - +34.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,356
+     - R6-release.rst
+   * - R6
+     - top
+     - sign-off, SIGNOFF PASS, 30 checks with the release bars
+     - +20.6
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,399
+     - R6-release.rst
