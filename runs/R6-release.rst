@@ -214,6 +214,16 @@ allowance (run H1) stands for these layouts. The top's larger differences,
 up to +7.3 ps, are on ``u_dispatch.dl_data`` ends that sign-off reads at
 20.8 ps and more, well above the ECO's target.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=R6`` in the same clone, moved on to revision
+cd76c1d (this record, with no change to any stage's inputs), found all five
+layout stamps current and wrote the kit of 33 files. Its flat timing passed
+4 of 4 runs and its budget report met 1,104 of 1,104 sides, as above. The
+kit's netlists carry the spare cells and their ties (``spare_*``), and its
+MANIFEST names the revision and each layout's stamp.
+
 Not run
 -------
 
