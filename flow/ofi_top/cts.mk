@@ -4,7 +4,7 @@
 # nearest the mean of every level's registers, read the stream inputs' hold
 # at -26.0 ps at FF before the hold ECO and +4.9 ps after it, with 1,454 hold
 # buffers and 478 more from the ECO, most on the egress and dispatch
-# registers. With the buffers it read +7.2 ps after 1,263 and 239 (run S1).
+# registers. With the buffers it read +7.2 ps after 1,263 and 239 (run SC1).
 # A trial with buffers on the lower slices alone had taken the m_flow_
 # outputs' hold from +14.8 to -3.0 ps at FF.
 export PARTITION_CLOCK_DELAY = u_slice0/clk BUFx2_ASAP7_75t_R u_slice1/clk BUFx2_ASAP7_75t_R \
@@ -19,7 +19,7 @@ export INGRESS_LINK_PINS = dl_data*
 # from the mean. Two levels took the ingress registers 65.8 ps ahead in run
 # R4's first top, so they climbed only as far as 40 ps ahead on estimated
 # wires. On this release's tree even one level took them 58.5 ps ahead after
-# routing, so they stay on their leaves (run S1).
+# routing, so they stay on their leaves (run SC1).
 export INGRESS_CLOCK_LEVELS = 0
 export INGRESS_SKEW_LIMIT = 40
 export INGRESS_LEAF_SIZE = 32
