@@ -224,6 +224,12 @@ layout stamps current and wrote the kit of 33 files. Its flat timing passed
 kit's netlists carry the spare cells and their ties (``spare_*``), and its
 MANIFEST names the revision and each layout's stamp.
 
+Revision 92316a1 changes only a comment in the top's clock tree settings,
+which the stage's hash covers. ``make final-ofi_top`` in the same clone then
+ran the top again from its clock tree stage and wrote the same routed
+netlist, DEF and SPEF, byte for byte, and the hand-off's stamp check passed
+at that revision.
+
 Not run
 -------
 
