@@ -239,3 +239,11 @@ run again. No change has been made on the spares, so neither a routed
 metal-only change nor ``scripts/spare_report.py --used`` has run on these
 layouts. The slice with two fit lanes was not built. Sign-off's drc samples
 windows of each die rather than all of it.
+
+CI
+--
+
+``.ci/run`` with an empty HOME, in a clean clone of revision cd76c1d with
+its own build folder, passed all 13 steps of ``make ci`` and its own 5
+checks in 31 minutes of wall time, while the hand-off and the top's
+rebuild ran beside it.
