@@ -1357,9 +1357,10 @@ cluster stands in a 12 um channel, where the ``dl_`` repeaters are. A
 register that no allowed site brings within the spacing is left out of the
 cover and listed. At the top these are 26 registers of the collection's
 link from ``u_slice3``, which stand in the channel between the slice pairs,
-up to 192 um from the nearest cluster (run SC1). The clusters are inserted after detailed
-placement, so that they are placed among the registers as they stand, and
-the detailed placer then legalizes them with their neighbours.
+up to 192 um from the nearest cluster (run SC1). The clusters are
+inserted after detailed placement, so that they are placed among the
+registers as they stand, and the detailed placer then legalizes them with
+their neighbours.
 
 Ties, clocks and protection
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
