@@ -288,8 +288,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4F464901
-     - block identifier and version
+     - 0x4F464901, from release 1.3.1 0x4F464902
+     - block identifier and version, see `Release 1.3.1`_
    * - 0x004
      - FIT_THRESH
      - RW
@@ -499,7 +499,8 @@ Fit
 After the fourth sweep each node (x, y) fits its flow from its list. Each
 non-empty entry of cost ``c`` and seed index ``s`` gives a weight
 
-``w = 2 ** (7 - (c >> 5))``, from 128 for ``c < 32`` to 1 for ``c >= 224``,
+``w = 2 ** (7 - (c >> 5))``, from 128 for ``c < 32`` to 1 for ``c >= 224``
+(to 2 for ``c < 224`` from release 1.3.1, see `Release 1.3.1`_),
 
 with the seed's position taken relative to the node, ``dx = x_s - x`` and
 ``dy = y_s - y``, and its flow ``u_s``, ``v_s``. Empty entries give nothing.
@@ -533,6 +534,27 @@ never negative. The result, in 1/16 pixel, is
 ``floor`` rounds toward minus infinity and ``sat16`` limits to -32768 and
 32767. The largest magnitudes are below 2^53 for D and 2^64 for NU and NV.
 Padding nodes count in ZERO_NODES and FALLBACK_NODES like any other.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 changes two things that software can see. An entry of cost
+224 or more no longer enters the fit. Its weight is 0, so it adds to none of
+W, X, Y, XX, XY, YY, U, XU, YU, V, XV and YV, as an empty entry does. A node
+whose entries all cost 224 or more therefore has ``W = 0``, gets flow (0, 0),
+counts in ZERO_NODES and raises ZERO_WEIGHT. Entries below 224 keep their
+weights, 128 down to 2. MERGE, ADD and the sweeps are unchanged, so entries
+of cost 224 to 254 still propagate, sort and fill lists as before.
+
+Every sum of `Fit`_, and with them D, NU, NV and the weighted mean, is taken
+over the entries below 224 alone. A node whose list mixes entries below and
+above 224 can therefore get another flow than in release 1.3, and can move
+from the fitted result to the weighted mean and count in FALLBACK_NODES,
+since leaving entries out can only lower D. ZERO_WEIGHT is raised only by a
+node with ``W = 0``.
+
+ID reads 0x4F464902, so that software can tell which fit rule the block
+applies. Every other register, port and timing is that of release 1.3.
 
 Throughput
 ~~~~~~~~~~
