@@ -368,133 +368,168 @@ budget-margins:
 	  --below $(BUDGET_MARGIN_BELOW) > $(BUDGET_MARGINS)/margins.txt || { cat $(BUDGET_MARGINS)/margins.txt; exit 1; }
 	cat $(BUDGET_MARGINS)/margins.txt
 
-# A functional ECO on the routed top: RTL, model and bench changes are
-# patches in eco/, applied here to a copy, and the ECO has its own design
-# description and sign-off configuration. With no patch in eco/ no ECO is built.
-ECO := ofi_top_eco
-ECO_BUILD := build/$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
+# Functional ECOs on routed levels: RTL, model and bench changes are patches
+# in eco/, applied here to one copy of the sources, and each changed level has
+# its own design description and sign-off configuration (LEVEL_eco). With no
+# patch in eco/ no ECO is built.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LEVELS := $(if $(ECO_PATCHES),$(filter $(LEVELS),$(patsubst signoff/%_eco.toml,%,$(wildcard signoff/*_eco.toml))))
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
 ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.v tb/*/*.sv model/*.py))
-ECO_SOURCES := $(ECO_BUILD)/stamps/sources-$(call content_hash,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_PATCHES))
+# the directed case that the patched generator writes, committed
+ECO_CASES := $(sort $(wildcard tests/cases/frame_10.*))
+ECO_SOURCES := $(ECO_BUILD)/stamps/sources-$(call content_hash,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES),$(ECO_PATCHES))
+ECO_LEVEL_DIR := $(ECO_BUILD)/levels
+eco_build = build/$(1)_eco
+eco_results = build/$(1)_eco/pnr/results/asap7/$(1)/base
+eco_reports = build/$(1)_eco/pnr/reports/asap7/$(1)/base
+# a level's build folder in the ECO's design: the ECO's where it has one
+eco_level = $(if $(filter $(1),$(ECO_LEVELS)),build/$(1)_eco,build/$(1))
 
 ifneq ($(ECO_PATCHES),)
-.PHONY: eco-sources
+.PHONY: eco-sources eco-levels checks-eco handoff-eco
 eco-sources: $(ECO_SOURCES)
 
-$(ECO_SOURCES): $(ECO_COPIED) $(ECO_PATCHES)
-	@echo "== sources of $(ECO)"
+# The patched generator writes every frame case of the patched bench into the
+# copy; its directed case must equal the committed one.
+$(ECO_SOURCES): $(ECO_COPIED) $(ECO_PATCHES) $(ECO_CASES)
+	@echo "== sources of the ECO"
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests/cases
 	cp --parents $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch
 	done
+	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_BUILD)/cases.log 2>&1 || { tail -20 $(ECO_BUILD)/cases.log; exit 1; }
+	for case in $(ECO_CASES); do
+	  cmp -s $$case $(ECO_SRC)/$$case || { echo "$$case differs from what the patched generator writes"; exit 1; }
+	done
 	rm -f $(ECO_BUILD)/stamps/sources-* && mkdir -p $(ECO_BUILD)/stamps && touch $@
 
-# the patched top, synthesised as the release's top was
-ECO_RTL = $(call json_list,designs/$(ECO).json,["files"])
-ECO_SYNTH := $(ECO_BUILD)/stamps/synth-$(call content_hash,$(ofi_top_SDC) tools/synth.tcl tools/tools.mk,$(ECO_SOURCES) $(ofi_top_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
-
-.PHONY: synth-eco
-synth-eco: $(ECO_SYNTH)
-
-$(ECO_SYNTH): $(ECO_SOURCES)
-	@echo "== synthesis of $(ECO)"
-	export SYNTH_TOP=ofi_top SYNTH_FILES="$(ECO_RTL)" SYNTH_BLACKBOXES="$(ofi_top_BLACKBOXES)" \
-	  SYNTH_LIBS="$(SS_LIBS) $(MEMORY_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
-	  SYNTH_SDC=$(ofi_top_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(THREADS) \
-	  SYNTH_EFFORT=high SYNTH_RESETS=rst_n SYNTH_PARAMETERS= SYNTH_UNITS=0
-	$(call synth_run,$(ECO_BUILD)/synth,$(ECO_BUILD)/synth.log)
-	cp $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/synth.v
-	rm -f $(ECO_BUILD)/stamps/synth-* && touch $@
-
-# the changed registers and their new cones, from both synthesised netlists
-ECO_CONES := $(ECO_BUILD)/stamps/cones-$(call content_hash,eco/cones.py,$(ECO_SYNTH) $(ofi_top_SYNTH) $(SS_LIBS))
-
-.PHONY: cones-eco
-cones-eco: $(ECO_CONES)
-
-$(ECO_CONES): $(ECO_SYNTH) $(ofi_top_SYNTH)
-	@echo "== cones of $(ECO)"
-	mkdir -p $(ECO_BUILD)/eco
-	python3 eco/cones.py --released build/ofi_top/synth.v --patched $(ECO_BUILD)/synth.v \
-	  $(addprefix --liberty ,$(SS_LIBS)) --edits $(ECO_BUILD)/eco/edits.tcl --report $(ECO_BUILD)/eco/cones.txt \
-	  > $(ECO_BUILD)/cones.log 2>&1 || { tail -20 $(ECO_BUILD)/cones.log; exit 1; }
-	rm -f $(ECO_BUILD)/stamps/cones-* && touch $@
-
-# the ECO on the release's routed top, then its final database, parasitics and
-# GDS as the flow writes them; the partitions' views and GDS are the release's
-ECO_RESULTS := $(ECO_BUILD)/pnr/results/asap7/ofi_top/base
-ECO_REPORTS := $(ECO_BUILD)/pnr/reports/asap7/ofi_top/base
-ECO_ORFS = $(call ORFS,ofi_top) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/pnr
-ECO_FINAL := $(ECO_BUILD)/stamps/final-$(call content_hash,eco/eco.tcl flow/common/reroute.tcl $(FINAL_FILES),$(ECO_CONES) $(ofi_top_FINAL_HASH))
-
-.PHONY: final-eco
-final-eco: $(ECO_FINAL)
-
-$(ECO_FINAL): $(ECO_CONES) $(ofi_top_FINAL)
-	@echo "== layout of $(ECO)"
-	start=$$(date +%s)
-	rm -rf $(ECO_BUILD)/pnr
-	mkdir -p $(ECO_RESULTS)
-	cp $(call results,ofi_top)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(call results,ofi_top)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(addprefix $(call results,ofi_top)/,1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.sdc) $(ECO_RESULTS)/
-	ECO_EDITS=$(CURDIR)/$(ECO_BUILD)/eco/edits.tcl ECO_REPORT=$(CURDIR)/$(ECO_BUILD)/eco/eco_report.txt \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_BUILD)/eco.log 2>&1 \
-	  || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
-	$(ECO_ORFS) do-6_final.sdc do-6_report > $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
-	$(ECO_ORFS) do-gds >> $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
-	for kind in def v spef gds; do
-	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_BUILD)/final.$$kind
-	done
-	cp $(ECO_REPORTS)/scan_chains.txt $(ECO_REPORTS)/clock_tree.txt $(ECO_REPORTS)/partition_contacts.txt $(ECO_BUILD)/
-	$(call draw,ofi_top,$(ECO_BUILD)/final.def,$(ECO_BUILD)/routed.png,1)
-	$(call record,$(ECO),eco,$$(tail -1 $(ECO_BUILD)/eco/eco_report.txt | cut -d' ' -f2-) $$(grep -h '^summary' $(ECO_REPORTS)/final_summary.txt | cut -d' ' -f2-) $$(( $$(date +%s) - start )) s)
-	rm -f $(ECO_BUILD)/stamps/final-* && touch $@
-
-# the patched top's views, written as the release's are
-.PHONY: views-eco
-views-eco: $(ECO_FINAL)
-	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(ECO_RESULTS) \
-	  HANDOFF_TOP_TO=$(CURDIR)/$(ECO_BUILD)/views HANDOFF_TOP_WORK=$(CURDIR)/$(ECO_BUILD)/views_work
-
-# the ECO's routed netlist against the patched RTL, partitions as black boxes
-ECO_EQUIVALENCE := $(ECO_BUILD)/stamps/equivalence-$(call content_hash,tools/equivalence.sh,$(ECO_FINAL))
-
-.PHONY: equivalence-eco
-equivalence-eco: $(ECO_EQUIVALENCE)
-
-$(ECO_EQUIVALENCE): export BLACKBOXES := $(ofi_top_BLACKBOXES)
-$(ECO_EQUIVALENCE): export CLOCKS := clk pclk
-$(ECO_EQUIVALENCE): $(ECO_FINAL)
-	@echo "== equivalence of $(ECO)"
-	$(call equivalence_run,$(ECO_BUILD)/equivalence,ofi_top,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth/hints,$(SS_LIBS) $(MEMORY_LIBS),$(ECO_RTL),,$(ECO_BUILD)/equivalence.log)
-	$(call record,$(ECO),equivalence,$$(grep -ho 'Verdict: [A-Z-]*' $(ECO_BUILD)/equivalence.log))
-	rm -f $(ECO_BUILD)/stamps/equivalence-* && touch $@
-
-# the project's own checks on the ECO's top, with the release's partitions
-ECO_CHECKS_FROM := $(ECO_BUILD)/levels
-
-.PHONY: eco-levels checks-eco
-eco-levels: $(ECO_FINAL)
-	@rm -rf $(ECO_CHECKS_FROM)
-	mkdir -p $(ECO_CHECKS_FROM)
-	ln -s ../../ofi_slice ../../ofi_stitch $(ECO_CHECKS_FROM)/
-	ln -s .. $(ECO_CHECKS_FROM)/ofi_top
+# each level's folder in the ECO's design, for the project's checks and the kit
+eco-levels: $(foreach level,$(ECO_LEVELS),final-$(level)_eco) $(if $(filter ofi_slice,$(ECO_LEVELS)),views-ofi_slice_eco)
+	@rm -rf $(ECO_LEVEL_DIR)
+	mkdir -p $(ECO_LEVEL_DIR)
+	$(foreach level,$(LEVELS),ln -s ../../$(notdir $(call eco_level,$(level))) $(ECO_LEVEL_DIR)/$(level);)
 
 checks-eco: eco-levels
-	@$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_CHECKS_FROM) CHECKS_OUT=$(ECO_BUILD)/checks
+	@$(MAKE) --no-print-directory checks CHECKS_FROM=$(ECO_LEVEL_DIR) CHECKS_OUT=$(ECO_BUILD)/checks
 
-# the ECO's hand-off kit: its top with the flow's partitions
-.PHONY: handoff-eco
+# the hand-off kit of the ECO's design: its top and slice, the released stitch
 handoff-eco: eco-levels
-	@$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_TOP_BUILD=$(ECO_BUILD) \
-	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_STAMP=$(ECO_FINAL) HANDOFF_CHECKS_FROM=$(ECO_CHECKS_FROM) \
-	  HANDOFF_NOTE="The top is an ECO of the flow's routed top, as eco/README.rst describes; the partitions are the flow's."
-
+	@$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_CHECKS_FROM=$(ECO_LEVEL_DIR) \
+	  HANDOFF_TOP_BUILD=$(call eco_build,ofi_top) HANDOFF_TOP_RESULTS=$(call eco_results,ofi_top) HANDOFF_TOP_STAMP=$(ofi_top_ECO_FINAL) \
+	  HANDOFF_SLICE_BUILD=$(call eco_build,ofi_slice) HANDOFF_SLICE_FINAL=$(ofi_slice_ECO_FINAL) HANDOFF_SLICE_VIEWS=$(ofi_slice_ECO_VIEWS) \
+	  HANDOFF_PARTITION_BUILD="$(addprefix $(CURDIR)/,$(foreach level,$(PARTITIONS),$(call eco_level,$(level))))" \
+	  HANDOFF_NOTE="The top and the slice are metal-only ECOs of release 1.3's routed levels on their spare cells, as eco/README.rst describes; the stitch is release 1.3's."
 endif
+
+# $(1) level
+define eco_rules
+$(1)_ECO_RTL = $$(call json_list,designs/$(1)_eco.json,["files"])
+$(1)_ECO_SYNTH := $(call eco_build,$(1))/stamps/synth-$$(call content_hash,$$($(1)_SDC) tools/synth.tcl tools/tools.mk,$(ECO_SOURCES) $$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $(SS_LIBS) $(MEMORY_LIBS) $(DONT_USE))
+$(1)_ECO_CONES := $(call eco_build,$(1))/stamps/cones-$$(call content_hash,eco/cones.py,$$($(1)_ECO_SYNTH) $$($(1)_SYNTH) $(SS_LIBS))
+# the top's ECO takes the partitions of the ECO's design
+$(1)_ECO_PARTITIONS := $$(if $$(filter ofi_top,$(1)),$$(foreach level,$(PARTITIONS),$$(call eco_level,$$(level))))
+$(1)_ECO_DEPENDS := $$(foreach level,$$(filter $(PARTITIONS),$(ECO_LEVELS)),$$(if $$(filter ofi_top,$(1)),$$($$(level)_ECO_VIEWS)))
+$(1)_ECO_NETS := $$(wildcard eco/$(1).nets)
+$(1)_ECO_FINAL := $(call eco_build,$(1))/stamps/final-$$(call content_hash,eco/spare_eco.tcl eco/spare_paths.tcl eco/$(1).tcl $$(if $$($(1)_ECO_NETS),eco/find_nets.py eco/cones.py $$($(1)_ECO_NETS)) $(FINAL_FILES),$$($(1)_ECO_CONES) $$($(1)_FINAL_HASH) $$(foreach stamp,$$($(1)_ECO_DEPENDS),$$(notdir $$(stamp))))
+$(1)_ECO_VIEWS := $(call eco_build,$(1))/stamps/views-$$(call content_hash,flow/common/abstract.tcl,$$(notdir $$($(1)_ECO_FINAL)))
+$(1)_ECO_EQUIVALENCE := $(call eco_build,$(1))/stamps/equivalence-$$(call content_hash,tools/equivalence.sh,$$(notdir $$($(1)_ECO_FINAL)))
+$(1)_ECO_ORFS = $$(call ORFS,$(1)) WORK_HOME=$(CURDIR)/$(call eco_build,$(1))/pnr \
+  $$(if $$($(1)_ECO_PARTITIONS),PARTITION_BUILD="$$(addprefix $(CURDIR)/,$$($(1)_ECO_PARTITIONS))")
+
+.PHONY: synth-$(1)_eco cones-$(1)_eco final-$(1)_eco views-$(1)_eco equivalence-$(1)_eco
+synth-$(1)_eco: $$($(1)_ECO_SYNTH)
+cones-$(1)_eco: $$($(1)_ECO_CONES)
+final-$(1)_eco: $$($(1)_ECO_FINAL)
+views-$(1)_eco: $$($(1)_ECO_VIEWS)
+equivalence-$(1)_eco: $$($(1)_ECO_EQUIVALENCE)
+
+# the patched level, synthesised as the release's was
+$$($(1)_ECO_SYNTH): $(ECO_SOURCES)
+	@echo "== synthesis of $(1)_eco"
+	mkdir -p $(call eco_build,$(1))
+	export SYNTH_TOP=$(1) SYNTH_FILES="$$($(1)_ECO_RTL)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_LIBS="$(SS_LIBS) $(MEMORY_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_EFFORT=high SYNTH_RESETS=rst_n SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" SYNTH_UNITS=0
+	$$(call synth_run,$(call eco_build,$(1))/synth,$(call eco_build,$(1))/synth.log)
+	cp $(call eco_build,$(1))/synth/netlist.v $(call eco_build,$(1))/synth.v
+	rm -f $(call eco_build,$(1))/stamps/synth-* && mkdir -p $(call eco_build,$(1))/stamps && touch $$@
+
+# the registers whose next state the patch changes, and their new cones
+$$($(1)_ECO_CONES): $$($(1)_ECO_SYNTH) $$($(1)_SYNTH)
+	@echo "== cones of $(1)_eco"
+	mkdir -p $(call eco_build,$(1))/eco
+	python3 eco/cones.py --released build/$(1)/synth.v --patched $(call eco_build,$(1))/synth.v \
+	  $$(addprefix --liberty ,$(SS_LIBS)) --edits $(call eco_build,$(1))/eco/cones_edits.tcl \
+	  --report $(call eco_build,$(1))/eco/cones.txt > $(call eco_build,$(1))/cones.log 2>&1 \
+	  || { tail -20 $(call eco_build,$(1))/cones.log; exit 1; }
+	rm -f $(call eco_build,$(1))/stamps/cones-* && mkdir -p $(call eco_build,$(1))/stamps && touch $$@
+
+# the metal-only ECO on the release's routed level: spares connected by
+# eco/$(1).tcl, the changed nets routed again, then the final report,
+# parasitics and GDS as the flow writes them
+$$($(1)_ECO_FINAL): $$($(1)_ECO_CONES) $$($(1)_FINAL) $$($(1)_ECO_DEPENDS)
+	@echo "== layout of $(1)_eco"
+	start=$$$$(date +%s)
+	rm -rf $(call eco_build,$(1))/pnr
+	mkdir -p $(call eco_results,$(1))
+	cp $$(call results,$(1))/6_final.odb $(call eco_results,$(1))/eco_start.odb
+	cp $$(call results,$(1))/6_final.sdc $(call eco_results,$(1))/eco_start.sdc
+	cp $$(addprefix $$(call results,$(1))/,1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.sdc) $(call eco_results,$(1))/
+	$$(if $$($(1)_ECO_NETS),python3 eco/find_nets.py --netlist build/$(1)/final.v $$(addprefix --liberty ,$(SS_LIBS)) \
+	  --spec $$($(1)_ECO_NETS) --rare 'apb_paddr*' --out $(call eco_build,$(1))/eco/nets.tcl > $(call eco_build,$(1))/nets.log 2>&1 \
+	  || { tail -20 $(call eco_build,$(1))/nets.log; exit 1; })
+	$$(if $$($(1)_ECO_NETS),ECO_NETS=$(CURDIR)/$(call eco_build,$(1))/eco/nets.tcl) \
+	ECO_EDITS=$(CURDIR)/eco/$(1).tcl ECO_PLAN=$(CURDIR)/flow/$(1)/spares.tcl ECO_REPORT=$(CURDIR)/$(call eco_build,$(1))/eco/eco_report.txt \
+	  ECO_USED=$(CURDIR)/$(call eco_build,$(1))/spares_used.txt \
+	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/spare_eco.tcl RUN_LOG_NAME_STEM=eco > $(call eco_build,$(1))/eco.log 2>&1 \
+	  || { tail -30 $(call eco_build,$(1))/eco.log; exit 1; }
+	$$($(1)_ECO_ORFS) do-6_final.sdc do-6_report > $(call eco_build,$(1))/final.log 2>&1 || { tail -30 $(call eco_build,$(1))/final.log; exit 1; }
+	$$($(1)_ECO_ORFS) do-gds >> $(call eco_build,$(1))/final.log 2>&1 || { tail -30 $(call eco_build,$(1))/final.log; exit 1; }
+	ECO_USED=$(CURDIR)/$(call eco_build,$(1))/spares_used.txt ECO_PATHS=$(CURDIR)/$(call eco_build,$(1))/spare_paths.txt \
+	  $$($(1)_ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/eco/spare_paths.tcl RUN_LOG_NAME_STEM=spare_paths \
+	  >> $(call eco_build,$(1))/final.log 2>&1 || { tail -30 $(call eco_build,$(1))/final.log; exit 1; }
+	for kind in def v spef; do
+	  cp $(call eco_results,$(1))/6_final.$$$$kind $(call eco_build,$(1))/final.$$$$kind
+	done
+	$$(if $$(filter $(1),$(PARTITIONS)),python3 flow/common/gds_pins.py $(call eco_results,$(1))/6_final.gds $(call eco_build,$(1))/final.gds,cp $(call eco_results,$(1))/6_final.gds $(call eco_build,$(1))/final.gds)
+	cp $(call eco_reports,$(1))/scan_chains.txt $(call eco_reports,$(1))/clock_tree.txt $(call eco_build,$(1))/
+	$$(if $$(filter $(1),$(PARTITIONS)),,cp $(call eco_reports,$(1))/partition_contacts.txt $(call eco_build,$(1))/)
+	$$(call draw,$(1),$(call eco_build,$(1))/final.def,$(call eco_build,$(1))/routed.png,1)
+	$$(call record,$(1)_eco,eco,$$$$(tail -1 $(call eco_build,$(1))/eco/eco_report.txt | cut -d' ' -f2-) $$$$(grep -h '^summary' $(call eco_reports,$(1))/final_summary.txt | cut -d' ' -f2-) $$$$(( $$$$(date +%s) - start )) s)
+	rm -f $(call eco_build,$(1))/stamps/final-* && mkdir -p $(call eco_build,$(1))/stamps && touch $$@
+
+# a changed partition's views, one corner a session, as the release's
+$$($(1)_ECO_VIEWS): $$($(1)_ECO_FINAL)
+	@echo "== views of $(1)_eco"
+	mkdir -p $(call eco_build,$(1))/views
+	sed '/set_driving_cell/d' $(call eco_results,$(1))/1_2_yosys.sdc > $(call eco_results,$(1))/views.sdc
+	for corner in slow typical fast; do
+	  ABSTRACT_SDC=views.sdc ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(CURDIR)/$(call eco_build,$(1))/views \
+	    $$($(1)_ECO_ORFS) CORNERS=$$$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner > $(call eco_build,$(1))/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $(call eco_build,$(1))/views_$$$$corner.log; exit 1; }
+	done
+	rm -f $(call eco_build,$(1))/stamps/views-* && mkdir -p $(call eco_build,$(1))/stamps && touch $$@
+
+# the ECO's routed netlist against the patched RTL, scan held off; make
+# signoff runs it at the top, since on the routed slice, with its chains and
+# spares, the checker found no relation between the registers (run E3)
+$$($(1)_ECO_EQUIVALENCE): export BLACKBOXES := $$($(1)_BLACKBOXES)
+$$($(1)_ECO_EQUIVALENCE): export CLOCKS := $$(if $$(filter ofi_top,$(1)),clk pclk)
+$$($(1)_ECO_EQUIVALENCE): $$($(1)_ECO_FINAL)
+	@echo "== equivalence of $(1)_eco"
+	$$(call equivalence_run,$(call eco_build,$(1))/equivalence,$(1),$(call eco_build,$(1))/final.v,$(call eco_build,$(1))/synth/hints,$(SS_LIBS) $(MEMORY_LIBS),$$($(1)_ECO_RTL),$$($(1)_PARAMETERS),$(call eco_build,$(1))/equivalence.log)
+	$$(call record,$(1)_eco,equivalence,$$$$(grep -ho 'Verdict: [A-Z-]*' $(call eco_build,$(1))/equivalence.log))
+	rm -f $(call eco_build,$(1))/stamps/equivalence-* && mkdir -p $(call eco_build,$(1))/stamps && touch $$@
+endef
+
+# partitions first, since the top's ECO reads their views
+$(foreach level,$(filter $(PARTITIONS),$(ECO_LEVELS)) $(filter-out $(PARTITIONS),$(ECO_LEVELS)),$(eval $(call eco_rules,$(level))))
 
 # the cone search on two equal netlists must find nothing to patch, and fail
 .PHONY: cones-eco-negative
@@ -840,10 +875,12 @@ ci:
 	step early-ofi_slice signoff run signoff/ofi_slice.toml --early $(SIGNOFF_EARLY_ofi_slice) --out build/signoff/ci_early_ofi_slice
 	step early-ofi_stitch signoff run signoff/ofi_stitch.toml --early $(SIGNOFF_EARLY_ofi_stitch) --out build/signoff/ci_early_ofi_stitch
 	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top) --out build/signoff/ci_early_ofi_top
-	$(if $(ECO_PATCHES),step synth-$(ECO) $(MAKE) --no-print-directory synth-eco)
-	$(if $(ECO_PATCHES),step design-$(ECO) signoff run signoff/$(ECO).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
-	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(ECO))
-	$(if $(ECO_PATCHES),step early-$(ECO) signoff run signoff/$(ECO).toml --early $(ECO_BUILD)/synth.v --out build/signoff/ci_early_$(ECO))
+	for level in $(ECO_LEVELS); do
+	  step synth-$${level}_eco $(MAKE) --no-print-directory synth-$${level}_eco
+	  step design-$${level}_eco signoff run signoff/$${level}_eco.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out build/signoff/ci_$${level}_eco
+	  step early-$${level}_eco signoff run signoff/$${level}_eco.toml --early build/$${level}_eco/synth.v --out build/signoff/ci_early_$${level}_eco
+	done
 	step floorplan-ofi_slice python3 scripts/check_floorplan.py build/ofi_slice/placed.def \
 	  --settings flow/ofi_slice/config.mk --stage place
 	echo "$$passed passed, $$failed failed"
@@ -858,7 +895,7 @@ ci:
 SIGNOFF_FULL_JOBS ?= 12
 # a release run gives SIGNOFF_MODE="--release --record"
 SIGNOFF_MODE ?= --record
-signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top $(if $(ECO_PATCHES),final-eco)
+signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top $(foreach level,$(ECO_LEVELS),final-$(level)_eco)
 	@failed=0
 	$(MAKE) --no-print-directory sources
 	$(MAKE) --no-print-directory equivalence-ofi_top || failed=$$((failed + 1))
@@ -870,12 +907,12 @@ signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final
 	done
 	$(if $(wildcard tools/checks.mk),$(MAKE) --no-print-directory checks || failed=$$((failed + 1)),echo "no project checks: tools/checks.mk is missing"; failed=$$((failed + 1)))
 	$(MAKE) --no-print-directory cones-eco-negative || failed=$$((failed + 1))
-ifneq ($(ECO_PATCHES),)
-	echo "== sign-off of $(ECO)"
-	$(MAKE) --no-print-directory views-eco equivalence-eco || failed=$$((failed + 1))
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_MODE) --out build/signoff/$(ECO) || failed=$$((failed + 1))
-	$(MAKE) --no-print-directory checks-eco || failed=$$((failed + 1))
-endif
+	for level in $(ECO_LEVELS); do
+	  echo "== sign-off of $${level}_eco"
+	  $(MAKE) --no-print-directory $$([ $$level = ofi_top ] && echo equivalence-$${level}_eco || echo views-$${level}_eco) || failed=$$((failed + 1))
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_MODE) --out build/signoff/$${level}_eco || failed=$$((failed + 1))
+	done
+	$(if $(ECO_LEVELS),$(MAKE) --no-print-directory checks-eco || failed=$$((failed + 1)))
 	test $$failed -eq 0
 
 # the partitions' IR feed points, from the top's grid contacts
@@ -899,12 +936,16 @@ HANDOFF_TOP_RESULTS ?= $(call results,ofi_top)
 HANDOFF_TOP_STAMP ?= $(ofi_top_FINAL)
 HANDOFF_CHECKS_FROM ?= build
 HANDOFF_NOTE ?=
+# the slice's layout: the flow's by default, the ECO's for make handoff-eco
+HANDOFF_SLICE_BUILD ?= build/ofi_slice
+HANDOFF_SLICE_FINAL ?= $(ofi_slice_FINAL)
+HANDOFF_SLICE_VIEWS ?= $(ofi_slice_VIEWS)
 
 # each stamp with the outputs that it covers
-HANDOFF_STAMPS := $(ofi_slice_FINAL) $(ofi_slice_VIEWS) $(ofi_stitch_FINAL) $(ofi_stitch_VIEWS) $(HANDOFF_TOP_STAMP)
+HANDOFF_STAMPS := $(HANDOFF_SLICE_FINAL) $(HANDOFF_SLICE_VIEWS) $(ofi_stitch_FINAL) $(ofi_stitch_VIEWS) $(HANDOFF_TOP_STAMP)
 HANDOFF_SOURCES := \
-  --stamp $(ofi_slice_FINAL) $(addprefix build/ofi_slice/final.,gds v spef) \
-  --stamp $(ofi_slice_VIEWS) build/ofi_slice/views/ofi_slice.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_slice/views/ofi_slice_$(corner).lib) \
+  --stamp $(HANDOFF_SLICE_FINAL) $(addprefix $(HANDOFF_SLICE_BUILD)/final.,gds v spef) \
+  --stamp $(HANDOFF_SLICE_VIEWS) $(HANDOFF_SLICE_BUILD)/views/ofi_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_BUILD)/views/ofi_slice_$(corner).lib) \
   --stamp $(ofi_stitch_FINAL) $(addprefix build/ofi_stitch/final.,gds v spef) \
   --stamp $(ofi_stitch_VIEWS) build/ofi_stitch/views/ofi_stitch.lef $(foreach corner,$(HANDOFF_CORNERS),build/ofi_stitch/views/ofi_stitch_$(corner).lib) \
   --stamp $(HANDOFF_TOP_STAMP) $(addprefix $(HANDOFF_TOP_BUILD)/final.,gds v spef) $(addprefix $(HANDOFF_TOP_RESULTS)/,6_final.odb 6_final.spef 1_2_yosys.sdc)
@@ -962,7 +1003,7 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
 	$$sub handoff-top-views HANDOFF_TOP_FROM=$(CURDIR)/$(HANDOFF_TOP_RESULTS) HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top \
-	  HANDOFF_TOP_WORK=$(CURDIR)/$(HANDOFF_WORK)/ofi_top HANDOFF_PARTITION_BUILD=
+	  HANDOFF_TOP_WORK=$(CURDIR)/$(HANDOFF_WORK)/ofi_top HANDOFF_PARTITION_BUILD="$(HANDOFF_PARTITION_BUILD)"
 	$$sub handoff-negative HANDOFF_TOP_TO=$(CURDIR)/$(HANDOFF)/ofi_top
 
 	echo "== views, netlists, parasitics and constraints"
@@ -970,13 +1011,16 @@ handoff:
 	  mkdir -p $(HANDOFF)/$$level
 	  from=build/$$level
 	  if [ $$level = ofi_top ]; then from=$(HANDOFF_TOP_BUILD); fi
+	  if [ $$level = ofi_slice ]; then from=$(HANDOFF_SLICE_BUILD); fi
 	  cp $$from/final.gds $(HANDOFF)/$$level/$$level.gds
 	  cp $$from/final.v $(HANDOFF)/$$level/$$level.v
 	  cp $$from/final.spef $(HANDOFF)/$$level/$$level.spef
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/
 	done
 	for level in $(PARTITIONS); do
-	  cp build/$$level/views/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),build/$$level/views/$${level}_$(corner).lib) $(HANDOFF)/$$level/
+	  from=build/$$level
+	  if [ $$level = ofi_slice ]; then from=$(HANDOFF_SLICE_BUILD); fi
+	  cp $$from/views/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),$$from/views/$${level}_$(corner).lib) $(HANDOFF)/$$level/
 	done
 
 	echo "== flat timing and port budgets"

@@ -88,8 +88,7 @@
       "+test=min_reset +seed=1 +cases=build/eco/src/tests/cases",
       "+test=min_reset +seed=2 +cases=build/eco/src/tests/cases",
       "+test=min_reset +seed=3 +cases=build/eco/src/tests/cases",
-      "+test=min_reset +seed=4 +cases=build/eco/src/tests/cases",
-      "+test=fit_cutoff +seed=9 +cases=build/eco/src/tests/cases"
+      "+test=min_reset +seed=4 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

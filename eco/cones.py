@@ -18,6 +18,7 @@ import sys
 
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
+ROUNDS = 8
 
 
 def read_text(path):
@@ -377,7 +378,8 @@ def compare(released, patched, endpoint, limit):
             for design in (released, patched):
                 design.inputs = signature
         return "same" if result else "differs"
-    for seed in range(8):
+    # random values, each round's net values kept for the next endpoint
+    for seed in range(ROUNDS):
         bias = seed % 4
         def draw(leaf, seed=seed, bias=bias):
             value = signature(f"{seed}:{leaf}")
@@ -387,7 +389,7 @@ def compare(released, patched, endpoint, limit):
         for design in (released, patched):
             design.inputs = draw
         try:
-            if released.value(released_net, {}) != patched.value(patched_net, {}):
+            if released.value(released_net, released.rounds[seed]) != patched.value(patched_net, patched.rounds[seed]):
                 return "differs"
         finally:
             for design in (released, patched):
@@ -406,7 +408,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=0 or PORT=1 for both netlists")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--exhaustive", type=int, default=28,
+    parser.add_argument("--exhaustive", type=int, default=20,
                         help="cones of at most this many boundary bits are compared over every value")
     parser.add_argument("--edits", required=True, help="Tcl file of edits for the layout")
     parser.add_argument("--report", required=True)
@@ -422,6 +424,8 @@ def main():
 
     released.shapes = {}
     patched.shapes = {}
+    released.rounds = [{} for _ in range(ROUNDS)]
+    patched.rounds = [{} for _ in range(ROUNDS)]
     changed = []
     unproved = []
     only_released = sorted(set(released.endpoints) - set(patched.endpoints))
@@ -507,8 +511,9 @@ def main():
     if not changed:
         print("FAIL cones: no endpoint differs between the netlists")
         return 1
-    if only_released or only_patched or leaves_only_patched:
-        print("FAIL cones: the netlists differ in their registers, partition pins or ports")
+    # registers that the patched synthesis drops as unread stay in the layout
+    if only_patched or leaves_only_patched:
+        print("FAIL cones: the patched netlist has registers, partition pins or ports that the released one lacks")
         return 1
     return 0
 

@@ -68,8 +68,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the routed level's DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell LEFs, for sizes and pin directions")
     parser.add_argument("--plan", required=True, help="the level's spare settings (flow/LEVEL/spares.tcl)")
-    parser.add_argument("--used", type=Path, help="spares that a metal change has taken, one name a line; "
-                        "their pins are not held to the ties")
+    parser.add_argument("--used", type=Path, help="spares that a metal change has taken, a line each: the name, "
+                        "its kind, the word joins and the cell that it joins; their pins are not held to the ties")
+    parser.add_argument("--used-count", type=int, help="the number of spares that the change's plan takes")
     arguments = parser.parse_args()
 
     failed = []
@@ -84,9 +85,18 @@ def main():
         missing = sorted({master for master, *_ in layout.components.values() if master not in masters})
         if missing:
             raise CannotRun(f"no LEF for {', '.join(missing[:5])}")
-        used = set()
+        used, joins = set(), {}
         if arguments.used:
-            used = {line.split()[0] for line in arguments.used.read_text().splitlines() if line.split()}
+            for line in arguments.used.read_text().splitlines():
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) < 4 or words[2] != "joins":
+                    raise CannotRun(f"unparsed line of {arguments.used}: {line}")
+                used.add(words[0])
+                joins[words[0]] = words[3]
+        if arguments.used_count is not None and not arguments.used:
+            raise CannotRun("--used-count needs --used")
     except (CannotRun, OSError) as error:
         print(f"FAIL spares {arguments.level}: cannot run: {error}")
         return 1
@@ -291,8 +301,36 @@ def main():
               f"such as {', '.join(sorted(names)[:3])}")
     if gates_out:
         print(f"  {gates_out} gates in a keep-out beyond reach")
+    # each taken spare drives a net, has left its ties, and lies within its
+    # kind's reach of the cell that it joins, in that cell's region
+    for name in sorted(used & set(logic)):
+        region, cluster, kind, master = spares[name]
+        inputs = [(pin, net) for pin, net in pins_of[name]
+                  if masters[master].pins.get(pin, ("INPUT", "SIGNAL", []))[0] != "OUTPUT"
+                  and masters[master].pins.get(pin, ("INPUT", "SIGNAL", []))[1] not in ("POWER", "GROUND")]
+        outputs = [pin for pin, _net in pins_of[name] if masters[master].pins.get(pin, ("INPUT",))[0] == "OUTPUT"]
+        if not outputs:
+            failed.append(f"taken spare {name} drives no net")
+        tied = [pin for pin, net in inputs if net.startswith(f"spare_{region}_c{cluster:02d}_low_")]
+        if tied:
+            failed.append(f"taken spare {name} still has {', '.join(tied)} on its tie")
+        logic_cell = joins[name]
+        if logic_cell not in layout.components:
+            failed.append(f"taken spare {name} joins {logic_cell}, which the layout does not hold")
+            continue
+        logic_region = next((entry[0] for entry in plan["regions"] if glob_match(entry[1], logic_cell)), None)
+        reach = plan["reach"].get((logic_region, kind))
+        (x, y), (lx, ly) = centre(name), centre(logic_cell)
+        distance = abs(x - lx) + abs(y - ly)
+        print(f"  taken {name} ({kind}) joins {logic_cell}: {distance:.1f} um, reach {reach} um in region {logic_region}")
+        if reach is None:
+            failed.append(f"the plan gives no reach for {kind} in region {logic_region}")
+        elif distance > reach:
+            failed.append(f"taken spare {name} lies {distance:.1f} um from {logic_cell}, beyond its reach of {reach} um")
     if used:
         print(f"  {len(used)} spares taken by a metal change, their pins left out of the tie check")
+    if arguments.used_count is not None and len(used) != arguments.used_count:
+        failed.append(f"{len(used)} spares taken, the change's plan takes {arguments.used_count}")
 
     for line in failed[:20]:
         print(f"  miss: {line}")
