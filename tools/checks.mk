@@ -114,11 +114,16 @@ check-targets-negative:
 
 # every level's spare cells against its plan: count, mix, ties and reach
 check_spare_lefs = $(LEFS) $(foreach level,$(check_partitions),$(CHECKS_FROM)/$(level)/views/$(level).lef)
+# A level after a metal-only ECO lists the spares that it took, and its ECO
+# configuration gives how many its plan takes.
+check_spares_used = $$(if [ -f $(CHECKS_FROM)/$$level/spares_used.txt ]; then \
+  echo --used $(CHECKS_FROM)/$$level/spares_used.txt --used-count \
+  $$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"]["spares_used"])' signoff/$${level}_eco.toml); fi)
 check-spares:
 	@missed=""; \
 	for level in $(check_levels); do \
 	  python3 scripts/spare_report.py --level $$level --def $(call check_def,$$level) --plan flow/$$level/spares.tcl \
-	    $(addprefix --lef ,$(check_spare_lefs)) > $(CHECKS_OUT)/spares_$$level.txt 2>&1 || missed="$$missed $$level"; \
+	    $(addprefix --lef ,$(check_spare_lefs)) $(check_spares_used) > $(CHECKS_OUT)/spares_$$level.txt 2>&1 || missed="$$missed $$level"; \
 	  cat $(CHECKS_OUT)/spares_$$level.txt; \
 	done; \
 	if [ -z "$$missed" ]; then echo "PASS spares: every level holds its plan's spares within reach"; else echo "FAIL spares: short of the plan, or the check could not run, in$$missed"; exit 1; fi
@@ -126,7 +131,10 @@ check-spares:
 check-spares-negative:
 	@python3 scripts/negative.py tests/cases/spares_tight.json --log $(CHECKS_OUT)/negative/spares_tight.log -- \
 	  python3 scripts/spare_report.py --level ofi_slice --def $(call check_def,ofi_slice) --plan tests/cases/spares_tight.tcl \
-	    $(addprefix --lef ,$(check_spare_lefs))
+	    $(addprefix --lef ,$(check_spare_lefs)) && \
+	python3 scripts/negative.py tests/cases/spares_untaken.json --log $(CHECKS_OUT)/negative/spares_untaken.log -- \
+	  python3 scripts/spare_report.py --level ofi_slice --def build/ofi_slice/final.def --plan flow/ofi_slice/spares.tcl \
+	    $(addprefix --lef ,$(check_spare_lefs)) --used tests/cases/spares_untaken.txt --used-count 3
 
 # the partitions' frozen port budgets, both modes, against flat timing at both corners
 check_budget_sdcs = $(foreach level,$(check_partitions),$(foreach mode,func shift,--partition-sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
