@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work: concrete
 cases were worked through it and its budgets recomputed. A second review of
 the plan added cases S1 to S3, and a review of release 1.2's power plan
 (clock gates in front of the SRAMs and the register groups) added G1 to G7,
-and a review of release 1.3's spare cells added SP1 to SP9.
+a review of release 1.3's spare cells added SP1 to SP9, and a review of
+release 1.3.1's ECO plan (eco/README.rst) added EC1 to EC5.
 Each finding below gives the failing case, its severity, the fix made and the
 test or run that covers it. Test names are runs of the top bench
 (``+test=NAME``).
@@ -259,6 +260,48 @@ test or run that covers it. Test names are runs of the top bench
      - The plan and the integration notes state the scan exception, and the
        spares' power is part of the release's block power.
      - the release run's ``power_mw``
+   * - EC1
+     - The slice's new term runs from the exponent's decode at the seed
+       memory's pins, over about 85 um, into seed_rd's OA211, a path that the
+       plan did not time; the same span cost the first mapping 59 ps.
+     - high
+     - The stage reports after routing the SS slack through every taken
+       spare with the level's extracted parasitics, and the plan gives the
+       measured paths. The release run's sign-off reads the slice's setup.
+     - ``spare_paths.txt`` of ``make final-ofi_slice_eco``, sign-off's
+       ``slack`` in run E3
+   * - EC2
+     - The cone search compares cones wider than 20 bits on random values
+       alone, and the ID read needs 14 fixed bits, so a run could miss the
+       changed ends of the top.
+     - medium
+     - The random rounds are weighted towards 0, and both changed ends are
+       found. The search only describes the change: each routed level is
+       proved against its patched RTL by sign-off's ``equiv`` and ``rtl`` and
+       by the equivalence checker.
+     - ``make cones-ofi_top_eco``, sign-off's ``equiv`` in run E3
+   * - EC3
+     - The specification left out that a node with entries on both sides of
+       224 can change flow and move into FALLBACK_NODES, since D is taken
+       over fewer entries.
+     - medium
+     - The specification's Release 1.3.1 states that every sum, D and the
+       mean are taken over the entries below 224, and what follows for
+       FALLBACK_NODES and ZERO_WEIGHT.
+     - the bench's ``fit_cutoff`` on frame 10, whose FALLBACK_NODES goes
+       from 1 to 22
+   * - EC4
+     - The register table gave ID's reset value as 0x4F464901 alone.
+     - low
+     - The table gives the value of each release.
+     - the patched bench's ``registers`` and ``min_reset`` runs, which read
+       0x4F464902 out of reset
+   * - EC5
+     - The plan's Spare cells spoke of 16 gates a cluster, where its tables
+       give 21 and 23.
+     - low
+     - The text gives both counts.
+     - none (text)
 
 Smaller points settled in the specification: ports keep accepting for the two
 cycles before the synchronised reset asserts and those beats are discarded,

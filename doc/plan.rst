@@ -1088,8 +1088,9 @@ Mix
 
 The mix follows the cells that synthesis uses in each level. Every
 synthesized family is counted to the spare kind that can stand for it, and
-the cluster's 16 gates are shared out in proportion, largest remainder
-first, with one of each kind at least. ASAP7 has no multiplexer cell, and
+16 gates are shared out in proportion, largest remainder first. Every kind
+then gets one at least, which makes 21 gates a cluster in the slice and at
+the top and 23 in the stitch. ASAP7 has no multiplexer cell, and
 synthesis builds its multiplexers of AND-OR gates (AO22, AO32 and wider),
 which is why the AND-OR kind is the largest. An ``AO22x2`` with an inverter
 on the select is the spare multiplexer. Full and half adders and majority
