@@ -752,6 +752,17 @@ spare-pictures:
 	    $$([ $$level = ofi_top ] && echo --wires) --png doc/images/$${level}_spares.png || exit 1; \
 	done
 
+# each level after its metal-only ECO, the taken spares marked larger in blue,
+# into doc/images/LEVEL_eco_spares.png
+.PHONY: eco-pictures
+eco-pictures: eco-levels
+	@for level in $(ECO_LEVELS); do \
+	  $(spare_picture) $(ECO_LEVEL_DIR)/$$level/final.def $(addprefix --lef ,$(LEFS)) \
+	    $(foreach partition,$(PARTITIONS),--lef $(ECO_LEVEL_DIR)/$(partition)/views/$(partition).lef) \
+	    $$([ $$level = ofi_top ] && echo --wires) --used $(ECO_LEVEL_DIR)/$$level/spares_used.txt \
+	    --png doc/images/$${level}_eco_spares.png || exit 1; \
+	done
+
 spare-picture-negative:
 	@python3 scripts/negative.py tests/cases/spare_picture_none.json --log build/spare_picture/negative/spare_picture_none.log -- \
 	  env $(spare_picture) tests/cases/floorplan_slice.def $(addprefix --lef ,$(LEFS)) --png build/spare_picture/negative/slice.png

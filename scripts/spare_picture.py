@@ -21,13 +21,14 @@ STYLE = {
     "cells": (2, "#c4c4c4", "#c4c4c4", 0, 0),
     "block edges": (4, "#303030", "#303030", 2, 1),
     "spares": (5, "#e8201b", "#e8201b", 1, 0),
+    "taken": (6, "#1438c8", "#1438c8", 2, 0),
 }
 
 
-def classify(layout, listed):
+def classify(layout, listed, taken):
     top = layout.top_cell()
     outline = layout.find_layer(OUTLINE)
-    found = {"blocks": [], "spares": [], "cells": []}
+    found = {"blocks": [], "spares": [], "taken": [], "cells": []}
     unsized = set()
     for instance in top.each_inst():
         name = instance.property(NAME_PROPERTY)
@@ -42,6 +43,8 @@ def classify(layout, listed):
             found["blocks"].append(box)
         elif SPARE.match(name):
             found["spares"].append(box)
+            if name.replace("\\", "") in taken:
+                found["taken"].append(box)
         elif not PHYSICAL.match(macro):
             found["cells"].append(box)
     if unsized:
@@ -51,6 +54,8 @@ def classify(layout, listed):
         raise Failure("no spare cell (spare_<region>_...) in the DEF")
     if len(found["spares"]) != len(listed_spares):
         raise Failure(f"the DEF lists {len(listed_spares)} spare cells, but {len(found['spares'])} were read")
+    if len(found["taken"]) != len(taken):
+        raise Failure(f"{len(taken)} spares are listed as taken, but {len(found['taken'])} of them are in the DEF")
     return found
 
 
@@ -76,6 +81,8 @@ def compose(layout, found, marker_um, wires_drawn):
     minimum = int(round(marker_um / layout.dbu))
     for box in found["spares"]:
         cell.shapes(layers["spares"]).insert(grown(box, minimum))
+    for box in found["taken"]:
+        cell.shapes(layers["taken"]).insert(grown(box, 3 * minimum))
     return picture
 
 
@@ -87,11 +94,16 @@ def main():
     parser.add_argument("--longest", type=int, default=1200, help="pixels on the picture's longer side")
     parser.add_argument("--marker", type=float, default=1.5, help="least size of a spare's mark, um")
     parser.add_argument("--wires", action="store_true", help="draw the signal wires faintly")
+    parser.add_argument("--used", type=Path, help="spares that a metal change took, marked larger in blue; "
+                        "the first word of each line is the name")
     arguments = parser.parse_args()
     try:
         listed = components(arguments.def_path)
         layout = read_layout(arguments.def_path, arguments.lef)
-        found = classify(layout, listed)
+        taken = set()
+        if arguments.used:
+            taken = {line.split()[0].replace("\\", "") for line in arguments.used.read_text().splitlines() if line.split()}
+        found = classify(layout, listed, taken)
         picture = compose(layout, found, arguments.marker, arguments.wires)
         buffer_picture.STYLE = STYLE
         box = picture.top_cell().dbbox()
@@ -101,7 +113,7 @@ def main():
         print(f"FAIL spare picture: {error}")
         return 1
     print(f"PASS spare picture: {arguments.png}, {width} x {height}, {len(found['spares'])} spare cells "
-          f"marked, {len(found['blocks'])} blocks")
+          f"marked, {len(found['taken'])} of them taken, {len(found['blocks'])} blocks")
     return 0
 
 
