@@ -703,7 +703,31 @@ A metal-only change uses them as follows:
    ``scripts/spare_report.py --used`` then checks the rest of them. The
    ECO's sign-off keeps ``[frozen]`` with ``keep = ["base_layers", ...]``.
 
-Until then the spares are inert. Their inputs are tied low and their outputs
+Release 1.3.1 took seven spares in this way (eco/README.rst). Every other
+spare remains for a later change:
+
+.. list-table:: Spares taken by release 1.3.1
+   :header-rows: 1
+
+   * - Level
+     - Taken
+     - Remaining
+   * - ``ofi_slice`` (each copy, since the four share one layout)
+     - ``spare_fit_c07_nor2_1``, ``spare_fit_c07_nand2_1``,
+       ``spare_rest_c12_and2_1``
+     - 397: cluster ``c07`` has no NOR2 or NAND2 left and ``c12`` no AND2,
+       and the AO22 kind (an AND with one pair tied low) still stands in
+       each of them
+   * - ``ofi_stitch``
+     - none
+     - 186
+   * - ``ofi_top``
+     - ``spare_apb_c00_and3x1_1``, ``spare_apb_c00_invx1_46``,
+       ``spare_apb_c00_and2_1``, ``spare_apb_c00_ao21_1``
+     - 177: the APB cluster ``c00`` has no base AND2 or AO21 left, and its
+       13 ``AND2x2`` and the AO22 kind stand in for them
+
+The unused spares are inert. Their inputs are tied low and their outputs
 are open, so the gates do not switch. The flip-flops hold 0 but are clocked
 in every cycle, and they stand outside the scan chains, which an ATPG tool
 reports as unscanned registers.
