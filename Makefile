@@ -904,7 +904,7 @@ ci:
 # The partitions' drop is fed at the top's grid contacts, so their feed points
 # are written again from the top's layout first; a change to them is shown.
 SIGNOFF_FULL_JOBS ?= 12
-# a release run gives SIGNOFF_MODE="--release --record"
+# a release run gives SIGNOFF_MODE=--release, after a run that records the figures
 SIGNOFF_MODE ?= --record
 signoff: final-ofi_slice views-ofi_slice final-ofi_stitch views-ofi_stitch final-ofi_top $(foreach level,$(ECO_LEVELS),final-$(level)_eco)
 	@failed=0
