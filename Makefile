@@ -853,29 +853,30 @@ power-breakdown-negative:
 	  $(addprefix --liberty ,$(SS_LIBS)) --out $(POWER_OUT)/negative/power_truncated
 
 # the CI sequence: every step runs, and the last line counts them
-SIGNOFF_JOBS ?= 6
+# threads of each design check in make ci, where all run side by side
+CI_SIGNOFF_JOBS ?= 2
 SIGNOFF_EARLY_ofi_slice = build/ofi_slice/placed.def
 SIGNOFF_EARLY_ofi_stitch = build/ofi_stitch/synth.v
 SIGNOFF_EARLY_ofi_top = build/ofi_top/synth.v
 
 ci:
 	@mkdir -p build/ci
-	passed=0
-	failed=0
+	rm -f build/ci/*.result
 	step() {
 	  local name=$$1
 	  shift
-	  if "$$@" > build/ci/$$name.log 2>&1; then
-	    echo "PASS $$name"
-	    passed=$$((passed + 1))
-	  else
-	    echo "FAIL $$name (build/ci/$$name.log)"
-	    failed=$$((failed + 1))
-	  fi
+	  local start=$$(date +%s)
+	  local verdict=PASS
+	  "$$@" > build/ci/$$name.log 2>&1 || verdict=FAIL
+	  echo "$$verdict $$name, $$(( $$(date +%s) - start )) s$$([ $$verdict = PASS ] || echo " (build/ci/$$name.log)")" \
+	    | tee build/ci/$$name.result
 	}
-	for level in $(LEVELS); do
+	$(if $(ECO_LEVELS),step eco-sources $(MAKE) --no-print-directory eco-sources)
+	# the sign-off command's design checks of every level, the ECO's too, run
+	# side by side with the other steps, since each is mostly one simulator
+	for level in $(LEVELS) $(addsuffix _eco,$(ECO_LEVELS)); do
 	  step design-$$level signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	    -j $(SIGNOFF_JOBS) --out build/signoff/ci_$$level
+	    -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_$$level &
 	done
 	step sim $(MAKE) --no-print-directory sim sim-negative
 	step bench-mutants $(MAKE) --no-print-directory bench-mutants
@@ -888,12 +889,16 @@ ci:
 	step early-ofi_top signoff run signoff/ofi_top.toml --early $(SIGNOFF_EARLY_ofi_top) --out build/signoff/ci_early_ofi_top
 	for level in $(ECO_LEVELS); do
 	  step synth-$${level}_eco $(MAKE) --no-print-directory synth-$${level}_eco
-	  step design-$${level}_eco signoff run signoff/$${level}_eco.toml --only lock,design,bench,coverage,mutants \
-	    -j $(SIGNOFF_JOBS) --out build/signoff/ci_$${level}_eco
 	  step early-$${level}_eco signoff run signoff/$${level}_eco.toml --early build/$${level}_eco/synth.v --out build/signoff/ci_early_$${level}_eco
 	done
 	step floorplan-ofi_slice python3 scripts/check_floorplan.py build/ofi_slice/placed.def \
 	  --settings flow/ofi_slice/config.mk --stage place
+	wait
+	for level in $(LEVELS) $(addsuffix _eco,$(ECO_LEVELS)); do
+	  test -s build/ci/design-$$level.result || echo "FAIL design-$$level, no result" | tee build/ci/design-$$level.result
+	done
+	passed=$$(cat build/ci/*.result | grep -c '^PASS' || true)
+	failed=$$(cat build/ci/*.result | grep -c '^FAIL' || true)
 	echo "$$passed passed, $$failed failed"
 	test $$failed -eq 0
 
