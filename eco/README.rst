@@ -151,8 +151,8 @@ the released logic, with the fewest spares.
 
 Slice. In the released layout ``seed_rd``'s next state is
 ``(A1 | A2) & B & C`` of one ``OA211``, where C (the empty test of entry 0)
-is the slice's critical path and B has 98 ps of room at SS (placement
-estimate). The exponent's next state (``read_exp``'s D inputs) is decoded
+carries ``seed_rd``'s tightest path and B has 98 ps of room at SS
+(placement estimate). The exponent's next state (``read_exp``'s D inputs) is decoded
 85 um below ``seed_rd``, at the seed memory's pins. The new term is
 
 ``above_zero = NAND2(NOR2(exp[2], exp[0]), !exp[1])``
@@ -164,7 +164,7 @@ and an ``AND2`` of the cluster nearest the ``OA211`` (``c12``, 17 um, reach
 57 um), and cuts one tie net in each cluster. A first mapping that ORed the
 exponent near ``seed_rd`` and ANDed at its D input lost 59 ps, because the
 OR took ``exp[1]`` from a weak inverter over 85 um and the AND sat on the
-critical path (run E2).
+tightest path (run E2).
 
 Top. An ID read is an access in its first cycle that is no write, at word 0.
 ``find_nets.py`` finds three released nets by function: the load of the

@@ -40,11 +40,11 @@ Slice mapping
        ``c12`` at ``seed_rd``'s D
      - 3
      - -0.1 ps extracted (52.7 before)
-     - the AND2 sat behind the ``OA211`` on the slice's critical path (43 ps)
+     - the AND2 sat behind the ``OA211`` on ``seed_rd``'s tightest path (43 ps)
    * - 3: NOR2 and NAND2 of ``c07`` on ``!exp[1]``, AND2 of ``c12`` into
        the ``OA211``'s B input
      - 3
-     - 52.4 ps extracted on the unchanged critical path, 63.1 ps through
+     - 52.4 ps extracted on ``seed_rd``'s unchanged tightest path, 63.1 ps through
        the spares
      - kept
 
