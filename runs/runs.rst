@@ -671,3 +671,53 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,399
      - R6-release.rst
+   * - E2
+     - slice ECO
+     - ECO stage, first mapping (trial)
+     - -39.7 (estimate at ``seed_rd``)
+     - not judged
+     - +76.4
+     - 0
+     - 0
+     - 4,896
+     - E2-eco-trials.rst
+   * - E2
+     - slice ECO
+     - ECO stage, third mapping (trial), sign-off without the release bars
+     - +25.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,896
+     - E2-eco-trials.rst
+   * - E3
+     - slice ECO
+     - sign-off, SIGNOFF PASS, 29 checks (record run)
+     - +25.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,896
+     - E3-release.rst
+   * - E3
+     - top ECO
+     - sign-off, SIGNOFF PASS, 30 checks (record run)
+     - +20.6
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 1,399
+     - E3-release.rst
+   * - L1
+     - block
+     - release 1.3's bench on release 1.3.1's RTL, and the patched bench, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - L1-locked-bench.rst
