@@ -20,9 +20,12 @@ then built both ECOs on it.
    on a copy of these ECO build folders (revision 6169540), wrote their rows
    of ``runs/signoff.csv`` (revision 2616dcf). Both read SIGNOFF PASS.
 #. At revision 2616dcf, ``make signoff SIGNOFF_MODE=--release
-   SIGNOFF_FULL_JOBS=14`` in the clone signs every level off with the
-   release bars, release 1.3's three and then the two ECO levels, and runs
-   both sets of checks again. Its results are in Release bars below.
+   SIGNOFF_FULL_JOBS=14`` in the clone signed release 1.3's three levels off
+   with the release bars, ran ``make checks`` again (12 of 12) and the cone
+   search's negative case, and signed ``ofi_slice_eco`` off with the release
+   bars. It was stopped before ``ofi_top_eco``'s sign-off with the release
+   bars, because that run (about 50 minutes) would have ended too close to
+   the end of the session; see Release bars below.
 
 The ECO stages
 --------------
@@ -47,7 +50,7 @@ The ECO stages
        4.0 um (199), ``spare_apb_c00_and2_1`` 6.8 um (233),
        ``spare_apb_c00_ao21_1`` 10.7 um (233)
      - 10: three found nets, two old next states, four new nets, one tie net
-     - ``pclk`` paths, 878 ps and more on placement estimates
+     - 874.8 ps (AO21) to 4,950.9 ps (INVx1), all on ``pclk`` paths
 
 The cone search found one changed end in the slice (``seed_rd``) of 10,263
 and two at the top (``apb_prdata[1:0]``) of 4,330, and the five slice
@@ -127,5 +130,48 @@ must.
 Release bars
 ------------
 
-With the release bars, ``ofi_slice`` and ``ofi_stitch`` read SIGNOFF PASS
-with 29 checks each, as in run R6.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - With the release bars (step 4)
+     - Setup SS, func (shift)
+     - Hold FF
+     - Power
+     - Drop
+   * - ``ofi_slice``
+     - SIGNOFF PASS, 29 checks
+     - +25.6 ps (+3,505.1 ps)
+     - +10.0 ps
+     - 21.7 mW
+     - 0.18%
+   * - ``ofi_stitch``
+     - SIGNOFF PASS, 29 checks
+     - +34.1 ps (+3,561.7 ps)
+     - +10.4 ps
+     - 13.2 mW
+     - 0.15%
+   * - ``ofi_top``
+     - SIGNOFF PASS, 30 checks
+     - +20.6 ps (+609.8 ps)
+     - +15.1 ps
+     - 102.3 mW
+     - 0.76%
+   * - ``ofi_slice_eco``
+     - SIGNOFF PASS, 30 checks
+     - +25.6 ps (+3,505.1 ps)
+     - +10.9 ps
+     - 21.6 mW
+     - 0.18%
+   * - ``ofi_top_eco``
+     - not run with the release bars; SIGNOFF PASS with 30 checks in its
+       record run on the same layout (step 3)
+     -
+     -
+     -
+     -
+
+Release 1.3's levels read the same figures as in run R6. Not run in E3: the
+top ECO's sign-off with the release bars, and ``.ci/run`` alone on this
+revision, whose ``make ci`` now runs the five design checks side by side and
+prints each step's time.
