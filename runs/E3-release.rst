@@ -22,10 +22,9 @@ then built both ECOs on it.
 #. At revision 2616dcf, ``make signoff SIGNOFF_MODE=--release
    SIGNOFF_FULL_JOBS=14`` in the clone signed release 1.3's three levels off
    with the release bars, ran ``make checks`` again (12 of 12) and the cone
-   search's negative case, and signed ``ofi_slice_eco`` off with the release
-   bars. It was stopped before ``ofi_top_eco``'s sign-off with the release
-   bars, because that run (about 50 minutes) would have ended too close to
-   the end of the session; see Release bars below.
+   search's negative case, and signed ``ofi_slice_eco`` and ``ofi_top_eco``
+   off with the release bars, in 181 minutes. It was stopped in its last
+   step, ``make checks-eco``, which step 2 had run on the same layouts.
 
 The ECO stages
 --------------
@@ -164,14 +163,12 @@ Release bars
      - 21.6 mW
      - 0.18%
    * - ``ofi_top_eco``
-     - not run with the release bars; SIGNOFF PASS with 30 checks in its
-       record run on the same layout (step 3)
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS, 31 checks
+     - +20.6 ps (+609.4 ps)
+     - +15.0 ps
+     - 101.9 mW
+     - 0.75%
 
-Release 1.3's levels read the same figures as in run R6. Not run in E3: the
-top ECO's sign-off with the release bars, and ``.ci/run`` alone on this
-revision, whose ``make ci`` now runs the five design checks side by side and
+Release 1.3's levels read the same figures as in run R6. Not run in E3:
+``.ci/run`` alone on this revision, whose ``make ci`` now runs the five design checks side by side and
 prints each step's time.
