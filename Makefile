@@ -58,7 +58,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL
 content_hash = $(firstword $(shell { cat $(sort $(1)) /dev/null; printf '%s\n' '$(2)'; } | sha256sum))
 
 FLOORPLAN_FILES := $(addprefix flow/common/,config.mk scan_free.sdc set_rc.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-SCAN_FILES := $(addprefix flow/common/,global_place_after.tcl place_checks.tcl memory_gates.tcl scan_stitch.tcl)
+SCAN_FILES := $(addprefix flow/common/,global_place_after.tcl place_checks.tcl setup_findings.tcl memory_gates.tcl scan_stitch.tcl)
 PLACE_FILES := $(addprefix flow/common/,place_report.tcl image.tcl spares.tcl)
 CTS_FILES := $(addprefix flow/common/,cts.mk cts_before.tcl cts_after.tcl memory_gates.tcl summary.tcl)
 GROUTE_FILES := $(addprefix flow/common/,route.mk groute_after.tcl summary.tcl)
@@ -340,6 +340,21 @@ hold-allowance: $(foreach level,$(ALLOWANCE_LEVELS),$(ALLOWANCE)/$(level)_flow.t
 hold-allowance-negative:
 	@python3 scripts/negative.py tests/cases/hold_allowance_garbled.json --log $(ALLOWANCE)/negative/hold_allowance_garbled.log -- \
 	  $(hold_allowance) --level ofi_slice tests/cases/hold_allowance_garbled.txt tests/cases/hold_allowance_garbled.tsv
+
+# The top's placement check passes its own check_setup report, with the two
+# reset synchronisers' ports and first stages excused, and fails the same
+# report with one more unconstrained endpoint.
+PLACE_CHECKS_OUT := build/place_checks
+top_excused = $(shell sed -n 's/^export PLACE_EXCUSED_$(1) = //p' flow/ofi_top/place.mk)
+setup_findings = tclsh flow/common/setup_findings.tcl $(1) "$(call top_excused,ENDPOINTS)" "$(call top_excused,INPUTS)"
+
+.PHONY: place-checks-negative
+place-checks-negative:
+	@mkdir -p $(PLACE_CHECKS_OUT)
+	$(call setup_findings,tests/cases/check_setup_top.rpt) > $(PLACE_CHECKS_OUT)/top.log 2>&1 \
+	  || { cat $(PLACE_CHECKS_OUT)/top.log; echo "FAIL the top's own check_setup report does not pass"; exit 1; }
+	python3 scripts/negative.py tests/cases/check_setup_unconstrained.json --log $(PLACE_CHECKS_OUT)/negative.log -- \
+	  $(call setup_findings,tests/cases/check_setup_unconstrained.rpt)
 
 # Each level's spare cell settings (flow/LEVEL/spares.tcl), from synthesis's
 # cells by unit and the kit's SS tables; the files are committed.

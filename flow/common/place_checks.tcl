@@ -10,9 +10,12 @@ set block [ord::get_db_block]
 set problems {}
 
 # constraints
-if { ![check_setup -verbose > $::env(REPORTS_DIR)/3_check_setup.rpt] } {
-  lappend problems "check_setup: see $::env(REPORTS_DIR)/3_check_setup.rpt"
-}
+set setup_report $::env(REPORTS_DIR)/3_check_setup.rpt
+check_setup -verbose > $setup_report
+source [file join [file dirname [info script]] setup_findings.tcl]
+lappend problems {*}[setup_findings $setup_report \
+  [expr { [info exists ::env(PLACE_EXCUSED_ENDPOINTS)] ? $::env(PLACE_EXCUSED_ENDPOINTS) : {} }] \
+  [expr { [info exists ::env(PLACE_EXCUSED_INPUTS)] ? $::env(PLACE_EXCUSED_INPUTS) : {} }]]
 
 # macros
 set core [$block getCoreArea]

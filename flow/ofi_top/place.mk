@@ -1,10 +1,10 @@
 export PLACE_DENSITY = 0.55
 
-# the constraints bound rst_n and presetn only to their synchronisers, with
-# no input delay; sign-off takes the bound, but check_setup here counts the
-# synchronisers' first stages as unconstrained, so its findings are reported
-# and do not stop the top
-export PLACE_CHECKS = report
+# rst_n and presetn are bounded only to their synchronisers' first stages,
+# with no input delay, so check_setup lists those two ports and two endpoints;
+# sign-off takes the bound, and every other finding stops the stage
+export PLACE_EXCUSED_INPUTS = rst_n presetn
+export PLACE_EXCUSED_ENDPOINTS = u_core_rst_sync.stage1*/D u_apb_rst_sync.stage1*/D
 
 # The top lost 5.7 and 10.0 ps of fast-corner hold from global routing to the
 # extracted layout in earlier runs, and repaired hold with 20 ps to cover it.
