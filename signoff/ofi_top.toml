@@ -110,7 +110,7 @@ reason = "configuration words, counter select, counter value and events, held fr
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches nine chains after global placement, eight of them through the top segment and every partition's chain of the same number; the RTL ties the partitions' scan inputs and the top's scan_out low"
+reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches nine chains after global placement, eight of them through every partition's chain of the same number and then the top segment; the RTL ties the partitions' scan inputs and the top's scan_out low"
 
 [power]
 workload = "test=workload"

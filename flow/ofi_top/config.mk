@@ -18,7 +18,7 @@ export TYPICAL_VIEW_LIBS = $(foreach build,$(PARTITION_BUILD),$(wildcard $(build
 export FAST_VIEW_LIBS = $(foreach build,$(PARTITION_BUILD),$(wildcard $(build)/views/*_fast.lib))
 export ADDITIONAL_GDS = $(foreach build,$(PARTITION_BUILD),$(build)/final.gds)
 
-# chains 0 to 7 run on clk through a top segment and then every partition,
+# chains 0 to 7 run on clk through every partition and then a top segment,
 # chain 8 on pclk through the top alone
 export SCAN_CLOCK_CHAINS = clk {0 1 2 3 4 5 6 7} pclk {8}
 export SCAN_PARTITIONS = u_slice0 u_slice1 u_slice2 u_slice3 u_stitch
