@@ -18,9 +18,6 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_256x34} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# shift mode holds the scan enable high, so the flip-flops take their scan inputs
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n dl_data* dl_valid dl_kind* dl_last cl_ready cfg_* scan_en scan_in*}]
 # the timing views leave the clock driver out, because the model would count it into every arc
@@ -68,7 +65,7 @@ set_output_delay {*}$outside -min 10 [get_ports st_zero_node]
 set_output_delay {*}$outside -max 6000 [get_ports st_fallback_node]
 set_output_delay {*}$outside -min 10 [get_ports st_fallback_node]
 
-# scan
+# scan, with scan_en timed as an input, since it switches between shift and capture
 set_input_delay {*}$outside -max 6000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 6000 [get_ports scan_in*]

@@ -18,9 +18,6 @@ foreach macro {fakeram_256x128 fakeram7_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# shift mode holds the scan enable high, so the flip-flops take their scan inputs
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n sx_data* sx_valid sx_last sx_tile* fo_ready scan_en scan_in*}]
 # the timing views leave the clock driver out, because the model would count it into every arc
@@ -66,7 +63,7 @@ set_input_delay {*}$outside -min 10 [get_ports fo_ready]
 set_output_delay {*}$outside -max 6000 [get_ports st_frame_done]
 set_output_delay {*}$outside -min 5 [get_ports st_frame_done]
 
-# scan
+# scan, with scan_en timed as an input, since it switches between shift and capture
 set_input_delay {*}$outside -max 6000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 6000 [get_ports scan_in*]

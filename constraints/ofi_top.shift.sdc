@@ -13,9 +13,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# shift mode holds the scan enable high, so the flip-flops take their scan inputs
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n presetn s_edge_tdata* s_edge_tvalid s_edge_tlast s_edge_tuser* s_seed_tdata* s_seed_tvalid s_seed_tlast s_seed_tuser m_flow_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_en scan_in*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
@@ -50,7 +47,8 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay {*}$apb_outside -max 4500 [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 
-# scan chains 0 to 7 on clk, chain 8 on pclk, each with half its period outside
+# scan chains 0 to 7 on clk, chain 8 on pclk, each with half its period outside;
+# scan_en is timed as an input, since it switches between shift and capture
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$outside -max 5000 [get_ports scan_en]
@@ -83,12 +81,14 @@ set_max_delay 1122 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {
 set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_cfg_cross.c_values*/D u_read_cross.value*/D}]
 
 # handshakes into pclk
+# The bounds start at clk's registers, not at the clock: scan_en, an input on clk in this mode, reaches these
+# pins through the synchronised resets and is timed against its own budget.
 # the configuration and read acknowledges, the event request and the core reset state are levels that enter
 # two-stage synchronisers, so their first stages are bounded by one clk period and have no hold check
-set_max_delay 1122 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_cfg_cross.u_ack_sync.stage1*/D u_read_cross.u_ack_sync.stage1*/D u_event_cross.u_req_sync.stage1*/D u_core_state_sync.stage1*/D}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_cross.u_ack_sync.stage1*/D u_read_cross.u_ack_sync.stage1*/D u_event_cross.u_req_sync.stage1*/D u_core_state_sync.stage1*/D}]
+set_max_delay 1122 -ignore_clock_latency -from [all_registers -clock clk] -to [get_pins {u_cfg_cross.u_ack_sync.stage1*/D u_read_cross.u_ack_sync.stage1*/D u_event_cross.u_req_sync.stage1*/D u_core_state_sync.stage1*/D}]
+set_false_path -hold -from [all_registers -clock clk] -to [get_pins {u_cfg_cross.u_ack_sync.stage1*/D u_read_cross.u_ack_sync.stage1*/D u_event_cross.u_req_sync.stage1*/D u_core_state_sync.stage1*/D}]
 
 # the counter value and the events are held from the request until its acknowledge, and the APB domain takes
 # them only once the request or acknowledge has passed its synchroniser
-set_max_delay 1122 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb_regs.apb_prdata*/D u_apb_regs.events*/D}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb_regs.apb_prdata*/D u_apb_regs.events*/D}]
+set_max_delay 1122 -ignore_clock_latency -from [all_registers -clock clk] -to [get_pins {u_apb_regs.apb_prdata*/D u_apb_regs.events*/D}]
+set_false_path -hold -from [all_registers -clock clk] -to [get_pins {u_apb_regs.apb_prdata*/D u_apb_regs.events*/D}]

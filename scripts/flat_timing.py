@@ -25,10 +25,15 @@ def main():
     parser.add_argument("--instances", default="u_slice0=ofi_slice,u_slice1=ofi_slice,u_slice2=ofi_slice,u_slice3=ofi_slice,u_stitch=ofi_stitch")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--dispatch", default="fakeram7_256x32 fakeram7_256x34", help="memories that the dispatch writes")
+    parser.add_argument("--timed-from", action="append", default=[], metavar="MODE=PORT",
+                        help="an input whose setup and hold paths the mode must time")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
     netlists, spefs, sdcs = pairs(arguments.netlist), pairs(arguments.spef), pairs(arguments.sdc)
+    timed_from = {}
+    for mode, port in (entry.split("=", 1) for entry in arguments.timed_from):
+        timed_from.setdefault(mode, []).append(port)
     instances = [tuple(pair.split("=")) for pair in arguments.instances.split(",")]
     levels = sorted({level for _, level in instances})
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -82,6 +87,17 @@ def main():
                 negative += [f"{instance} port {port[2]}" for port in failing[:3]]
                 if not ports:
                     negative.append(f"{instance} has no ports in the report")
+            inputs = []
+            for port in timed_from.get(mode, []):
+                setup, hold = result["from"].get(port, (None, None))
+                for kind, value in (("setup", setup), ("hold", hold)):
+                    if value is None:
+                        negative.append(f"no {kind} path from {port}")
+                    elif value < 0:
+                        negative.append(f"{port} {kind} {value:.1f} ps")
+                if setup is not None and hold is not None:
+                    summary.append(f"  from {port:<11} {setup:10.1f} {hold:10.1f}")
+                    inputs.append(f", {port} setup {setup:.1f} ps, hold {hold:.1f} ps")
             summary.append("")
             if negative:
                 failed += 1
@@ -89,7 +105,8 @@ def main():
             else:
                 worst_setup = min((setup for setup, _ in result["groups"].values() if setup is not None), default=0)
                 worst_hold = min((hold for _, hold in result["groups"].values() if hold is not None), default=0)
-                print(f"PASS flat {label}: worst setup {worst_setup:.1f} ps, hold {worst_hold:.1f} ps, every partition port met")
+                print(f"PASS flat {label}: worst setup {worst_setup:.1f} ps, hold {worst_hold:.1f} ps, every partition port met"
+                      + "".join(inputs))
 
     (arguments.out / "flat_summary.txt").write_text("\n".join(summary) + "\n")
     runs = len(sdcs) * len(arguments.corners.split(","))

@@ -59,7 +59,7 @@ def number(word):
 
 
 def parse(text):
-    result = {"groups": {}, "ports": [], "dispatch": [], "ingress": [], "loop": None, "latency": {}, "cells": 0, "unannotated": 0}
+    result = {"groups": {}, "from": {}, "ports": [], "dispatch": [], "ingress": [], "loop": None, "latency": {}, "cells": 0, "unannotated": 0}
     if match := re.search(r"^design \S+ with (\d+) cells", text, re.M):
         result["cells"] = int(match[1])
     if match := re.search(r"^Found (\d+) unannotated drivers", text, re.M):
@@ -69,6 +69,8 @@ def parse(text):
         result["unannotated"] -= int(match[1])
     for match in re.finditer(r"^GROUP \{(.*?)\} setup (\S+) hold (\S+)", text, re.M):
         result["groups"][match[1]] = (number(match[2]), number(match[3]))
+    for match in re.finditer(r"^FROM (\S+) setup (\S+) hold (\S+)", text, re.M):
+        result["from"][match[1]] = (number(match[2]), number(match[3]))
     for match in re.finditer(r"^PORT (\S+) (\S+) (\S+) setup (\S+) hold (\S+)", text, re.M):
         result["ports"].append((match[1], match[2], match[3], number(match[4]), number(match[5])))
     for match in re.finditer(r"^DISPATCH (\S+) (\S+) (\S+) (?:from (\S+) arrival (\S+) launch (\S+) slack (\S+)|none)", text, re.M):

@@ -140,6 +140,14 @@ foreach group [sta::path_group_names] {
   set hold [slack_of [find_timing_paths -path_group [list $group] -path_delay min -group_path_count 1]]
   line "GROUP {$group} setup $setup hold $hold"
 }
+
+# paths from scan_en, which the functional mode holds at 0
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable] > 0} {
+  set setup [slack_of [find_timing_paths -from $scan_enable -path_delay max]]
+  set hold [slack_of [find_timing_paths -from $scan_enable -path_delay min]]
+  line "FROM scan_en setup $setup hold $hold"
+}
 line ""
 with_output_to_variable paths { report_checks -path_delay max -group_path_count 1 -fields {slew capacitance} -digits 1 }
 line $paths

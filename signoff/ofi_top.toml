@@ -88,13 +88,17 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # crossings between clk and pclk
-# Shift mode gets no reset entry of its own: with every scan enable held at 1 the crossing search skips that
-# mode, so such an entry would match nothing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous at the pins; each passes a two-stage synchroniser of its own domain and acts synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "asynchronous at the pins; each passes a two-stage synchroniser of its own domain, whose output scan_en overrides, and acts synchronously"
 
 [[crossing]]
 scheme = "synchroniser"

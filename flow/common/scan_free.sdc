@@ -1,4 +1,5 @@
 # The layout reads the constraints with scan_en free, so that the shift paths
-# into SI get their hold repair. Sign-off's modes hold scan_en at 0 or 1, so
-# no setup path from it is ever timed there, and the layout times none either.
+# into SI get their hold repair. Its setup paths are cut, because the layout
+# times the functional clock, at which scan_en never switches. Sign-off times
+# them in shift mode at 100 MHz.
 set_false_path -setup -from [get_ports scan_en]
