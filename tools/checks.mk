@@ -91,7 +91,7 @@ check-reset-negative:
 # the top with each partition's netlist and parasitics linked in, both modes, both corners
 check-flat:
 	@python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" $(check_netlists) $(check_spefs) \
-	  --sdc func=constraints/ofi_top.func.sdc --sdc shift=constraints/ofi_top.shift.sdc \
+	  --sdc func=constraints/ofi_top.func.sdc --sdc shift=constraints/ofi_top.shift.sdc --timed-from shift=scan_en \
 	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc --out $(CHECKS_OUT)
 
 check-flat-negative:
@@ -99,6 +99,10 @@ check-flat-negative:
 	  python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" $(check_netlists) $(check_spefs) \
 	  --sdc func=tests/cases/flat_tight.sdc --corners SS \
 	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc --out $(CHECKS_OUT)/negative/flat_tight
+	python3 scripts/negative.py tests/cases/flat_scan_held.json --log $(CHECKS_OUT)/negative/flat_scan_held.log -- \
+	  python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" $(check_netlists) $(check_spefs) \
+	  --sdc shift=tests/cases/flat_scan_held.sdc --timed-from shift=scan_en --corners SS \
+	  --memory-sdc constraints/ofi_slice.func.sdc --memory-sdc constraints/ofi_stitch.func.sdc --out $(CHECKS_OUT)/negative/flat_scan_held
 
 # utilization, channels, SLVT share, pins, macro orientation, dispatch, sweep loop and clock insertion
 check-targets:
