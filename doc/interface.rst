@@ -288,8 +288,10 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4F464901, from release 1.3.1 0x4F464902
-     - block identifier and version, see `Release 1.3.1`_
+     - 0x4F464901, from release 1.3.1 0x4F464902, from release 1.3.2
+       0x4F464903
+     - block identifier and version, see `Release 1.3.1`_ and `Release
+       1.3.2`_
    * - 0x004
      - FIT_THRESH
      - RW
@@ -362,7 +364,8 @@ unmapped and reads 0.
 CORE_RESET is 1 while the APB domain sees the core in reset, through its
 synchroniser. CONFIG_PENDING is 1 from a write of FIT_THRESH, FRAME_SIZE or
 TILE_GRID, or from the release of either reset, until the core has taken the
-register values.
+register values. A core reset makes the values pending again, so
+CONFIG_PENDING also reads 1 from one ``pclk`` cycle after CORE_RESET rises.
 
 Software keeps the geometry consistent: ``28*(TILE_COLS-1) < FRAME_WIDTH <=
 28*TILE_COLS + 4``, the same for rows and FRAME_HEIGHT, FRAME_WIDTH even and
@@ -417,6 +420,21 @@ of each of its tiles. A write whose transfer completes before the start of
 frame is accepted applies to that frame. For a write near a start of frame
 the order is free: the frame uses either the old or the new values, never a
 mix.
+
+Release 1.3.2
+~~~~~~~~~~~~~
+
+Release 1.3.2 keeps the fit rule of `Release 1.3.1`_ and changes what STATUS
+reads while the APB domain sees the core in reset. CONFIG_PENDING then reads
+1, as `Registers`_ gives it, since a core in reset holds none of the register
+values. A write of FIT_THRESH, FRAME_SIZE or TILE_GRID while the core
+is held in reset is followed by STATUS 0x00000003, and so is the first read
+after an APB reset alone, until the core has taken the values. Releases 1.3
+and 1.3.1 read CONFIG_PENDING as 0 whenever CORE_RESET reads 1, so software
+that must run on every release waits for bits 1:0 of STATUS to read 0.
+
+ID reads 0x4F464903. Every other register, port and timing is that of
+release 1.3.1.
 
 Streams and tiles
 -----------------
