@@ -263,10 +263,11 @@ cells and wires by 5% early and late, and drive both clock pins from a
 handshakes, so the SoC can treat the clocks as unrelated.
 
 The ``clk`` tree runs from its pin along the top strip to the five partition
-clock pins and the top's registers. ``pclk`` has a small tree of its own near
-the west edge. The insertion delay from each pin to the register clock pins,
-the partitions' own trees included, as run F4's routed clock report gives it
-with the early and late derates:
+clock pins and the top's registers, with a ``BUFx2_ASAP7_75t_R`` before each
+partition's clock pin. ``pclk`` has a small tree of its own near the west
+edge. The insertion delay from each pin to the register clock pins, the
+partitions' own trees included, in flat timing of the delivered layouts with
+the early and late derates (``make checks`` in run E4):
 
 .. list-table::
    :header-rows: 1
@@ -277,35 +278,32 @@ with the early and late derates:
      - Skew (ps)
    * - SS
      - ``clk``
-     - 400.3 to 548.6
-     - 148.3
+     - 430.0 to 577.6
+     - 147.6
    * - SS
      - ``pclk``
-     - 109.5 to 133.7
-     - 24.2
+     - 110.2 to 135.8
+     - 25.6
    * - FF
      - ``clk``
-     - 218.2 to 309.4
-     - 91.3
+     - 238.5 to 330.4
+     - 91.9
    * - FF
      - ``pclk``
-     - 60.5 to 74.4
-     - 14.0
+     - 60.4 to 75.6
+     - 15.2
 
-The report covers SS and FF only. No clock figure was made at the typical
-corner. In release 1.0 the latest ``clk`` figure was the lower slices'
-registers, whose clock pins carried one buffer after the top's tree. Release
-1.2 has no such buffers, and its insertion delay is given under `Release
-1.2`_.
+The figures cover SS and FF only. No clock figure was made at the typical
+corner. The metal-only ECOs of releases 1.3.1 and 1.3.2 leave both trees as
+release 1.3 built them.
 
 The block's port budgets count from the mean clock arrival at its registers,
-not from the clock pin. In flat timing of run F4's layouts (the budget report
-of ``make checks``) the top's ``clk`` registers have a mean arrival of
-451.7 ps at SS and 249.6 ps at FF, and its ``pclk`` registers 121.6 ps and
-67.6 ps. The
-SoC's clock tree must balance the block's ``clk`` and ``pclk`` pins as sinks
-with that insertion delay, so that the SoC's stream and APB registers see the
-clock when the block's registers do.
+not from the clock pin. In the same run the top's ``clk`` registers have a
+mean arrival of 532.3 ps at SS and 300.9 ps at FF, and its ``pclk``
+registers 122.9 ps and 67.6 ps. The SoC's clock tree must balance the
+block's ``clk`` and ``pclk`` pins as sinks with that insertion delay, so that
+the SoC's stream and APB registers see the clock when the block's registers
+do.
 
 Resets
 ------

@@ -59,6 +59,10 @@ Each reset passes through a two-stage synchroniser in its own domain and acts
 synchronously, on assertion and on release. The core domain holds everything
 clocked by ``clk``, including the four slices and the stitch.
 
+``pclk`` may stop between APB transfers once CONFIG_PENDING reads 0, while
+neither reset is asserted. Events raised meanwhile reach EVENTS after it
+restarts.
+
 Edge-cost stream
 ----------------
 
@@ -103,7 +107,8 @@ raises the FRAMING event, and the beat count is kept.
 A start of frame restarts the tile count of the frame at tile 0. A frame
 that ends early (a start of frame before ``TILE_COLS*TILE_ROWS`` tiles)
 raises FRAMING. A tile past the end of the frame's grid, with no start of frame,
-raises FRAMING and is processed as tile 0 of a frame with the same number.
+raises FRAMING and is processed as tile 0 of a frame whose number is the
+tile's own ``s_edge_tuser[4:1]``.
 
 Seed stream
 -----------
@@ -173,7 +178,9 @@ Seed stream
 A tile's seeds come in raster order of (y, x), at most 256 of them, with
 ``tlast`` on the last. A tile without seeds is one beat with bit 63 set and
 ``tlast`` high, whose seed fields are ignored. A seed beat past the 256th
-of a tile is dropped and raises FRAMING. Reserved bits are ignored.
+of a tile is dropped and raises FRAMING. A seed start of frame on a beat other
+than a tile's first raises FRAMING. On a tile's first beat it is read only by
+stream recovery. Reserved bits are ignored.
 
 The k-th seed tile after a synchronisation point (see `Stream recovery`_)
 belongs to the k-th edge tile. When its tile index or frame number differs
@@ -268,11 +275,11 @@ APB
      - level, ``|(EVENTS & IRQ_ENABLE)``, from a ``pclk`` register
 
 The interface is APB (AMBA 3 or later) on ``pclk``. Accesses to registers held
-in the APB domain complete in the first cycle of the access phase. A read of a
-core counter waits until the value has crossed from the core (at most about 30
-``pclk`` cycles). A read of a core counter while the APB domain sees the core
-in reset, or while the core enters reset during the wait, ends at once with
-``apb_pslverr`` high and ``apb_prdata`` 0.
+in the APB domain, and writes to the core counters, complete in the first cycle
+of the access phase. A read of a core counter waits until the value has crossed
+from the core (at most 30 ``pclk`` cycles). A read of a core counter while the
+APB domain sees the core in reset, or while the core enters reset during the
+wait, ends at once with ``apb_pslverr`` high and ``apb_prdata`` 0.
 
 Registers
 ---------
@@ -362,10 +369,14 @@ so in the read's access phase ``irq`` equals the OR of bits 4:0 of
 unmapped and reads 0.
 
 CORE_RESET is 1 while the APB domain sees the core in reset, through its
-synchroniser. CONFIG_PENDING is 1 from a write of FIT_THRESH, FRAME_SIZE or
+synchroniser. After the release of ``presetn``, CORE_RESET reads 1, and a read
+of a core counter ends with ``apb_pslverr``, through the fourth ``pclk`` edge.
+CONFIG_PENDING is 1 from a write of FIT_THRESH, FRAME_SIZE or
 TILE_GRID, or from the release of either reset, until the core has taken the
 register values. A core reset makes the values pending again, so
 CONFIG_PENDING also reads 1 from one ``pclk`` cycle after CORE_RESET rises.
+Once both domains are out of reset, CONFIG_PENDING clears within 20 ``pclk``
+cycles of the last write or reset release.
 
 Software keeps the geometry consistent: ``28*(TILE_COLS-1) < FRAME_WIDTH <=
 28*TILE_COLS + 4``, the same for rows and FRAME_HEIGHT, FRAME_WIDTH even and
@@ -398,9 +409,13 @@ Events
      - FRAMING
      - a ``tlast``, start of frame or seed count out of place
 
+A frame that ends early raises no FRAME_DONE and is not counted in
+FRAMES_DONE.
+
 Events are collected in the core and carried to EVENTS in groups. An event in
-the core reaches EVENTS within about 40 ``pclk`` cycles while both domains are
-out of reset. Events that the core has not yet passed on are lost when the
+the core reaches EVENTS within 40 ``pclk`` cycles while both domains are out of
+reset. An event that arrives at the edge of a write that clears its bit leaves
+the bit set. Events that the core has not yet passed on are lost when the
 core is reset. Events that arrive while the APB domain is in reset wait in the
 core until it is released.
 
@@ -628,7 +643,10 @@ Partition ports
 ---------------
 
 Partition ports are registered on both sides, except where noted. Valid and
-ready interfaces transfer on a rising edge at which both are high.
+ready interfaces transfer on a rising edge at which both are high. A valid beat
+and its data are held until taken. A partition's ``rst_n`` acts at the first
+``clk`` edge at which it is low. The partition's outputs are low from that edge
+on, and one cycle of reset clears it.
 
 .. list-table:: ofi_slice
    :header-rows: 1
@@ -701,7 +719,10 @@ sends edge beats at most once every four cycles and seed beats at most once a
 cycle.
 
 The slice sends a tile's results in raster order, 1,024 beats, with
-``cl_last`` on the last.
+``cl_last`` on the last. ``st_zero_node`` and ``st_fallback_node`` pulse as
+the fit produces each node's result. While ``cl_ready`` is low the next tile's
+sweeps and fit can run, so its pulses can come before the previous tile's last
+results.
 
 .. list-table:: ofi_stitch
    :header-rows: 1
@@ -823,10 +844,11 @@ Core reset alone
 
 APB reset alone
    The APB registers return to their reset values, EVENTS is cleared and
-   ``irq`` falls. The core keeps running with its copy of the configuration.
-   After release the APB domain sends the reset values to the core, which
-   applies them from the next start of frame. Events raised in the core meanwhile
-   are delivered after the release.
+   ``irq`` falls. ``presetn`` resets the APB master as well, so an APB transfer
+   under way when it falls is lost. The core keeps running with its copy of
+   the configuration. After release the APB domain sends the reset values to
+   the core, which applies them from the next start of frame. Events raised in
+   the core meanwhile are delivered after the release.
 
 Both
    Each domain acts as above. Their order of release is free.
