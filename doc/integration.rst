@@ -701,10 +701,10 @@ A metal-only change uses them as follows:
    ``scripts/spare_report.py --used`` then checks the rest of them. The
    ECO's sign-off keeps ``[frozen]`` with ``keep = ["base_layers", ...]``.
 
-Release 1.3.1 took seven spares in this way (eco/README.rst). Every other
-spare remains for a later change:
+Release 1.3.2 takes five spares in this way (eco/README.rst), on release
+1.3's layouts. Every other spare remains for a later change:
 
-.. list-table:: Spares taken by release 1.3.1
+.. list-table:: Spares taken by release 1.3.2
    :header-rows: 1
 
    * - Level
@@ -720,10 +720,9 @@ spare remains for a later change:
      - none
      - 186
    * - ``ofi_top``
-     - ``spare_apb_c00_and3x1_1``, ``spare_apb_c00_invx1_46``,
-       ``spare_apb_c00_and2_1``, ``spare_apb_c00_ao21_1``
-     - 177: the APB cluster ``c00`` has no base AND2 or AO21 left, and its
-       13 ``AND2x2`` and the AO22 kind stand in for them
+     - ``spare_apb_c00_and3x1_1``, ``spare_apb_c00_ao21_1``
+     - 179: the APB cluster ``c00`` has no base AO21 left, and its
+       ``AO221x1`` cells and the AO22 kind stand in for it
 
 The unused spares are inert. Their inputs are tied low and their outputs
 are open, so the gates do not switch. The flip-flops hold 0 but are clocked

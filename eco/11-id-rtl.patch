@@ -5,7 +5,7 @@
  );
  
 -  localparam logic [31:0] ID_VALUE = 32'h4F46_4901;
-+  localparam logic [31:0] ID_VALUE = 32'h4F46_4902;
++  localparam logic [31:0] ID_VALUE = 32'h4F46_4903;
  
    logic [9:0]  word;
    logic        start;

@@ -14,7 +14,7 @@
    localparam logic [11:0] MISMATCH_TILES = 12'h02C;
  
 -  localparam logic [31:0] ID_VALUE = 32'h4F46_4901;
-+  localparam logic [31:0] ID_VALUE = 32'h4F46_4902;
++  localparam logic [31:0] ID_VALUE = 32'h4F46_4903;
    localparam logic [31:0] THRESH_RESET = 32'h0000_1000;
    localparam logic [31:0] SIZE_RESET = 32'h021C_03C0;
    localparam logic [31:0] GRID_RESET = 32'h0000_1423;

@@ -10,9 +10,10 @@ every level (doc/plan.rst, Spare cells), so an ECO from release 1.3 on is made
 on the metal layers alone: it joins spares to the logic and routes the
 changed nets again, and adds, removes, moves and resizes no cell.
 
-Release 1.3.1 is pending here. It changes the slice and the top; the stitch
-keeps its release 1.3 views. What it changes is specified in
-doc/interface.rst, section Release 1.3.1.
+Release 1.3.2 is pending here. It changes the slice, with release 1.3.1's
+fit rule, and the top, with release 1.3.2's ID and CONFIG_PENDING; the
+stitch keeps its release 1.3 views. What it changes is specified in
+doc/interface.rst, sections Release 1.3.1 and Release 1.3.2.
 
 Files
 -----
@@ -26,13 +27,19 @@ Files
      - the fit rule in ``ofi_fit``: ``seed_rd`` reads an entry only where its
        exponent is above 0
    * - ``11-id-rtl.patch``
-     - ID 0x4F464902
+     - ID 0x4F464903
+   * - ``12-pending-rtl.patch``
+     - CONFIG_PENDING in ``ofi_cfg_cross`` no longer masked while the APB
+       domain sees the core in reset
    * - ``20-fit-model.patch``
      - the model's fit rule and ID, and the directed frame 10 in the case
        generator
    * - ``30-bench.patch``, ``31-frame-bench.patch``
      - the top bench's ID, its ``fit_cutoff`` test, and the case folder as a
        plusarg in both benches
+   * - ``32-pending-bench.patch``
+     - the top bench's ``config_pending`` test, and STATUS read in full
+       where the core is held in reset
    * - ``cones.py``
      - the changed endpoints and their synthesized cones, from the release's
        and the patched synthesis
@@ -102,11 +109,12 @@ spares that it took, with the cell each joins, its distance and its reach
 (``spares_used.txt``), and ``scripts/spare_report.py --used`` holds that list
 to the plan in ``make checks``.
 
-Cells that a change leaves without a load stay in place with their inputs on
-their nets, so that no other net is routed again. In release 1.3.1 none is
-left without a load: each change ANDs or ORs a term into an existing net.
+A gate input can also be moved from one existing net to another, where that
+alone makes the change. Cells that a change leaves without a load stay in
+place with their inputs on their nets, so that no other net is routed again.
+In release 1.3.2 none is left without a load.
 
-Release 1.3.1
+Release 1.3.2
 -------------
 
 Changed cones
@@ -131,10 +139,10 @@ sign-off equivalence then proves each routed level against its patched RTL.
      - 16, 16
      - 19
    * - top
-     - 4,330 (175)
-     - ``u_apb_regs.apb_prdata[0]``, ``apb_prdata[1]``
-     - 62, 33
-     - 61
+     - 4,330 (176)
+     - ``u_apb_regs.apb_prdata[1]``
+     - 51, 27
+     - 48
 
 The patched slice drops five registers, ``u_lanes.held_list[12:8]``, the low
 cost bits of a list's entry 0, whose only reader was the test of entry 0 for
@@ -145,7 +153,7 @@ masked by the new term.
 Mapping onto spares
 ~~~~~~~~~~~~~~~~~~~
 
-A full synthesized cone would take 16 slice cells and 62 top cells, and the
+A full synthesized cone would take 16 slice cells and 51 top cells, and the
 kinds of neither match a cluster. Each change is instead made where it joins
 the released logic, with the fewest spares.
 
@@ -166,18 +174,23 @@ exponent near ``seed_rd`` and ANDed at its D input lost 59 ps, because the
 OR took ``exp[1]`` from a weak inverter over 85 um and the AND sat on the
 tightest path (run E2).
 
-Top. An ID read is an access in its first cycle that is no write, at word 0.
-``find_nets.py`` finds three released nets by function: the load of the
-local read data (``start & !pwrite``) and the two halves of the word 0
-decode (``paddr[11:4] == 0``, ``paddr[3:2] == 0``). In reset ``prdata[0]``'s
-old next state is 0, and an ID read out of reset sets it, so
+Top. Both changes meet in ``apb_prdata[1]``'s next state. ``find_nets.py``
+finds the released nets by function. STATUS bit 1 is one term of that next
+state, a gate whose inputs carry the STATUS decode (word 4), ``pend | req``
+and the core seen running (the core state synchroniser's output), one each.
+Moving that gate's running input onto the decode net drops the mask with no
+cell. An ID read is an access in its first cycle that is no write, at word
+0: the load of the local read data (``start & !pwrite``) and the two halves
+of the word 0 decode (``paddr[11:4] == 0``, ``paddr[3:2] == 0``). Bit 0 of
+the ID stays 1. In reset ``prdata[0]``'s next state is 0, and an ID read out
+of reset sets it, so
 
-``id = AND3(load, upper, lower)``, ``D0 = AND2(old0, INV(id))``,
-``D1 = AO21(old0, id, old1)``
+``id = AND3(load, upper, lower)``, ``D1 = AO21(old0, id, old1)``
 
-take an ``AND3x1``, an ``INVx1``, an ``AND2`` and an ``AO21``. The APB
-registers run on the 100 MHz ``pclk``, with more than 900 ps of room on nine
-ends in ten, so the spares' delay is far inside it.
+take an ``AND3x1`` and an ``AO21`` of the APB cluster ``c00`` (4.2 and
+10.7 um, reach 195 and 233 um). The APB registers run on the 100 MHz
+``pclk``, and ``apb_prdata[1]`` keeps 877.6 ps of setup slack at the
+stage's estimate (954.7 ps before).
 
 Goals
 ~~~~~
@@ -198,13 +211,20 @@ Written into the ECO configurations before the first release run:
        net, three new nets, two tie nets) and as many that the router may move
        to make way
    * - top
-     - 4
+     - 2
      - 0 each
-     - at most 24: at most 12 nets whose pins change (three found nets, two
-       old next states, four new nets, up to three tie nets) and as many again
+     - at most 22: at most 11 nets whose pins change (the running and decode
+       nets, three found nets, two old next states, two new nets, up to two
+       tie nets) and as many again
 
 Earlier releases
 ----------------
+
+Release 1.3.1 changed the top's ID alone, to 0x4F464902, with four spares of
+the same cluster, and its slice is release 1.3.2's. Release 1.3.2's top
+replaces that ECO and is made on release 1.3's top as well. Revision 2616dcf
+holds release 1.3.1's patches and scripts, and ``make signoff`` there
+rebuilds release 1.3 and its ECOs.
 
 Release 1.1 (the register IRQ_STATUS) was built as an ECO that added 97 cells
 to the routed top of release 1.0 (run E1), and has since been folded into the

@@ -11,11 +11,11 @@ gds = "build/ofi_top_eco/final.gds"
 [frozen]
 start = "build/ofi_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "release 1.3.1 changes the ID register on the metal layers alone, with four spare cells; the base layers, pins, outline and clock tree stay as released"
+reason = "release 1.3.2 changes the ID register and CONFIG_PENDING on the metal layers alone, with two spare cells and one gate input moved to another net; the base layers, pins, outline and clock tree stay as released"
 
 # goals derived in eco/README.rst from the spare mapping before the first run
 [vars]
-spares_used = "4"
+spares_used = "2"
 
 [[goal]]
 figure = "cells_added"
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 22
 
 [[macro]]
 name = "fakeram_256x128"
@@ -74,7 +74,7 @@ top = "ofi_frame_tb"
 files = ["build/eco/src/tb/ofi_frame_tb.sv"]
 plusargs = ["+frame=9 +seed=1 +cases=build/eco/src/tests/cases"]
 
-# the directed case of release 1.3.1, beside the bench's twelve runs
+# the directed case of release 1.3.1, beside the bench's thirteen runs
 [[extra_bench]]
 top = "ofi_tb"
 files = [
@@ -130,13 +130,17 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # crossings between clk and pclk
-# Shift mode gets no reset entry of its own: with every scan enable held at 1 the crossing search skips that
-# mode, so such an entry would match nothing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous at the pins; each passes a two-stage synchroniser of its own domain and acts synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "asynchronous at the pins; each passes a two-stage synchroniser of its own domain, whose output scan_en overrides, and acts synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,7 +156,7 @@ reason = "configuration words, counter select, counter value and events, held fr
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches nine chains after global placement, eight of them through the top segment and every partition's chain of the same number; the RTL ties the partitions' scan inputs and the top's scan_out low"
+reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches nine chains after global placement, eight of them through every partition's chain of the same number and then the top segment; the RTL ties the partitions' scan inputs and the top's scan_out low"
 
 [power]
 workload = "+test=workload +cases=build/eco/src/tests/cases"
