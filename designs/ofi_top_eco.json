@@ -85,7 +85,6 @@
       "+test=mismatch +seed=6 +cases=build/eco/src/tests/cases",
       "+test=registers +seed=7 +cases=build/eco/src/tests/cases",
       "+test=irq_status +seed=8 +cases=build/eco/src/tests/cases",
-      "+test=config_pending +seed=10 +cases=build/eco/src/tests/cases",
       "+test=min_reset +seed=1 +cases=build/eco/src/tests/cases",
       "+test=min_reset +seed=2 +cases=build/eco/src/tests/cases",
       "+test=min_reset +seed=3 +cases=build/eco/src/tests/cases",

@@ -74,14 +74,15 @@ top = "ofi_frame_tb"
 files = ["build/eco/src/tb/ofi_frame_tb.sv"]
 plusargs = ["+frame=9 +seed=1 +cases=build/eco/src/tests/cases"]
 
-# the directed case of release 1.3.1, beside the bench's thirteen runs
+# the directed case of release 1.3.1 and the STATUS reads of release 1.3.2,
+# beside the bench's twelve runs
 [[extra_bench]]
 top = "ofi_tb"
 files = [
   "build/eco/src/tb/cells/ICGx2_ASAP7_75t_R.v",
   "build/eco/src/tb/ofi_tb.sv"
 ]
-plusargs = ["+test=fit_cutoff +seed=9 +cases=build/eco/src/tests/cases"]
+plusargs = ["+test=fit_cutoff +seed=9 +cases=build/eco/src/tests/cases", "+test=config_pending +seed=10 +cases=build/eco/src/tests/cases"]
 
 [[mode]]
 name = "func"
