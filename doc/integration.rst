@@ -490,7 +490,8 @@ scan flop has only an inverted output, so a chain with an odd count gives at
 ``scan_out`` the complement of the bits shifted in. The project's scan check
 shifted through every chain of every level on run F4's layouts.
 
-Shift mode holds ``scan_en`` at 1 and runs both clocks at 100 MHz. The
+In shift mode both clocks run at 100 MHz, and ``scan_en`` is 1 while the
+chains shift and 0 for a capture. The
 longest chain takes 2,989 shift cycles, 29.9 us a load. The scan ports have
 5 ns of their 10 ns period outside in shift mode, on ``clk`` for chains 0 to
 7 and on ``pclk`` for chain 8. In function ``scan_en`` must be held at 0. The
@@ -526,7 +527,8 @@ every file.
 
 The functional mode (``func``) runs ``clk`` at 1.122 ns and ``pclk`` at 10 ns
 with ``scan_en`` at 0, and the shift mode (``shift``) runs both at 10 ns with
-``scan_en`` at 1. Both constraint files source the sign-off command's
+``scan_en`` timed as an input, so that its switch between shift and capture
+settles within the cycle. Both constraint files source the sign-off command's
 ``sdc.tcl`` for ``at_mean_arrival``, which sets the port budgets' reference
 pin from the built clock tree, so a tool that reads them needs that file.
 

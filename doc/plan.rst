@@ -530,8 +530,8 @@ its 10 ns period on every port.
 
 Every group had ``-max 673`` and ``-min 0`` before; the frozen budgets (ps of
 outside delay) and their windows, from the outside's largest share to the
-most that the inside leaves, are below. ``scan_en`` is held constant in both
-modes and keeps ``-min 0``.
+most that the inside leaves, are below. ``scan_en`` is held at 0 in
+functional mode, is timed as an input in shift mode, and keeps ``-min 0``.
 
 =========  ====================  ===  ===============  ========  ===============  ========
 Partition  Port group            Dir  ``-max`` window  ``-max``  ``-min`` window  ``-min``
@@ -596,8 +596,8 @@ the budget, and the budget must not fall below what the inside needs, which
 is the outside's earliest less the hold slack for an input, and the hold
 uncertainty less the inside's earliest arrival for an output. Any negative
 slack on either side fails the check. The scan ports' ``-max`` is compared in
-shift mode only. Ports that no path crosses in a run (``scan_en``, ``rst_n``
-in shift mode, and bits 11 and 16 of the stitch's ``sx_tile``, which the
+shift mode only. Ports that no path crosses in a run (``scan_en`` in
+functional mode, and bits 11 and 16 of the stitch's ``sx_tile``, which the
 stitch leaves unused) are listed in the report and not compared. On the
 layouts of run F2 the check fails on the one overrun that run B1's record
 lists, the top's share of 691.9 ps to ``u_slice3``'s ``dl_data[121]``. The
