@@ -711,6 +711,56 @@ Area is the standard-cell area without fill, taps or macros.
      - 0
      - 1,399
      - E3-release.rst
+   * - E4
+     - slice
+     - sign-off, SIGNOFF PASS, 28 checks (record run), scan_en timed in shift mode
+     - +25.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,896
+     - E4-release.rst
+   * - E4
+     - stitch
+     - sign-off, SIGNOFF PASS, 28 checks (record run)
+     - +34.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,356
+     - E4-release.rst
+   * - E4
+     - top
+     - sign-off, SIGNOFF PASS, 29 checks (record run); make checks 11 of 12, 8 shift-mode budget sides over
+     - +20.6
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,399
+     - E4-release.rst
+   * - E4
+     - slice ECO
+     - sign-off, SIGNOFF PASS, 29 checks (record run)
+     - +25.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,896
+     - E4-release.rst
+   * - E4
+     - top ECO
+     - release 1.3.2's ECO, sign-off, SIGNOFF PASS, 30 checks (record run)
+     - +20.6
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 1,399
+     - E4-release.rst
    * - L1
      - block
      - release 1.3's bench on release 1.3.1's RTL, and the patched bench, no layout
