@@ -180,4 +180,39 @@ figures are run E3's. ``make checks`` and ``make checks-eco`` passed 11 of
 failing as above. Flat timing with the ECO's slice reads +16.6 ps setup
 (func SS) and +7.7 ps hold (func FF) on ``clk``.
 
+Hand-off
+--------
+
+``make handoff-eco HANDOFF_RUN=E4`` in a checkout of revision 86f84e2, on
+this build, wrote the 1.3.2 kit of 33 files into ``build/handoff_eco``: the
+top's GDS merged with the slice's after its ECO and the stitch's as
+released, the partitions' LEF and timing views, every level's netlist, SPEF
+and constraints, flat timing and both budgets with per-instance slack. All
+five stamps were current, the top's views were written one corner a session
+(clock to output 840.6, 599.2 and 464.4 ps late at the slow, typical and
+fast corners), flat timing passed in 4 of 4 runs, and the budget report in
+the kit carries the 8 shift-mode sides above. Both of the hand-off's
+negative cases failed as they must.
+
+Release bars
+------------
+
+At revision 86f84e2, in a clean clone with an empty build folder, ``make -j2
+all`` laid every level out in 11 minutes, byte for byte as above, and ``make
+signoff SIGNOFF_MODE=--release SIGNOFF_FULL_JOBS=12`` built both ECOs and
+signed every level off with the release bars, in 139 minutes in all:
+
+.. code-block:: text
+
+    SIGNOFF PASS ofi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ofi_stitch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ofi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ofi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ofi_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equals the record runs'. The routed top was proved equal to
+the RTL, and the cone search's negative case failed as it must. ``make
+checks`` and ``make checks-eco`` passed 11 of 12 each, with the frozen
+budgets failing on the same 8 sides, so ``make signoff`` ended with exit 2.
+
 Not run in E4: ``.ci/run`` alone on this revision.
