@@ -419,7 +419,7 @@ the block holds its outputs until then. The block's inputs were timed from a
 Shift mode keeps these budgets on the same ports at its 10 ns period.
 
 The APB interface follows AMBA 3 with ``apb_paddr[1:0]`` ignored. A read of a
-core counter can wait about 30 ``pclk`` cycles for its value, and the register
+core counter waits at most 30 ``pclk`` cycles for its value, and the register
 map is in the interface specification (Registers).
 
 Scan

@@ -171,7 +171,8 @@ Clocks and resets
 
 ``clk`` is six times the 148.5 MHz pixel clock. There are two modes. In
 ``func`` the clocks run as above and ``scan_en`` is 0. In ``shift`` both clocks
-run at 100 MHz and ``scan_en`` is 1.
+run at 100 MHz, and ``scan_en`` is 1 while the chains shift and 0 for a
+capture.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 passes a two-stage synchroniser in its own domain and acts synchronously.
